@@ -1,0 +1,294 @@
+Vyatka-DFU interface
+====================
+
+The block has three AXI4-Stream ports on ``core_clk``, a request and acknowledge register port on ``reg_clk``, and scan ports. This document gives what is seen at the ports and registers, fully enough to verify the block from them.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 12 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.2 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register-port clock, 200 MHz, asynchronous to ``core_clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - register-port reset, active low
+   * - ``flood_tvalid``, ``flood_tready``
+     - in, out
+     - 1, 1
+     - core
+     - flood pixel handshake
+   * - ``flood_tdata``
+     - in
+     - 32
+     - core
+     - pixel: depth [15:0] in 0.25 mm, amplitude [27:16], confidence [31:28]
+   * - ``flood_tuser``, ``flood_tlast``
+     - in
+     - 1, 1
+     - core
+     - start of frame, end of line
+   * - ``spot_tvalid``, ``spot_tready``
+     - in, out
+     - 1, 1
+     - core
+     - spot handshake
+   * - ``spot_tdata``
+     - in
+     - 32
+     - core
+     - spot depth [15:0], spot confidence [19:16], other bits ignored
+   * - ``spot_tuser``, ``spot_tlast``
+     - in
+     - 1, 1
+     - core
+     - first spot (entry 0), last spot
+   * - ``depth_tvalid``, ``depth_tready``
+     - out, in
+     - 1, 1
+     - core
+     - corrected pixel handshake
+   * - ``depth_tdata``
+     - out
+     - 32
+     - core
+     - corrected pixel, same layout as ``flood_tdata``
+   * - ``depth_tuser``, ``depth_tlast``
+     - out
+     - 1, 1
+     - core
+     - copied from the input pixel
+   * - ``reg_req``, ``reg_we``
+     - in
+     - 1, 1
+     - reg
+     - request, write
+   * - ``reg_addr``
+     - in
+     - 12
+     - reg
+     - word address
+   * - ``reg_wdata``, ``reg_rdata``
+     - in, out
+     - 32, 32
+     - reg
+     - write and read data
+   * - ``reg_ack``
+     - out
+     - 1
+     - reg
+     - the transfer completes in the cycle in which it is high
+   * - ``reg_irq``
+     - out
+     - 1
+     - reg
+     - interrupt, level, high while any enabled status bit is set
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - core or reg
+     - scan chains
+
+Every stream port is registered. Each input stream enters a two-entry skid buffer whose ``tready`` comes from a flop, and the output stream leaves a register slice. No path runs from one port to another within a cycle, so back-pressure on ``depth_tready`` reaches ``flood_tready`` one cycle later at the earliest. Every ``core_clk`` output has 415 ps of output delay, the stream inputs have 330 ps and ``depth_tready`` 415 ps of input delay, and the register port has 2.25 ns each way.
+
+Streams
+-------
+
+A flood pixel is accepted when ``flood_tvalid`` and ``flood_tready`` are both high. The block takes a pixel only when the apply lane and the spot sampler can both accept it, so ``flood_tready`` falls when the output is stalled or when the spot FIFO fills. The corrected pixel of every accepted pixel leaves in order, with ``tuser`` and ``tlast`` copied from the input. With ``flood_tvalid`` and ``depth_tready`` held high, one frame of 307,200 pixels takes at most 307,264 cycles from its first pixel accepted to its last corrected pixel accepted.
+
+Spot words are written into the dot table in table order. ``spot_tuser`` sets the entry counter to 0, and each word advances it. Words beyond entry 1,023 are discarded and counted as format errors. ``spot_tready`` is low from the first pixel of a flood frame to its last, and during a reset and the start-up sweep.
+
+The frame rules for malformed flood frames (a short line, a missing or early start of frame) are given in the specification, section Frame rules.
+
+Register port
+-------------
+
+A transfer starts when ``reg_req`` rises. ``reg_we``, ``reg_addr`` and ``reg_wdata`` must stay stable, and ``reg_req`` high, until the cycle in which ``reg_ack`` is high, and ``reg_req`` must be low for at least one cycle after it. ``reg_rdata`` is valid in the cycle with ``reg_ack``. An access to a register in the ``core_clk`` domain crosses to that domain and back, so it takes several ``reg_clk`` cycles. Accesses to the dot table and the correction store also wait for the memory.
+
+Register map
+------------
+
+Addresses are word addresses. Unmapped addresses read 0, ignore writes and are acknowledged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 12 52
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - ID
+     - RO
+     - 0x56444655
+     - block identifier, in the ``reg_clk`` domain
+   * - 0x001
+     - CONTROL
+     - RW
+     - 0x1
+     - bit 0 update_enable: solved nodes are stored only while it is 1
+   * - 0x002
+     - STATUS
+     - RO, W1C
+     - 0
+     - bit 0 frame_done (last pixel of a flood frame accepted), bit 1 solve_done (every node of a frame handed out and every cluster idle), bit 2 format_error
+   * - 0x003
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - bits 2:0 enable the STATUS bits onto ``reg_irq``
+   * - 0x004
+     - DOT_COUNT
+     - RW
+     - 0
+     - bits 10:0, number of active dot-table entries, 0 to 1,024
+   * - 0x005
+     - LAMBDA
+     - RW
+     - 0x42800000
+     - FP32 regularization added to every diagonal entry (64.0)
+   * - 0x006
+     - PIVOT_MIN
+     - RW
+     - 0x3F800000
+     - FP32 least pivot (1.0)
+   * - 0x010
+     - FRAMES
+     - RO
+     - 0
+     - flood frames started
+   * - 0x011
+     - FORMAT_ERRORS
+     - RO
+     - 0
+     - frame-rule violations and discarded spot words
+   * - 0x012
+     - SPOTS_ACCEPTED
+     - RO
+     - 0
+     - spots passed to the accumulator
+   * - 0x013
+     - SPOTS_DROPPED
+     - RO
+     - 0
+     - dots dropped by the sampler
+   * - 0x014
+     - NODES_STORED
+     - RO
+     - 0
+     - nodes whose coefficients were written
+   * - 0x015
+     - NODES_SPARSE
+     - RO
+     - 0
+     - nodes kept for fewer than six spots
+   * - 0x016
+     - NODES_SATURATED
+     - RO
+     - 0
+     - nodes kept for a saturated moment
+   * - 0x017
+     - NODES_PIVOT
+     - RO
+     - 0
+     - nodes kept for a pivot below PIVOT_MIN
+   * - 0x018
+     - NODES_ABORTED
+     - RO
+     - 0
+     - nodes of aborted frames
+   * - 0x019
+     - SPOTS_OUT_OF_RANGE
+     - RO
+     - 0
+     - node updates skipped for abs(z) above 4,095
+   * - 0x020 + 2k
+     - BURST_CYCLES k
+     - RO
+     - 0
+     - cluster k: sum over bursts of the cycles from the first to the last retirement
+   * - 0x021 + 2k
+     - BURST_RETIRES k
+     - RO
+     - 0
+     - cluster k: sum over bursts of the retirements less one
+   * - 0x040
+     - CS_INDEX
+     - RW
+     - 0
+     - bits 10:0, node index n = 41 r + c for the correction-store window
+   * - 0x041
+     - CS_LO
+     - RW
+     - 0
+     - {b, a'} of node CS_INDEX
+   * - 0x042
+     - CS_HI
+     - RW
+     - 0
+     - {e, c} of node CS_INDEX
+   * - 0x800 + 2i
+     - DOT_LO i
+     - RW
+     - undefined
+     - dot entry i, position: x [9:0], y [24:16]
+   * - 0x801 + 2i
+     - DOT_HI i
+     - RW
+     - undefined
+     - dot entry i, spot depth [15:0], spot confidence [19:16]
+
+Counters are 32 bits and wrap. BURST registers of clusters that do not exist read 0. The testbench computes node_cycles as the sum of BURST_CYCLES over the sum of BURST_RETIRES, rounded up.
+
+A write to CS_LO or DOT_LO is held in the register port. The write to CS_HI or DOT_HI then writes the whole 64-bit word, the held low half with the new high half, in one memory write. A read of either half reads the word from the memory.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Meeting
+     - Outcome
+   * - Register write of a correction word and a solver write of the same node
+     - both are whole-word writes, so the later one stands in full. Which is later is free: it follows the arbitration order in the cycle they meet (the solver before the register port). No mix of the two words is ever stored.
+   * - Spot-depth write and a calibration write (DOT_HI) to the same dot entry
+     - the spot stream's write reads the word, merges the high half and writes it back while holding the macro, so the register write lands before the read or after the write. The stored word is either the calibration word with the new spot depth merged in, or the calibration word alone if it came last.
+   * - Register access to the dot table during a flood frame
+     - allowed. The sampler has priority, so the acknowledge is delayed. A dot entry changed before the sampler reaches it is sampled with the new entry.
+   * - Register access to the correction store during a frame
+     - allowed, with the apply lane and the solvers first. A coefficient written by the register port is used from the next pixel that reads that node.
+   * - Spot stream during a flood frame
+     - held off: ``spot_tready`` stays low until the frame's last pixel.
+   * - DOT_COUNT or LAMBDA changed mid-frame
+     - taken at once: DOT_COUNT by the sampler at its next dot, LAMBDA and PIVOT_MIN by the next node to start its solve.

@@ -1,0 +1,222 @@
+Vyatka-DFU specification
+========================
+
+Vyatka-DFU is the flood-and-spot depth fusion unit of a time-of-flight camera path. The sensor alternates dot and flood illumination. During each flood frame the block samples the flood depth around up to 1,024 calibrated dot positions, compares each sample with the spot depth that the preceding dot frame measured there, and accumulates the weighted residuals into the normal equations of a 41 x 31 grid of nodes at a 16-pixel pitch. Each node's regularized 4 x 4 system is solved in FP32 by LDL^T, and the four coefficients of every node correct the next flood frame pixel by pixel.
+
+The block is one flat ASAP7 level, ``vyatka_dfu``, closed at 1.2 GHz in an L-shaped outline. The top parameter ``CLUSTERS`` (default 2, range 1 to 3) sets the number of solver clusters. The frame is fixed at 640 x 480 pixels, which the node grid covers exactly (node columns at x = 0, 16, ..., 640 and rows at y = 0, 16, ..., 480).
+
+Ports, registers and the register-port protocol are specified in the interface document (doc/interface.rst is its source). This document gives the function, the arithmetic, the timing plan and the physical plan.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   flood_* --> skid --> pixel front --+--> apply lane --> FIFO --> slice --> depth_*
+                                       |        ^
+                                       |        | coefficients
+                                       v        |
+   spot_* --> skid --> dot table --> spot sampler --> spot FIFO --> accumulator
+                                                                     |  moment banks
+                                                                     v
+                                  correction store <-- solver clusters <-- band manager
+
+A flood pixel is taken from the input skid buffer only when the apply lane and the spot sampler can both accept it, and it is given to both in the same cycle. The apply lane corrects the pixel with the coefficients left by the previous flood frame, while the sampler, accumulator and solvers build the coefficients for the next one.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+     - Domain
+   * - ``core_clk``
+     - 833 ps (1.2 GHz)
+     - 10 ns
+     - every unit but the register port's own side
+   * - ``reg_clk``
+     - 5 ns (200 MHz)
+     - 10 ns
+     - register port, asynchronous to ``core_clk``
+
+In ``func`` mode ``scan_en`` is 0. In ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz from the tester, in phase. Timing is closed at SS (0.63 V, 100 C) and FF with 5% OCV on cells and nets and 10% on the SRAM instances, whose views are typical only.
+
+Each domain has its own active-low reset input, ``core_rst_n`` and ``reg_rst_n``. Each is synchronized in its own domain by a two-flop synchronizer and used as a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. Reset behaviour, the minimum length of each reset and what an access meets during a reset are given in the interface document.
+
+Frame rules
+-----------
+
+The block counts pixel positions itself. The column x runs from 0 to 639 and the row y from 0 to 479, and the pixel after (639, 479) is at (0, 0). ``flood_tuser`` marks the start of a frame and ``flood_tlast`` the end of a line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Behaviour
+   * - ``tuser`` on a pixel while the counter is not at (0, 0)
+     - the pixel is taken as (0, 0) of a new frame. The previous frame was short: a format error is counted and that frame's fit is aborted
+   * - pixel at (0, 0) without ``tuser``
+     - the pixel still starts a frame, and a format error is counted
+   * - ``tlast`` at x other than 639, or no ``tlast`` at x = 639
+     - a format error is counted, the fit of the current frame is aborted, and positions keep following the counter
+
+An aborted fit stores no further node of that frame, so every node not yet solved keeps its previous coefficients. Pixels are still corrected and passed on, with ``tuser`` and ``tlast`` copied from the input.
+
+Spot sampler
+------------
+
+The dot table holds 1,024 entries of 64 bits. The low half holds the calibrated position (x in bits 9:0, y in bits 24:16), written through the register port. The high half holds the spot depth (bits 47:32) and the spot confidence (bits 51:48), written from the spot stream in table order. ``DOT_COUNT`` entries are active, and they must be in raster order.
+
+For each active dot the sampler forms the confidence-weighted mean of the 3 x 3 flood pixels around the dot when the window is complete, at pixel (x + 1, y + 1):
+
+.. math::
+
+   m = \mathrm{RNE}\left(\frac{\sum c_i d_i}{\sum c_i}\right)
+
+where c is the 4-bit pixel confidence, d the pixel depth, and RNE rounds to the nearest integer with ties to even. The residual is r = s - m, with s the spot depth, and the spot weight is w = (k * sum(c_i) + 8) >> 4, with k the spot confidence, so w lies in 0 to 127.
+
+A dot is dropped, counted in ``SPOTS_DROPPED`` and never reaches the accumulator when any of these holds: sum(c_i) = 0, k = 0, w = 0, |r| > 4095 (about 1 m, an outlier rather than a multipath error), the entry is not after the previous one in raster order, or the position is outside x 1 to 638 and y 1 to 478.
+
+Spot accumulator
+----------------
+
+Each accepted spot updates its support nodes, the up to 16 nodes with nx = floor(x/16) - 1 to floor(x/16) + 2 and ny alike, that lie on the grid. The node offsets U = x - 16 nx and V = y - 16 ny lie in -32 to 31 pixels. The cubic B-spline weight is tabulated as B8(t) = round(256 B(|t|/16)), with B(s) = (4 - 6 s^2 + 3 s^3)/6 for s < 1 and (2 - s)^3/6 for 1 <= s < 2, so B8(0) = 171 and B8(32) = 0. The combined weight of a spot at a node is
+
+.. math::
+
+   W = (w \cdot B8(U) \cdot B8(V) + 8192) \gg 14
+
+which lies in 0 to 227. With z = m - ref, where ref is the node's reference depth, a node is updated only when W is not zero and |z| <= 4095. A node's reference is the flood mean of the first spot that updates it, so that spot has z = 0. Zero-weight dots therefore never count towards the six-spot rule and never set a reference, and a dot exactly two pitches from a node leaves that node untouched. A node skipped for |z| > 4095 is counted in ``SPOTS_OUT_OF_RANGE``.
+
+The node word is 512 bits across the four moment banks, sixteen 32-bit fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Content
+     - Shift s
+     - Per-spot bound after shift
+   * - 0
+     - sum W
+     - 0
+     - 227
+   * - 1, 2
+     - sum W U, sum W V
+     - 0
+     - 7,264
+   * - 3
+     - sum W z
+     - 0
+     - 929,565
+   * - 4, 5, 7
+     - sum W U U, sum W U V, sum W V V
+     - 0
+     - 232,448
+   * - 6, 8
+     - sum W U z, sum W V z
+     - 4
+     - 1,859,130
+   * - 9
+     - sum W z z
+     - 11
+     - 1,858,676
+   * - 10
+     - sum W r
+     - 0
+     - 929,565
+   * - 11, 12
+     - sum W U r, sum W V r
+     - 4
+     - 1,859,130
+   * - 13
+     - sum W z r
+     - 11
+     - 1,858,676
+   * - 14
+     - spot count in bits 15:0 (saturating), saturated flag in bit 31
+     -
+     -
+   * - 15
+     - reference depth in bits 15:0, valid in bit 16
+     -
+     -
+
+Each product keeps z and r at full resolution and is scaled before accumulation by its own shift, rounding to nearest with ties towards plus infinity ((p + 2^(s-1)) >> s, arithmetic). The largest per-spot term is 227 x 32 x 4095 / 16 = 1,859,130, so 1,024 spots at full weight on one node sum to at most 1,903,749,120, below 2^31 = 2,147,483,648. Every field therefore fits in 31 bits for a whole frame, and the saturating adds and the saturated flag are a guard that no frame of the stated format reaches. A node whose spots lie within 30 mm of its reference (|z| <= 120) still has sum W z z of up to 227 x 14,400 / 2,048 = 1,596 per spot, so the depth term is fitted on surfaces with small relief.
+
+The fields are in these units: U and V in pixels, z and r in 0.25 mm. The solver undoes the shifts exactly when it converts a field to FP32.
+
+Band manager
+------------
+
+The moment banks hold a rolling band of six node rows, node (r, c) at address (r mod 6) x 41 + c, 246 of the 256 words. A spot at row y reaches node rows up to floor(y/16) + 2, so node row r is complete once every dot with y <= 16 r + 31 has been accumulated. The sampler reports the rows whose dots it has finished, and the band manager then waits for its FIFO and pipeline to hold no older spot. At the end of a frame every remaining row is complete. Complete nodes are handed to the clusters in row-major order. Each load reads the node's word and then writes zero to it, so the slot is clear for reuse, and loads take priority over the accumulator. After a core reset a start-up sweep clears all 256 words of every bank.
+
+Solver cluster
+--------------
+
+Each cluster holds a 48-entry, 32-bit register file with eight read and four write ports, a bypass network, an FP32 fused multiply-add, an add-compare unit, a reciprocal seed unit, the moment loader, the coefficient store and a sequencer that runs one fixed schedule. A cluster retires a node every 48 cycles.
+
+Arithmetic
+~~~~~~~~~~
+
+FP32 operations round to nearest even. Subnormal inputs read as zero of the same sign, and a result whose magnitude after rounding is below 2^-126 becomes zero with the sign of the exact result. Overflow gives infinity, every NaN result is 0x7FC00000, and an exact zero sum is +0 unless both addends are -0. The fused multiply-add rounds once. The reciprocal of d takes an 8-bit seed from the top eight fraction bits i of d,
+
+.. math::
+
+   T[i] = \min\left(255, \left\lfloor \frac{256 (511 - 2i)}{513 + 2i} + \frac{1}{2} \right\rfloor\right)
+
+as y0 = 2^(126 - e) (1 + T[i]/256) for unbiased exponent e, and then one Newton step on the multiply-add, e0 = 1 - d y0 and y1 = y0 + y0 e0. The seed's relative error is below 2^-9 and the step's below 2^-17.
+
+Solve
+~~~~~
+
+The loader converts field k of the node word to FP32 (round to nearest even) and multiplies it by 2^s exactly. With the basis [1, U, V, z], the system is A x = b, A the symmetric matrix of fields 0 to 9 and b the vector of fields 10 to 13. The register LAMBDA (default 64.0) is added to every diagonal entry. The factorization takes the pivots in order 0 to 3. Each pivot is compared with PIVOT_MIN (default 1.0), and its reciprocal comes from the seed and the Newton step. Forward substitution, the diagonal scaling and back substitution follow, and the reference depth is folded into the constant term, a' = a - e ref, so the apply lane works on plain depth. The exact operation list, 44 multiply-adds, 4 additions, 4 comparisons and 4 seeds, is kept in the model folder as the single source for the reference model and the schedule generator.
+
+Coefficients
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Coefficient
+     - Meaning
+     - Format
+   * - a'
+     - offset in 0.25 mm
+     - signed 16-bit, 2 fraction bits
+   * - b, c
+     - slope in 0.25 mm per pixel
+     - signed 16-bit, 10 fraction bits
+   * - e
+     - depth gain
+     - signed 16-bit, 15 fraction bits
+
+Each is converted by rounding to nearest even and saturating. The correction word of a node is {e, c, b, a'} with a' in bits 15:0.
+
+A node keeps its previous coefficients, and the matching counter moves, when its fit was aborted (``NODES_ABORTED``), it has fewer than six spots (``NODES_SPARSE``), any of its moments saturated (``NODES_SATURATED``), or a pivot was below PIVOT_MIN or not a number (``NODES_PIVOT``), in that order of priority. It also keeps them when CONTROL.update_enable is 0.
+
+Correction store and apply lane
+-------------------------------
+
+The correction store holds the word of node n = 41 r + c in five 256 x 64 macros. It serves the apply lane first, then the clusters' coefficient writes, then the register port. After a core reset a start-up sweep writes zero to every word, so coefficients start at zero and depth passes through unchanged.
+
+For pixel (x, y) with depth d, the lane evaluates the fits of the four surrounding nodes (nx0 + i, ny0 + j), with nx0 = x >> 4, ny0 = y >> 4 and i, j in {0, 1}, at U = x - 16 (nx0 + i) and V = y - 16 (ny0 + j):
+
+.. math::
+
+   f_k = 2^{13} a'_k + 2^5 b_k U + 2^5 c_k V + e_k d
+
+in units of 2^-15 x 0.25 mm. With fx = x & 15 and fy = y & 15 the bilinear weights are (16 - fx)(16 - fy), fx (16 - fy), (16 - fx) fy and fx fy, and F is the weighted sum. The corrected depth is d + RNE(F / 2^23), clamped to 0 to 65535. Amplitude and confidence pass through unchanged.
+
+Frame order
+-----------
+
+A dot frame's spot depths arrive on the spot stream and are written into the dot table. ``spot_tready`` is low from a flood frame's first pixel to its last, so the table is stable while a frame samples it. The following flood frame streams through the apply lane and the sampler in lockstep. Node row r is rewritten by the solvers only after the pixel stream has passed row 16 r + 32, and the apply lane last reads row r at pixel row 16 r + 15, so a frame is always corrected with the coefficients of the previous one.
+
+Test and clock gating
+---------------------
+
+Full scan uses 16 chains of equal length (within one flop), stitched by placement. The scan flop is ``SDFHx*``, whose inverted output the chains allow for. ``reg_clk`` flops sit at the end of their chains behind a lockup latch, and no chain ends on a synchronizer's first stage. Clock gates are ``ICGx*`` cells behind the ``clock_gate`` wrapper with their test enable on ``scan_en``. They gate the register-file entries, the execution pipelines, the accumulator pipeline and the sampler window. SRAMs, clock gates and synchronizers are instantiated only through wrappers.
