@@ -175,7 +175,7 @@ Addresses are word addresses. Unmapped addresses read 0, ignore writes and are a
      - LAMBDA
      - RW
      - 0x42800000
-     - FP32 regularization added to every diagonal entry (64.0)
+     - FP32 regularization added to the U, V and z diagonal entries (64.0)
    * - 0x006
      - PIVOT_MIN
      - RW
@@ -230,7 +230,7 @@ Addresses are word addresses. Unmapped addresses read 0, ignore writes and are a
      - SPOTS_OUT_OF_RANGE
      - RO
      - 0
-     - node updates skipped for abs(z) above 4,095
+     - node updates skipped for abs(z) above 1,023
    * - 0x020 + 2k
      - BURST_CYCLES k
      - RO

@@ -78,7 +78,7 @@ For each active dot the sampler forms the confidence-weighted mean of the 3 x 3 
 
 where c is the 4-bit pixel confidence, d the pixel depth, and RNE rounds to the nearest integer with ties to even. The residual is r = s - m, with s the spot depth, and the spot weight is w = (k * sum(c_i) + 8) >> 4, with k the spot confidence, so w lies in 0 to 127.
 
-A dot is dropped, counted in ``SPOTS_DROPPED`` and never reaches the accumulator when any of these holds: sum(c_i) = 0, k = 0, w = 0, |r| > 4095 (about 1 m, an outlier rather than a multipath error), the entry is not after the previous one in raster order, or the position is outside x 1 to 638 and y 1 to 478.
+A dot is dropped, counted in ``SPOTS_DROPPED`` and never reaches the accumulator when any of these holds: sum(c_i) = 0, k = 0, w = 0, |r| > 1023 (about 256 mm, an outlier rather than a multipath error), the entry is not after the previous one in raster order, or the position is outside x 1 to 638 and y 1 to 478.
 
 Spot accumulator
 ----------------
@@ -89,7 +89,7 @@ Each accepted spot updates its support nodes, the up to 16 nodes with nx = floor
 
    W = (w \cdot B8(U) \cdot B8(V) + 8192) \gg 14
 
-which lies in 0 to 227. With z = m - ref, where ref is the node's reference depth, a node is updated only when W is not zero and |z| <= 4095. A node's reference is the flood mean of the first spot that updates it, so that spot has z = 0. Zero-weight dots therefore never count towards the six-spot rule and never set a reference, and a dot exactly two pitches from a node leaves that node untouched. A node skipped for |z| > 4095 is counted in ``SPOTS_OUT_OF_RANGE``.
+which lies in 0 to 227. With z = m - ref, where ref is the node's reference depth, a node is updated only when W is not zero and |z| <= 1023, so a spot more than 256 mm from the node's reference (across a depth edge) does not join that node's fit. A node's reference is the flood mean of the first spot that updates it, so that spot has z = 0. Zero-weight dots therefore never count towards the six-spot rule and never set a reference, and a dot exactly two pitches from a node leaves that node untouched. A node skipped for |z| > 1023 is counted in ``SPOTS_OUT_OF_RANGE``.
 
 The node word is 512 bits across the four moment banks, sixteen 32-bit fields:
 
@@ -111,31 +111,31 @@ The node word is 512 bits across the four moment banks, sixteen 32-bit fields:
    * - 3
      - sum W z
      - 0
-     - 929,565
+     - 232,221
    * - 4, 5, 7
      - sum W U U, sum W U V, sum W V V
      - 0
      - 232,448
    * - 6, 8
      - sum W U z, sum W V z
-     - 4
-     - 1,859,130
+     - 2
+     - 1,857,768
    * - 9
      - sum W z z
-     - 11
-     - 1,858,676
+     - 7
+     - 1,855,954
    * - 10
      - sum W r
      - 0
-     - 929,565
+     - 232,221
    * - 11, 12
      - sum W U r, sum W V r
-     - 4
-     - 1,859,130
+     - 2
+     - 1,857,768
    * - 13
      - sum W z r
-     - 11
-     - 1,858,676
+     - 7
+     - 1,855,954
    * - 14
      - spot count in bits 15:0 (saturating), saturated flag in bit 31
      -
@@ -145,7 +145,7 @@ The node word is 512 bits across the four moment banks, sixteen 32-bit fields:
      -
      -
 
-Each product keeps z and r at full resolution and is scaled before accumulation by its own shift, rounding to nearest with ties towards plus infinity ((p + 2^(s-1)) >> s, arithmetic). The largest per-spot term is 227 x 32 x 4095 / 16 = 1,859,130, so 1,024 spots at full weight on one node sum to at most 1,903,749,120, below 2^31 = 2,147,483,648. Every field therefore fits in 31 bits for a whole frame, and the saturating adds and the saturated flag are a guard that no frame of the stated format reaches. A node whose spots lie within 30 mm of its reference (|z| <= 120) still has sum W z z of up to 227 x 14,400 / 2,048 = 1,596 per spot, so the depth term is fitted on surfaces with small relief.
+Each product keeps z and r at full resolution and is scaled before accumulation by its own shift, rounding to nearest with ties towards plus infinity ((p + 2^(s-1)) >> s, arithmetic). The largest per-spot term is 227 x 32 x 1023 / 4 = 1,857,768, so 1,024 spots at full weight on one node sum to at most 1,902,354,432, below 2^31 = 2,147,483,648. Every field therefore fits in 31 bits for a whole frame, and the saturating adds and the saturated flag are a guard that no frame of the stated format reaches. The shift of 7 on the z z and z r terms is the least that keeps the bound. A coarser one (11, for |z| up to 4095) rounds the z z term of a spot 30 units from its reference with weight 30 to 13, an error of several percent, and the reference model showed the gain term then drifting by a median of 0.028 on a surface with 30 mm of relief.
 
 The fields are in these units: U and V in pixels, z and r in 0.25 mm. The solver undoes the shifts exactly when it converts a field to FP32.
 
@@ -168,12 +168,12 @@ FP32 operations round to nearest even. Subnormal inputs read as zero of the same
 
    T[i] = \min\left(255, \left\lfloor \frac{256 (511 - 2i)}{513 + 2i} + \frac{1}{2} \right\rfloor\right)
 
-as y0 = 2^(126 - e) (1 + T[i]/256) for unbiased exponent e, and then one Newton step on the multiply-add, e0 = 1 - d y0 and y1 = y0 + y0 e0. The seed's relative error is below 2^-9 and the step's below 2^-17.
+as y0 = 2^(126 - e) (1 + T[i]/256) for unbiased exponent e, and then one Newton step on the multiply-add, e0 = 1 - d y0 and y1 = y0 + y0 e0. The seed's relative error is at most 2^-8.4 and, after the step, 2^-16.8, from an evaluation of every table entry at the ends and middle of its interval.
 
 Solve
 ~~~~~
 
-The loader converts field k of the node word to FP32 (round to nearest even) and multiplies it by 2^s exactly. With the basis [1, U, V, z], the system is A x = b, A the symmetric matrix of fields 0 to 9 and b the vector of fields 10 to 13. The register LAMBDA (default 64.0) is added to every diagonal entry. The factorization takes the pivots in order 0 to 3. Each pivot is compared with PIVOT_MIN (default 1.0), and its reciprocal comes from the seed and the Newton step. Forward substitution, the diagonal scaling and back substitution follow, and the reference depth is folded into the constant term, a' = a - e ref, so the apply lane works on plain depth. The exact operation list, 44 multiply-adds, 4 additions, 4 comparisons and 4 seeds, is kept in the model folder as the single source for the reference model and the schedule generator.
+The loader converts field k of the node word to FP32 (round to nearest even) and multiplies it by 2^s exactly. With the basis [1, U, V, z], the system is A x = b, A the symmetric matrix of fields 0 to 9 and b the vector of fields 10 to 13. The register LAMBDA (default 64.0) is added to the diagonal entries of U, V and z. The offset's entry is left alone, because a shrunken offset would be taken up by the gain term through the mean of z. The factorization takes the pivots in order 0 to 3. Each pivot is compared with PIVOT_MIN (default 1.0), and its reciprocal comes from the seed and the Newton step. Forward substitution, the diagonal scaling and back substitution follow, and the reference depth is folded into the constant term, a' = a - e ref, so the apply lane works on plain depth. The exact operation list, 44 multiply-adds, 3 additions, 4 comparisons and 4 seeds, is kept in the model folder as the single source for the reference model and the schedule generator.
 
 Coefficients
 ~~~~~~~~~~~~
