@@ -287,7 +287,7 @@ Where requests meet
    * - Register access to the dot table during a flood frame
      - allowed. The sampler has priority, so the acknowledge is delayed. A dot entry changed before the sampler reaches it is sampled with the new entry.
    * - Register access to the correction store during a frame
-     - allowed, with the apply lane and the solvers first. A coefficient written by the register port is used from the next pixel that reads that node.
+     - allowed, with the apply lane and the solvers first. The apply lane fetches node columns ahead of the pixels, so a coefficient written by the register port is used by every pixel whose node column is fetched after the write, and at the latest from the second line after the write.
    * - Spot stream during a flood frame
      - held off: ``spot_tready`` stays low until the frame's last pixel.
    * - DOT_COUNT or LAMBDA changed mid-frame
