@@ -157,7 +157,16 @@ The moment banks hold a rolling band of six node rows, node (r, c) at address (r
 Solver cluster
 --------------
 
-Each cluster holds a 48-entry, 32-bit register file with eight read and four write ports, a bypass network, an FP32 fused multiply-add, an add-compare unit, a reciprocal seed unit, the moment loader, the coefficient store and a sequencer that runs one fixed schedule. A cluster retires a node every 48 cycles.
+Each cluster holds a 48-entry, 32-bit register file with eight read and four write ports, an FP32 fused multiply-add, an add-compare unit, a reciprocal seed unit, the moment loader, the coefficient store and a sequencer that runs one fixed schedule. A cluster retires a node every 48 cycles.
+
+Schedule
+~~~~~~~~
+
+An operation reads its operands in cycle t into operand flops at the end of t, the unit takes them in t + 1, and its result is written into the register file at the end of t + L - 1, where L is 6 for the multiply-add, 4 for the addition and comparison and 3 for the seed. A dependent operation reads in t + L at the earliest, so a dependent multiply-add issues six cycles after its producer's operand read. The write lands in the entry one cycle before that read, so no forwarding is needed, and the read path is the 48:1 multiplexer and a select that can force a constant (0, 1, LAMBDA or PIVOT_MIN) into the operand flop. This select is the only logic between the register file and the operand flops of the multiply-add, the add-compare unit and the seed unit.
+
+The solve of one node is longer than 48 cycles, so the schedule keeps up to three nodes in flight and gives each its own 16 registers, register = 16 x slot + local index, with the slot rotating from node to node. The schedule is a modulo schedule at an interval of 48, generated from the operation list by scripts/solver_schedule.py into a ROM indexed by the cycle within the interval. The multiply-add issues in 44 of the 48 cycles. Per interval the other units issue 3 additions, 4 comparisons, 4 seeds, 15 loader writes and 4 store reads. A node retires in its cycle 118, at most 14 of its 16 registers are live at once, and its coefficient word is in the output buffer 119 cycles after its start.
+
+A node starts only at an interval boundary. If the prefetch buffer is empty there, that slot runs empty, so the sequencer never waits on a memory within a burst. A kept node whose coefficient word finds the one-entry buffer still full freezes the whole cluster until the word is taken, which loses nothing and never happens while the correction store answers within 47 cycles (its bound is CLUSTERS + 4). LAMBDA and PIVOT_MIN are captured at each node's start.
 
 Arithmetic
 ~~~~~~~~~~
