@@ -174,8 +174,8 @@ Addresses are word addresses. Unmapped addresses read 0, ignore writes and are a
    * - 0x005
      - LAMBDA
      - RW
-     - 0x42800000
-     - FP32 regularization added to the U, V and z diagonal entries (64.0)
+     - 0x44800000
+     - FP32 regularization added to the U, V and z diagonal entries (1024.0)
    * - 0x006
      - PIVOT_MIN
      - RW
@@ -285,9 +285,13 @@ Where requests meet
    * - Spot-depth write and a calibration write (DOT_HI) to the same dot entry
      - the spot stream's write reads the word, merges the high half and writes it back while holding the macro, so the register write lands before the read or after the write. The stored word is either the calibration word with the new spot depth merged in, or the calibration word alone if it came last.
    * - Register access to the dot table during a flood frame
-     - allowed. The sampler has priority, so the acknowledge is delayed. A dot entry changed before the sampler reaches it is sampled with the new entry.
+     - allowed. The sampler has priority, so the acknowledge is delayed.
    * - Register access to the correction store during a frame
-     - allowed, with the apply lane and the solvers first. The apply lane fetches node columns ahead of the pixels, so a coefficient written by the register port is used by every pixel whose node column is fetched after the write, and at the latest from the second line after the write.
+     - allowed, with the apply lane and the solvers first. A coefficient written between frames is used from the next frame's first pixel, because the apply lane fetches a frame's first nodes again when the frame starts. Within a frame the lane fetches node columns ahead of the pixels, so a coefficient written then is used by every pixel whose node column is fetched after the write, and at the latest from the second line after the write.
+   * - Register read of a correction word's two halves while the solvers run
+     - each half is read from the memory by its own access, so a solver write to that node between the two reads gives halves of two different words. A consistent word is read between frames or with CONTROL.update_enable at 0.
+   * - Register write to the dot table during a flood frame
+     - the sampler reads up to five entries ahead of the pixels, so a write to one of those entries may or may not be seen by that frame. Calibration writes belong between frames.
    * - Spot stream during a flood frame
      - held off: ``spot_tready`` stays low until the frame's last pixel.
    * - DOT_COUNT or LAMBDA changed mid-frame

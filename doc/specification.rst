@@ -182,7 +182,7 @@ as y0 = 2^(126 - e) (1 + T[i]/256) for unbiased exponent e, and then one Newton 
 Solve
 ~~~~~
 
-The loader converts field k of the node word to FP32 (round to nearest even) and multiplies it by 2^s exactly. With the basis [1, U, V, z], the system is A x = b, A the symmetric matrix of fields 0 to 9 and b the vector of fields 10 to 13. The register LAMBDA (default 64.0) is added to the diagonal entries of U, V and z. The offset's entry is left alone, because a shrunken offset would be taken up by the gain term through the mean of z. The factorization takes the pivots in order 0 to 3. Each pivot is compared with PIVOT_MIN (default 1.0), and its reciprocal comes from the seed and the Newton step. Forward substitution, the diagonal scaling and back substitution follow, and the reference depth is folded into the constant term, a' = a - e ref, so the apply lane works on plain depth. The exact operation list, 44 multiply-adds, 3 additions, 4 comparisons and 4 seeds, is kept in the model folder as the single source for the reference model and the schedule generator.
+The loader converts field k of the node word to FP32 (round to nearest even) and multiplies it by 2^s exactly. With the basis [1, U, V, z], the system is A x = b, A the symmetric matrix of fields 0 to 9 and b the vector of fields 10 to 13. The register LAMBDA (default 1024.0) is added to the diagonal entries of U, V and z. The offset's entry is left alone, because a shrunken offset would be taken up by the gain term through the mean of z. On a flat wall the gain term is barely observable, and the reference model showed that a LAMBDA of 64 let e reach about 1, so that a' = a - e ref saturated and the correction at 4 m had an rms error of 3,449 units. With 1024 every test scene came out at about 1.6 units rms and every node with six spots was stored. The factorization takes the pivots in order 0 to 3. Each pivot is compared with PIVOT_MIN (default 1.0), and its reciprocal comes from the seed and the Newton step. Forward substitution, the diagonal scaling and back substitution follow, and the reference depth is folded into the constant term, a' = a - e ref, so the apply lane works on plain depth. The exact operation list, 44 multiply-adds, 3 additions, 4 comparisons and 4 seeds, is kept in the model folder as the single source for the reference model and the schedule generator.
 
 Coefficients
 ~~~~~~~~~~~~

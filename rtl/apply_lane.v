@@ -60,7 +60,8 @@ module apply_lane (
     end
   end
 
-  assign jump = pix_valid & ((pix_x != expected_x) | (pix_y != expected_y));
+  // every frame start refetches its first nodes as well, so coefficients written between frames are used
+  assign jump = pix_valid & ((pix_x != expected_x) | (pix_y != expected_y) | ((pix_x == 10'd0) & (pix_y == 9'd0)));
 
   always @(posedge clk) begin
     if (rst) begin
@@ -86,7 +87,7 @@ module apply_lane (
     held_jump <= jump;
   end
 
-  // a pixel off the expected position refetches its nodes, held here meanwhile
+  // a pixel off the expected position or at a frame start refetches its nodes, held here meanwhile
   reg  restart;
   reg  priming;
   wire head_ready;

@@ -16,37 +16,38 @@ module apply_output_fifo (
   output wire        out_last
 );
 
-  localparam DEPTH = 8;
+  localparam DEPTH = 16;
 
-  reg [2:0] write_pointer;
-  reg [2:0] read_pointer;
-  reg [3:0] count;
-  reg [3:0] credits;
+  reg [3:0] write_pointer;
+  reg [3:0] read_pointer;
+  reg [4:0] count;
+  reg [4:0] credits;
 
   wire pop;
-  wire [3:0] credits_after;
+  wire [4:0] credits_after;
 
   assign pop = out_valid & out_ready;
-  assign out_valid = count != 4'd0;
+  assign out_valid = count != 5'd0;
 
-  // credits count the pixels in the pipeline as well as the entries, which keeps a write from finding the fifo full
-  assign credits_after = credits - {3'd0, accept} + {3'd0, pop};
-  assign credit_next = credits_after != 4'd0;
+  // credits count the pixels in the pipeline as well as the entries, which keeps a write from finding the fifo full.
+  // one credit stays in reserve for the pixel that the pixel front takes in the cycle before it reaches the lane.
+  assign credits_after = credits - {4'd0, accept} + {4'd0, pop};
+  assign credit_next = credits_after > 5'd1;
 
   always @(posedge clk) begin
     if (rst) begin
       credits <= DEPTH;
-      count <= 4'd0;
-      write_pointer <= 3'd0;
-      read_pointer <= 3'd0;
+      count <= 5'd0;
+      write_pointer <= 4'd0;
+      read_pointer <= 4'd0;
     end else begin
       credits <= credits_after;
-      count <= count + {3'd0, write_valid} - {3'd0, pop};
+      count <= count + {4'd0, write_valid} - {4'd0, pop};
       if (write_valid) begin
-        write_pointer <= write_pointer + 3'd1;
+        write_pointer <= write_pointer + 4'd1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 3'd1;
+        read_pointer <= read_pointer + 4'd1;
       end
     end
   end
