@@ -187,7 +187,7 @@ module reg_port_tb;
   localparam logic [11:0] CS_HI_ADDR       = 12'h042;
   localparam logic [11:0] DOT_ADDR         = 12'h800;
   localparam logic [31:0] ID_VALUE         = 32'h56444655;
-  localparam logic [31:0] LAMBDA_RESET     = 32'h42800000;
+  localparam logic [31:0] LAMBDA_RESET     = 32'h44800000;
   localparam logic [31:0] PIVOT_MIN_RESET  = 32'h3F800000;
 
   // clocks, with a random phase between them

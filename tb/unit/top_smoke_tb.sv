@@ -28,7 +28,7 @@ module top_smoke_tb;
   localparam logic [11:0] CS_HI_ADDR         = 12'h042;
   localparam logic [11:0] DOT_ADDR           = 12'h800;
   localparam logic [31:0] ID_VALUE           = 32'h56444655;
-  localparam logic [31:0] LAMBDA_RESET       = 32'h42800000;
+  localparam logic [31:0] LAMBDA_RESET       = 32'h44800000;
 
   // clocks
   logic core_clk = 1'b0;
