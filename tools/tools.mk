@@ -1,0 +1,24 @@
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+# synthesis: gatesyn runs a Tcl script, and takes its settings from the environment
+SYNTH = $(SYNTH_TOOL) tools/synth.tcl
+SYNTH_EFFORT ?= medium
+
+# layout: laypnr runs the OpenROAD scripts in flow/ as written
+PNR = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
+PNR_LOG = -log
+
+# open OpenROAD, for pictures and the scripts' portability check
+VIEW = openroad -exit -no_splash -threads $(THREADS)
+
+# simulation and equivalence
+SIM = $(SIM_TOOL) sim
+EQUIV = $(EQUIV_TOOL) --config
+
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
+
+# laypnr's own congestion estimate at the end of placement
+PLACE_HOOK = tools/congestion.tcl
