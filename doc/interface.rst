@@ -296,3 +296,34 @@ Where requests meet
      - held off: ``spot_tready`` stays low until the frame's last pixel.
    * - DOT_COUNT or LAMBDA changed mid-frame
      - taken at once: DOT_COUNT by the sampler at its next dot, LAMBDA and PIVOT_MIN by the next node to start its solve.
+
+Resets
+------
+
+Each reset input is synchronized by two flops in its own domain and then acts as a synchronous reset. The core reset takes effect three ``core_clk`` edges after ``core_rst_n`` falls (two synchronizer flops and one fan-out register) and ends three edges after it rises. The register-port reset takes effect and ends two ``reg_clk`` edges after its input changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``core_rst_n`` alone
+     - 2 ``core_clk`` cycles
+     - clears every control flop of the core, the core side of the register crossing, the core registers and counters, the LO holding registers and CS_INDEX. Data in flight is lost. The start-up sweep then zeroes the correction store and the moment banks in 256 cycles. ``flood_tready`` and ``spot_tready`` are low and ``depth_tvalid`` is low from the first cycle of the reset until one cycle after the sweep. A register-port access to a core register or memory waits, with ``reg_ack`` withheld, and is performed on the reset state after the sweep. ID answers throughout.
+   * - ``reg_rst_n`` alone
+     - 5 ``reg_clk`` cycles
+     - clears the register port. The master must drop ``reg_req``. An access that had already crossed is completed by the core without an acknowledge. A new access may start in the first cycle after the reset ends.
+   * - both
+     - each its own
+     - as each alone. The access is abandoned and the core is reset.
+
+The register-port length follows from the crossing. While ``reg_rst_n`` is low the request is withdrawn. The core sees the request fall within three ``core_clk`` edges (2.5 ns) and drops its acknowledge one edge later (3.3 ns in all). An acknowledge raised just before that reaches the register side within three ``reg_clk`` edges (15 ns). The register side must stay in reset for ceil(18.3 / 5) = 4 cycles, and the synchronizer turns an input of N cycles into at least N - 1 cycles of reset, which gives 5. With other clock periods the rule is 1 + 3 + ceil(4 Tcore / Treg) ``reg_clk`` cycles, 8 with both clocks at 100 MHz. The core needs no flush term, because every control flop of the core clears in one cycle of reset and the datapath pipelines carry no state of their own. Two cycles of ``core_rst_n`` always hold one clean edge, which gives at least one cycle of reset.
+
+If a core reset cuts the acknowledge of an access before the register side has seen it (a window of about one ``reg_clk`` cycle), the access is performed a second time after the sweep. A repeated CS_HI or DOT_HI write then commits its high half with the cleared low holding register, so an access pair that a core reset met must be repeated from its low half.
+
+Interrupt
+---------
+
+``reg_irq`` is high while any STATUS bit whose IRQ_ENABLE bit is set is 1. It follows a status change within two ``core_clk`` and three ``reg_clk`` cycles. A write of 1 to a STATUS bit clears it, and an event in the same cycle as the clear leaves the bit set.

@@ -149,6 +149,19 @@ Each product keeps z and r at full resolution and is scaled before accumulation 
 
 The fields are in these units: U and V in pixels, z and r in 0.25 mm. The solver undoes the shifts exactly when it converts a field to FP32.
 
+Supported dot layout
+~~~~~~~~~~~~~~~~~~~~
+
+Each spot costs the banks 32 cycles, a read and a write of the 512-bit node word for each of its 16 support nodes, and a node load costs 2. The frame runs at one pixel a cycle when the dots obey these rules:
+
+- at most 32 dots on one pixel row, at least 16 pixels apart,
+- pixel rows that hold dots at least 3 rows apart,
+- with ``CLUSTERS`` = 1 and frames back to back, no dot on pixel row 1.
+
+The 32 dots of one row arrive over 31 x 16 = 496 cycles. Meanwhile the accumulator takes one spot at once and one more every 32 cycles, less the 82 cycles of one node row's loads, 1 + (496 - 82) / 32 = 13 spots, so the FIFO holds at most 19. The sampler admits a pixel only while the FIFO has at least as many free entries as windows in its 13-cycle pipeline plus 3, which with dots 16 pixels apart asks for 4. The FIFO therefore has 24 entries. One dotted row keeps the accumulator busy for 32 x 32 + 82 = 1,106 cycles, and the next dotted row's first dot comes at least 3 x 640 - 636 = 1,284 cycles after the last dot of the row before, so the FIFO is empty again before it. At a frame's start, node row 0 reuses the slot of the previous frame's row 30, which is loaded first. Two or three clusters load it in under 900 cycles, before the first spot at pixel (2, 2), 1,282 cycles into the frame. One cluster needs about 1,850 cycles, which is why a dot on row 1 is excluded there.
+
+A denser layout fills the FIFO, and the sampler then holds ``flood_tready`` low, so the frame slows and no spot is lost. A layout of 32 adjacent dots on three consecutive rows took 309,082 to 309,150 cycles for a frame.
+
 Band manager
 ------------
 

@@ -1,0 +1,134 @@
+include tools/tools.mk
+
+TOP := vyatka_dfu
+THREADS := 6
+BUILD := build
+PYTHON ?= python3
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+# sources
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.v)
+
+# libraries, slow corner
+# The first file sets the time unit (ps), so the SRAM views, which are in ns, come last.
+VT_FLAVORS := RVT LVT SLVT
+SS_LIBS := $(foreach vt,$(VT_FLAVORS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACROS := fakeram_256x128 fakeram_256x64
+MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEFS := $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
+
+# Flops map only to DFFHQNx1-3, whose scan twins SDFHx1-3 are swapped in after the
+# floorplan. DFFHQx4 has no scan twin, and no scan flop has an asynchronous reset.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* DFFL* DHL* DLL*
+
+FUNC_SDC := constraints/func.sdc
+SIGNOFF_SDC_DIR := /opt/signoff
+
+LIBS := $(SS_LIBS) $(MACRO_LIBS)
+LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# The layout scripts read their settings from the environment. They are passed
+# to each command alone, so that no other make (the testbench's) inherits them.
+FLOW_ENV = TOP=$(TOP) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) LIBS="$(LIBS)" LEFS="$(LEFS)" SDC=$(FUNC_SDC)
+
+SYNTH_DIR := $(BUILD)/synth
+FLOORPLAN_DIR := $(BUILD)/floorplan
+PLACE_DIR := $(BUILD)/place
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+FLOORPLAN_DB := $(FLOORPLAN_DIR)/floorplan.odb
+PLACED_DB := $(PLACE_DIR)/placed.odb
+PLACED_DEF := $(PLACE_DIR)/placed.def
+
+# A stage reruns only when the content of its inputs changes: each stage's
+# checksum file is rewritten only when the checksum differs.
+define checksum
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all synth floorplan place cts route final picture early check-floorplan ci signoff-front versions FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# synthesis
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call checksum,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(TOP) $(DONT_USE) $(SS_LIBS) $(MACRO_LIBS) $(SYNTH_EFFORT))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha
+	@$(FLOW_ENV) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_OUT=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" SYNTH_LIBS="$(SS_LIBS) $(MACRO_LIBS)" \
+	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DONT_USE="$(DONT_USE)" \
+	SYNTH_SDC=$(FUNC_SDC) SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	$(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(PYTHON) scripts/cell_counts.py $(NETLIST) > $(SYNTH_DIR)/units.txt
+
+# floorplan: outline, macros, pins, taps, grid, scan flops
+floorplan: $(FLOORPLAN_DB)
+
+FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
+
+$(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) FORCE
+	$(call checksum,$(NETLIST) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS),$(LEFS))
+
+$(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha
+	@$(FLOW_ENV) NETLIST=$(NETLIST) OUT_DIR=$(FLOORPLAN_DIR) $(PNR) $(PNR_LOG) $(FLOORPLAN_DIR)/floorplan.log flow/floorplan.tcl \
+	> /dev/null 2>&1 || { tail -30 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
+
+# placement and scan stitching
+place: $(PLACED_DEF)
+
+PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan.tcl $(PLACE_HOOK)
+
+$(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DB) FORCE
+	$(call checksum,$(FLOORPLAN_DB) $(FUNC_SDC) $(PLACE_SCRIPTS),)
+
+$(PLACED_DEF): $(PLACE_DIR)/inputs.sha
+	@$(FLOW_ENV) FLOORPLAN_DB=$(FLOORPLAN_DB) OUT_DIR=$(PLACE_DIR) PLACE_HOOK=$(PLACE_HOOK) $(PNR) $(PNR_LOG) $(PLACE_DIR)/place.log flow/place.tcl \
+	> /dev/null 2>&1 || { tail -30 $(PLACE_DIR)/place.log; exit 1; }
+
+# later stages
+cts route final:
+	@echo "$@: not part of the flow yet"; exit 1
+
+# picture of the placed block
+picture: runs/placed.png
+
+runs/placed.png: $(PLACED_DEF) flow/picture.tcl
+	@$(FLOW_ENV) DEF=$(PLACED_DEF) IMAGE=$@ QT_QPA_PLATFORM=offscreen $(VIEW) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
+
+# checks
+early: $(PLACED_DEF)
+	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(PLACED_DEF)
+
+check-floorplan: $(PLACED_DEF)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF)
+
+signoff-front:
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,mutants
+
+# Every step runs even when an earlier one fails, and the target fails if any did.
+ci:
+	@status=0; \
+	for step in signoff-front place early check-floorplan; do \
+		$(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory -C tests/cases/floorplan || { echo "ci: floorplan check test failed"; status=1; }; \
+	exit $$status
+
+versions:
+	@$(TOOL_VERSIONS)
+
+FORCE:

@@ -1,0 +1,41 @@
+source flow/setup.tcl
+
+read_db $::env(FLOORPLAN_DB)
+set_dont_use $barred_cells
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+outline_geometry
+set_routing_layers -signal $signal_layers -clock $clock_layers
+# The platform's clock wire value is for M1-M3; the tree will run on M5.
+set_wire_rc -clock -layer M5
+
+# global placement
+global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
+
+# scan chains
+source flow/scan.tcl
+stitch_scan_chains $::env(OUT_DIR)/chains.txt
+
+# repair and legalize
+estimate_parasitics -placement
+repair_design
+global_placement -incremental -timing_driven -density 0.62 -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement
+
+# reports
+estimate_parasitics -placement
+set report $::env(OUT_DIR)/timing.rpt
+report_worst_slack -max -digits 1 > $report
+report_tns -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_checks -path_delay max -sort_by_slack -group_path_count 20 -format end -digits 1 >> $report
+report_checks -path_delay max -sort_by_slack -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $report
+report_design_area >> $report
+if {[info exists ::env(PLACE_HOOK)] && $::env(PLACE_HOOK) ne ""} { source $::env(PLACE_HOOK) }
+
+write_db $::env(OUT_DIR)/placed.odb
+write_def $::env(OUT_DIR)/placed.def

@@ -1,0 +1,61 @@
+# libraries
+foreach lef $::env(LEFS) { read_lef $lef }
+foreach lib $::env(LIBS) { read_liberty $lib }
+
+# cells
+# Repairs keep to the cells that synthesis may use: the platform's thin cells
+# crowd the routes, and flops without a scan twin would fall out of the chains.
+set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN* DFFL* DHL* ICG*}
+
+# outline
+# An empty outline is worked out from the netlist at the starting utilization.
+set outline_width {}
+set outline_height {}
+set start_utilization 0.58
+set aspect_ratio 1.25
+set notch_width_share 0.40
+set notch_height_share 0.45
+set core_margin 1.08
+set site_width 0.054
+set row_height 0.27
+
+# regions
+set cluster_patterns {{g_cluster\[0\].u_solver_cluster.*} {g_cluster\[1\].u_solver_cluster.*}}
+set fence_room 1.2
+set register_strip_width 20.0
+
+# macros
+set line_buffer_pattern {*line*}
+set spot_table_pattern {*spot*}
+set sampler_pattern {u_spot_sampler.*}
+set facing_channel 14.0
+set halo 2.0
+set depth_pin_span 24.0
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Instance names keep the netlist's escapes before brackets, which patterns leave out.
+proc plain_name {inst} { return [string map {\\ {}} [$inst getName]] }
+
+# dbu helpers
+proc um {value} { return [expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}] }
+proc to_um {value} { return [expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}] }
+
+# The notch and the arms follow from the die, so every stage finds them again.
+proc outline_geometry {} {
+    global core_margin notch_width_share notch_height_share site_width row_height
+    global die_width die_height core_x0 core_y0 core_x1 core_y1 notch_x notch_y
+    set die [[ord::get_db_block] getDieArea]
+    set die_width [to_um [$die xMax]]
+    set die_height [to_um [$die yMax]]
+    set core_x0 $core_margin
+    set core_y0 $core_margin
+    set core_x1 [expr {$die_width - $core_margin}]
+    set core_y1 [expr {$die_height - $core_margin}]
+    set core_width [expr {$core_x1 - $core_x0}]
+    set core_height [expr {$core_y1 - $core_y0}]
+    set notch_x [expr {$core_x0 + $site_width * round((1 - $notch_width_share) * $core_width / $site_width)}]
+    set notch_y [expr {$core_y0 + 2 * $row_height * round((1 - $notch_height_share) * $core_height / (2 * $row_height))}]
+}
