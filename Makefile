@@ -1,9 +1,12 @@
 include tools/tools.mk
+include tests/tests.mk
 
 TOP := vyatka_dfu
 THREADS := 6
 BUILD := build
 PYTHON ?= python3
+# a Python with the klayout module, for the GDS merge
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -20,6 +23,11 @@ SS_LIBS := $(foreach vt,$(VT_FLAVORS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_21
 	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+FF_LIBS := $(foreach vt,$(VT_FLAVORS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
 MACROS := fakeram_256x128 fakeram_256x64
 MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
@@ -35,7 +43,10 @@ FUNC_SDC := constraints/func.sdc
 SIGNOFF_SDC_DIR := /opt/signoff
 
 LIBS := $(SS_LIBS) $(MACRO_LIBS)
+# The SRAMs have a typical view alone, which serves both corners.
+FAST_LIBS := $(FF_LIBS) $(MACRO_LIBS)
 LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # The layout scripts read their settings from the environment. They are passed
 # to each command alone, so that no other make (the testbench's) inherits them.
@@ -48,6 +59,15 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOORPLAN_DB := $(FLOORPLAN_DIR)/floorplan.odb
 PLACED_DB := $(PLACE_DIR)/placed.odb
 PLACED_DEF := $(PLACE_DIR)/placed.def
+CTS_DIR := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
+FINAL_DIR := $(BUILD)/final
+CTS_DB := $(CTS_DIR)/cts.odb
+CTS_DEF := $(CTS_DIR)/cts.def
+ROUTED_DB := $(ROUTE_DIR)/routed.odb
+ROUTED_DEF := $(ROUTE_DIR)/routed.def
+FINAL_DEF := $(FINAL_DIR)/$(TOP).def
+FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
 
 # A stage reruns only when the content of its inputs changes: each stage's
 # checksum file is rewritten only when the checksum differs.
@@ -99,15 +119,46 @@ $(PLACED_DEF): $(PLACE_DIR)/inputs.sha
 	@$(FLOW_ENV) FLOORPLAN_DB=$(FLOORPLAN_DB) OUT_DIR=$(PLACE_DIR) PLACE_HOOK=$(PLACE_HOOK) $(PNR) $(PNR_LOG) $(PLACE_DIR)/place.log flow/place.tcl \
 	> /dev/null 2>&1 || { tail -30 $(PLACE_DIR)/place.log; exit 1; }
 
-# later stages
-cts route final:
-	@echo "$@: not part of the flow yet"; exit 1
+# clock trees, with repair at both corners from here on
+cts: $(CTS_DEF)
 
-# picture of the placed block
-picture: runs/placed.png
+$(CTS_DIR)/inputs.sha: $(PLACED_DEF) FORCE
+	$(call checksum,$(PLACED_DB) $(FUNC_SDC) flow/setup.tcl flow/cts.tcl,$(FAST_LIBS))
 
-runs/placed.png: $(PLACED_DEF) flow/picture.tcl
-	@$(FLOW_ENV) DEF=$(PLACED_DEF) IMAGE=$@ QT_QPA_PLATFORM=offscreen $(VIEW) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
+$(CTS_DEF): $(CTS_DIR)/inputs.sha
+	@$(FLOW_ENV) FAST_LIBS="$(FAST_LIBS)" PLACED_DB=$(PLACED_DB) OUT_DIR=$(CTS_DIR) $(PNR) $(PNR_LOG) $(CTS_DIR)/cts.log flow/cts.tcl \
+	> /dev/null 2>&1 || { tail -30 $(CTS_DIR)/cts.log; exit 1; }
+
+# global and detailed routing, fill
+route: $(ROUTED_DEF)
+
+$(ROUTE_DIR)/inputs.sha: $(CTS_DEF) FORCE
+	$(call checksum,$(CTS_DB) $(FUNC_SDC) flow/setup.tcl flow/route.tcl,$(FAST_LIBS))
+
+$(ROUTED_DEF): $(ROUTE_DIR)/inputs.sha
+	@$(FLOW_ENV) FAST_LIBS="$(FAST_LIBS)" CTS_DB=$(CTS_DB) OUT_DIR=$(ROUTE_DIR) $(PNR) $(PNR_LOG) $(ROUTE_DIR)/route.log flow/route.tcl \
+	> /dev/null 2>&1 || { tail -30 $(ROUTE_DIR)/route.log; exit 1; }
+
+# extraction, reports, netlist and GDS
+# The fakeram macros have no layout, so they stay black boxes in the GDS.
+final: $(FINAL_GDS)
+
+$(FINAL_DIR)/inputs.sha: $(ROUTED_DEF) FORCE
+	$(call checksum,$(ROUTED_DB) $(FUNC_SDC) flow/setup.tcl flow/final.tcl flow/gds.py,$(FAST_LIBS) $(CELL_GDS))
+
+$(FINAL_DEF): $(FINAL_DIR)/inputs.sha
+	@$(FLOW_ENV) FAST_LIBS="$(FAST_LIBS)" ROUTED_DB=$(ROUTED_DB) OUT_DIR=$(FINAL_DIR) $(PNR) $(PNR_LOG) $(FINAL_DIR)/final.log flow/final.tcl \
+	> /dev/null 2>&1 || { tail -30 $(FINAL_DIR)/final.log; exit 1; }
+
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(FINAL_DEF) --lefs "$(LEFS)" --cells "$(CELL_GDS)" \
+	--layers $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(TOP) --out $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+
+# picture of the final block, without the power grid
+picture: runs/final.png
+
+runs/final.png: $(FINAL_DEF) flow/picture.tcl
+	@$(FLOW_ENV) DEF=$(FINAL_DEF) IMAGE=$@ QT_QPA_PLATFORM=offscreen $(VIEW) flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 
 # checks
 early: $(PLACED_DEF)
@@ -122,7 +173,7 @@ signoff-front:
 # Every step runs even when an earlier one fails, and the target fails if any did.
 ci:
 	@status=0; \
-	for step in signoff-front place early check-floorplan; do \
+	for step in test-model test-generated test-units signoff-front place early check-floorplan; do \
 		$(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory -C tests/cases/floorplan || { echo "ci: floorplan check test failed"; status=1; }; \

@@ -194,7 +194,7 @@ module apply_lane_tb;
       pix_y = pixels[index][50:42];
       pix_sof = pixels[index][51];
       pix_eol = pixels[index][52];
-      if (pix_x != next_x || pix_y != next_y) after_jump = 1'b1;
+      if (pix_x != next_x || pix_y != next_y || (pix_x == 10'd0 && pix_y == 9'd0)) after_jump = 1'b1;
       next_x = (pix_x == 10'd639) ? 10'd0 : pix_x + 10'd1;
       next_y = (pix_x != 10'd639) ? pix_y : ((pix_y == 9'd479) ? 9'd0 : pix_y + 9'd1);
       if (zero_expected) begin
