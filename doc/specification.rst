@@ -242,3 +242,126 @@ Test and clock gating
 ---------------------
 
 Full scan uses 16 chains of equal length (within one flop), stitched by placement. The scan flop is ``SDFHx*``, whose inverted output the chains allow for. ``reg_clk`` flops sit at the end of their chains behind a lockup latch, and no chain ends on a synchronizer's first stage. Clock gates are ``ICGx*`` cells behind the ``clock_gate`` wrapper with their test enable on ``scan_en``. They gate the register-file entries, the execution pipelines, the accumulator pipeline and the sampler window. SRAMs, clock gates and synchronizers are instantiated only through wrappers.
+
+Size
+----
+
+The first synthesis of the whole RTL at ``CLUSTERS`` = 2 gave 81,273 cells. After the accumulator's datapath was narrowed to 11-bit z and r, the count is 76,457 cells with 16,226 flops, of which 12.4% are SLVT (run place4 and the synthesis that followed it). One more cluster would add about 22,300 cells, and the placed design grows by repair buffers, so ``CLUSTERS`` = 2 stays nearest the planned 88,000 placed cells. The planned size in the specification's limits is a ceiling of twice that figure, so no limit needs correcting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area, um2
+   * - Solver cluster, each
+     - 22,288
+     - 3,995
+     - 3,337
+   * - Spot accumulator and band manager (4 macros)
+     - 11,520
+     - 2,938
+     - 7,429
+   * - Apply lane
+     - 7,707
+     - 1,808
+     - 1,188
+   * - Spot sampler and dot table (6 macros)
+     - 6,391
+     - 2,047
+     - 6,628
+   * - Correction store (5 macros)
+     - 670
+     - 374
+     - 3,649
+   * - Register port, bridge and registers
+     - 2,980
+     - 788
+     - 454
+   * - Skid buffers, slice, pixel front and top
+     - 2,658
+     - 277
+     - 278
+
+A cluster is smaller in area than the plan's 3,600 um2 because its register file of 1,536 flops and eight 48:1 read multiplexers dominate its count, not its area.
+
+Floorplan
+---------
+
+The outline is a 1.25:1 rectangle without its northeast 40% of width by 45% of height, so it holds 0.82 of the rectangle. Its size follows from 58% starting utilization: the cell area of the scan netlist (each flop counted as its scan twin, 12,735 um2) plus the 15 macros (14,747 um2), over 0.58, gives 47,382 um2 of L core. With the core height rounded to an even number of 0.54 um rows and a 1.08 um margin, the core is 269.352 x 215.460 um and the die 271.512 x 217.620 um. The notch starts at x = 162.702 um and y = 119.340 um, and the L's core area is 47,563 um2 (57.6% at the start). The outline is computed by the floorplan script from each synthesis until RTL freeze, when it is fixed in the flow's settings.
+
+The notch carries no row, cell, pin, wire or supply strap. Rows are cut at its west edge, a placement blockage covers it, and routing obstructions on every layer start 0.1 um above its floor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+   * - Sampler
+     - two line buffers and four dot-table macros as four macro columns along the north edge of the west arm, x 1 to 96 um; sampler logic in their channels and below them by the west pins
+   * - Cluster 0
+     - fence in the west arm between the sampler block and the notch's west edge, reaching below the junction of the arms
+   * - Correction store and apply lane
+     - five macros in the southwest corner on the south edge, the apply lane above them by the west pins, ``depth_`` pins on the south edge beside them
+   * - Moment banks, accumulator and band manager
+     - four macros in the middle of the south arm on the south edge, the logic in their channels and above them, between the clusters
+   * - Cluster 1
+     - fence at the east end of the south arm under the notch
+   * - Register port
+     - 20 um strip on the east edge below the notch, with the ``reg_`` pins
+
+Each cluster's fence is 1.2 times the cluster's cell area with scan flops over 0.58, about 7,500 um2, against the limit of 1.5 times that area over 0.58 for the placed bounding box. Macros stand upright, R0 with pins west or MY with pins east. In each block the outer columns face inward and the middle pair stands back to back, so every pin edge faces a shared channel of 14 um and the outer edges are flush with the core, which leaves no short row without taps.
+
+Pins are placed by query on the west edge (``flood_`` and ``spot_`` in the upper part of the 46 um gap between the correction store and the sampler block, then ``core_clk`` and ``core_rst_n``, then ``scan_``), on the south edge (``depth_``, a 20 um span east of the correction store) and on the east edge below the notch (``reg_``). No pin stands on the north edge or on the notch's edges.
+
+Power grid
+----------
+
+Signals use M1 to M7, and M8 and M9 carry only power. The grid has followpin rails on M1 and M2, straps of 0.12 um on M5 at a 5.4 um pitch with extra M5 straps over every SRAM to reach its M4 supply pins, and a mesh of 1.6 um straps on M8 and M9 at a 10 um pitch per net, joined by via stacks. The subsystem feeds the block from bumps on M9, one of each rail every 50 um with the VSS bumps offset by 25 um in both directions, and sign-off's feed points are the M9 straps under each 16 um bump pad that lies wholly over the L. Static drop must stay within 3% of the supply on each rail, with 3 mW for each SRAM macro.
+
+Constraints
+-----------
+
+The constraints have one file per mode, arranged by clock and interface. Times are in ps because the kit's Liberty is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - func
+     - shift
+   * - ``core_clk``
+     - 833 ps
+     - 10 ns
+   * - ``reg_clk``
+     - 5 ns, asynchronous
+     - 10 ns, in phase with ``core_clk``
+   * - Setup uncertainty
+     - 25 ps core, 150 ps register port
+     - same
+   * - Hold uncertainty
+     - 10 ps
+     - 10 ps
+   * - Derates
+     - 5% early and late on cells and nets, 10% on the SRAMs
+     - same
+   * - ``scan_en``
+     - held at 0
+     - held at 1
+   * - Stream inputs
+     - 330 ps
+     - 4 ns
+   * - ``core_clk`` outputs and ``depth_tready``
+     - 415 ps
+     - 4 ns
+   * - Register port
+     - 2.25 ns each way
+     - 4 ns
+   * - Drivers and loads
+     - ``BUFx2_ASAP7_75t_R`` on every input, 10 fF on every output
+     - same
+
+Port delays count from the mean clock arrival at the registers. Every path between the two clocks and from the two reset inputs is bounded by ``set_max_delay -ignore_clock_latency`` of 833 ps with its hold check cut, because each crossing passes a two-flop synchronizer or a word held stable under a synchronized handshake, and each reset input enters only its reset synchronizer. ``scan_out[15]`` is timed on ``reg_clk``, because chain 15 ends on the ``reg_clk`` flops.
+
+The block is one flat level, so there is no timing across a hierarchy to run.
