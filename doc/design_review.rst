@@ -16,39 +16,39 @@ The plan was reviewed against the requirements before design work, by working co
      - Moments of [1, u, v, z] with raw 16-bit depth overflow at ordinary range. At a 2 m wall (z near 8,000) sum W z^2 of about 14 spots is near 10^10, and below saturation the depth pivot is the difference of two numbers near 2e9 whose FP32 spacing is 128.
      - high
      - z is taken from the node's reference depth, each product has its own shift, and every field is bounded to 31 bits for 1,024 spots at full weight (specification, Spot accumulator). A node with a saturated moment keeps its coefficients and is counted.
-     - Model test of the FP32 solve against a double-precision solve for walls at 0.3, 2 and 4 m and a tilted plane. The bench cannot saturate a moment, because the bound rules it out for every frame of the stated format, so the saturated path is held by the model test alone.
+     - Model test of the FP32 solve against a double-precision solve for walls at 0.3, 2 and 4 m and a tilted plane. The bench cannot saturate a moment, because the bound rules it out for every frame of the stated format, so the saturated path is held by the model test alone. The model test passes (worst node 0.14 units rms against a bound of 0.5), and the accumulator's unit bench shows 1,024 full-weight spots unsaturated and 1,201 saturated.
    * - R2
      - The south arm was overloaded: two cluster fences, the banks, the correction store, the apply lane and the register port needed about 121% of its area, while the west arm had room to spare.
      - high
      - One cluster sits in the west arm beside the sampler block, the banks sit between the clusters, and each arm has an area budget from the first synthesis (specification, Floorplan).
-     - Per-arm budget from the first synthesis, the placed picture, and the project's cluster bounding-box check.
+     - Per-arm budget from the first placement (west arm 62.8%, south arm 57.6%) and the project's floorplan check: bounding boxes 7,482 and 7,486 um2 against about 9,900 in run place4.
    * - R3
      - With the stall path combinational, ``depth_tready`` (415 ps input, south edge) to ``flood_tready`` (415 ps output, west edge) leaves -22 ps before any wire.
      - medium
      - Every stream port is registered: skid buffers with a registered ``tready`` on the inputs and a register slice on the output. Back-pressure reaches ``flood_tready`` one cycle later.
-     - Sign-off's port timing in func at SS and FF, and the bench's back-pressure run.
+     - The bench's back-pressure run passes. Port timing at SS and FF waits for the routed layout; the early sign-off run passes the constraints.
    * - R4
      - A legal dot layout overruns the accumulator: a 640-cycle line absorbs about 20 spots at 32 bank cycles each, while a 32 x 32 dot grid puts 32 spots on one line.
      - medium
      - The specification states the supported dot layout and sizes the spot FIFO from it. A denser layout back-pressures through ``flood_tready`` and loses no spot.
-     - Bench workload with the densest supported layout (frame_cycles), and the bench's dense run.
+     - Bench workload: 307,230 cycles for a frame. The dense run passes, with the frame slowed and every spot accumulated.
    * - R5
      - node_cycles first counted each burst's pipeline fill, so the mean rounds to 49 or more. The schedule could also slip when a load or a coefficient write waits for a memory.
      - medium
      - Each cluster counts, per burst, the cycles from its first to its last retirement and the retirements less one. Loads are prefetched with priority on the banks and coefficients leave through a one-entry buffer.
-     - Bench workload printing node_cycles from those counters.
+     - Bench workload: node_cycles 48.
    * - R6
      - A 32-bit write into a 64-bit SRAM word done as read-modify-write can be overtaken by another writer between its read and write and restore stale data.
      - medium
      - The register port writes whole words (the high half commits the word held with the low half), and the spot stream's partial write holds its macro from read to write.
-     - Bench run with a register write meeting a solver write, and a spot-depth write meeting a calibration write, at every cycle offset.
+     - The bench's rmw run passes: the spot-against-calibration sweep covers every core cycle offset. The register-against-solver half is a sweep, because the core-side moment of a register write cannot be set from the ports, and in it every node ended with the register's word.
    * - C1
      - An undetected dot still arrives with confidence 0. It counts towards the six spots, so a node with five good dots is solved, and if it comes first it sets the node's reference to a meaningless mean. A dot exactly two pitches from a node, with spline weight 0, counts the same way.
      - high
      - The sampler drops a dot with zero spot or flood confidence or zero weight, and a node updates its count and reference only when the combined weight is not zero.
-     - Model test of a node with five good dots and one undetected dot, and the bench's sparse run.
+     - Model tests of a node with five good dots and one undetected dot, of a dead dot first and of a dot two pitches away pass, and so does the bench's sparse run.
    * - C2
      - Scaling z itself to fit the worst-case sum in 31 bits makes one step of z about 64 mm, so a node whose spots lie within 30 mm has every z moment zero and the depth term is never fitted.
      - medium
      - z stays at full resolution, and each product is scaled with its own shift before accumulation.
-     - Model test of the quantized fit against an unquantized weighted least-squares fit on a surface with small relief.
+     - Model test of the quantized fit against an unquantized weighted least-squares fit on a surface with 30 mm of relief: e within 2^-7 in at least 90% of the nodes. It failed with the first shift of 11 (median error 0.028), which is why z and r were narrowed to 1,023 with a shift of 7.
