@@ -14,6 +14,7 @@ CASES = ROOT / "tests" / "cases"
 OP_WRITE = 0
 OP_CHECK = 1
 OP_POLL = 2
+OP_IRQ = 3
 
 STREAM_DIGITS = 9
 COMMAND_DIGITS = 12
@@ -52,6 +53,10 @@ class Case:
 
     def poll(self, address):
         self.commands.append((OP_POLL, address, self.block.read_register(address)))
+
+    def irq(self):
+        level = self.block.read_register(dfu.REG_STATUS) & self.block.read_register(dfu.REG_IRQ_ENABLE)
+        self.commands.append((OP_IRQ, 0, int(level != 0)))
 
     def save_commands(self, filename, what):
         encoded = [(op << 44) | (address << 32) | (value & dfu.MASK32) for op, address, value in self.commands]
@@ -101,9 +106,23 @@ class Case:
             self.check(dfu.COUNTERS[name])
 
 
+def interrupt_checks(case):
+    """reg_irq for each enable bit alone and all together, then as each set status bit is cleared."""
+    status = case.block.read_register(dfu.REG_STATUS)
+    assert status
+    for enable in (1, 2, 4, 7):
+        case.write(dfu.REG_IRQ_ENABLE, enable)
+        case.irq()
+    for bit in (1, 2, 4):
+        if status & bit:
+            case.write(dfu.REG_STATUS, bit)
+            case.irq()
+    case.check(dfu.REG_STATUS)
+
+
 def counters_after_frame(case):
     case.poll(dfu.REG_STATUS)
-    case.write(dfu.REG_STATUS, 7)
+    interrupt_checks(case)
     for address in dfu.COUNTERS.values():
         case.check(address)
 
@@ -151,8 +170,16 @@ def workload():
     counters_after_frame(case)
     case.save_commands("check1.hex", "register checks after frame 1 {op, address, data}")
 
+    case.block.solves.clear()
     case.flood(scene.flood_frame(1), users, lasts, "flood2.hex", "expect2.hex")
     counters_after_frame(case)
+
+    # overwrite the last stored words once the clusters are idle, when no cluster may write them again
+    stored = sorted(index for index, (_, values) in case.block.solves.items() if not dfu.pivot_failed(values))
+    last_stored = stored[-16:]
+    case.read_back(last_stored)
+    case.preload(random_words(last_stored, 15))
+    case.read_back(last_stored)
     case.save_commands("check2.hex", "register checks after frame 2 {op, address, data}")
     case.block.settle()
     return case
@@ -177,7 +204,13 @@ def backpressure():
     return case
 
 
+DENSE_FIRST_LINES = 60
+NEGATIVE_LAMBDA = 0xF1800000
+NEGATIVE_PIVOT_MIN = 0xBF800000
+
+
 def dense():
+    """Node rows 0 and 1 solved with the reset LAMBDA and PIVOT_MIN, row 2 with both negative."""
     case = Case("dense")
     scene = scenes.Scene(scenes.tilted_plane(), seed=6)
     dots = scenes.denser_layout(rows=16, first_row=4, row_step=3, per_row=63, x_step=10,
@@ -187,11 +220,24 @@ def dense():
     case.spots("spots.hex", scene.spot_words(dots))
 
     words, users, lasts = partial(scene.flood_frame(0), 80)
-    out = case.flood(words, users, lasts, "flood.hex")
+    split = DENSE_FIRST_LINES * dfu.WIDTH
+    out = case.flood(words[:split], users[:split], lasts[:split])
+    assert not case.block.frame.unsettled and case.block.frame.retired == {0, 1}
+    for name in ("NODES_STORED", "NODES_SPARSE", "NODES_PIVOT"):
+        case.poll(dfu.COUNTERS[name])
+
+    # both negative, because only then does a pivot compare order two negative numbers
+    case.write(dfu.REG_LAMBDA, NEGATIVE_LAMBDA)
+    case.write(dfu.REG_PIVOT_MIN, NEGATIVE_PIVOT_MIN)
+    case.save_commands("thresholds.hex", f"register writes after line {DENSE_FIRST_LINES} {{op, address, data}}")
+    out = np.concatenate([out, case.flood(words[split:], users[split:], lasts[split:])])
     assert np.array_equal(out, words)
+    write_hex(case.folder / "flood.hex", stream_words(words, users, lasts), STREAM_DIGITS,
+              "flood stream words {tlast, tuser, tdata}")
     case.settle_and_check_counters()
     case.read_back(nodes_of_rows(range(3)))
     case.save_commands("check.hex", "register checks after the frame {op, address, data}")
+    assert case.block.counters["NODES_PIVOT"] == dfu.NODE_COLUMNS
     return case
 
 
@@ -285,7 +331,8 @@ def rmw(workload_case):
 def malformed():
     case = Case("malformed")
     scene = scenes.Scene(scenes.tilted_plane(), seed=12)
-    dots = scenes.densest_layout()[:96]
+    # six dot rows, so that each early frame start abandons 160 unresolved dots at once
+    dots = scenes.densest_layout()[:192]
     preloaded = random_words(nodes_of_rows(range(3)), 13)
     case.preload(preloaded)
     case.program_dots([(x, y) for x, y, _ in dots])
@@ -317,6 +364,8 @@ def malformed():
         lasts[position - 1] = True
     case.flood(words, users, lasts, "flood.hex", "expect.hex")
     case.settle_and_check_counters()
+    case.poll(dfu.REG_STATUS)
+    interrupt_checks(case)
     case.read_back(sorted(preloaded))
     case.save_commands("check.hex", "register checks after the frames {op, address, data}")
     assert case.block.counters["NODES_ABORTED"] == 2 * dfu.NODE_COUNT
