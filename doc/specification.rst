@@ -365,3 +365,32 @@ The constraints have one file per mode, arranged by clock and interface. Times a
 Port delays count from the mean clock arrival at the registers. Every path between the two clocks and from the two reset inputs is bounded by ``set_max_delay -ignore_clock_latency`` of 833 ps with its hold check cut, because each crossing passes a two-flop synchronizer or a word held stable under a synchronized handshake, and each reset input enters only its reset synchronizer. ``scan_out[15]`` is timed on ``reg_clk``, because chain 15 ends on the ``reg_clk`` flops.
 
 The block is one flat level, so there is no timing across a hierarchy to run.
+
+Verification
+------------
+
+The reference model in the model folder is bit-exact with the RTL and generates the testbench's cases. The top-level testbench has nine runs, all checked against the model's outputs or counters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - workload
+     - two full frames with the densest supported dot layout, ``flood_tvalid`` and ``depth_tready`` held high. Every output word of the second frame, the counters, the interrupt for each STATUS bit and the burst counters are checked, and frame_cycles and node_cycles are printed
+   * - reset_core, reset_reg
+     - each reset alone in mid-traffic at its minimum length, with an access in the first cycle after it ends
+   * - reset_both
+     - both resets together from a random start state and at every cycle offset of a register transfer
+   * - backpressure
+     - random ``depth_tready`` stalls, including one in the cycle after every rise of ``flood_tready``
+   * - dense
+     - a denser dot layout than supported: every spot accumulated, the frame slowed, and negative pivots against a negative PIVOT_MIN
+   * - sparse
+     - an undetected dot, a dark window, a dead dot first, a dot two pitches from a node, and a control node
+   * - rmw
+     - spot-depth writes against DOT_HI writes at every core-cycle offset, and correction-store writes meeting solver writes
+   * - malformed
+     - a frame start without ``tuser``, a short line, two early frame starts, spot words beyond entry 1,023, and preloaded coefficients read back
+
+Unit testbenches cover the FP units, the solver cluster, the sampler, the accumulator, the apply lane and the register port on their own cases. The mutant check of the sign-off command passes its bars. Two control-logic mutants survive, and neither can be seen at the ports. One sticks the apply lane's end-of-frame prefetch of the next frame's first line at the wrong row, which every frame start then discards, because the lane refetches its first nodes there. The other issues the add-compare unit in a slot without an addition, whose result is never written back because the write is qualified separately.
