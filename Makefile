@@ -144,21 +144,22 @@ $(ROUTED_DEF): $(ROUTE_DIR)/inputs.sha
 final: $(FINAL_GDS)
 
 $(FINAL_DIR)/inputs.sha: $(ROUTED_DEF) FORCE
-	$(call checksum,$(ROUTED_DB) $(FUNC_SDC) flow/setup.tcl flow/final.tcl flow/gds.py,$(FAST_LIBS) $(CELL_GDS))
+	$(call checksum,$(ROUTED_DB) $(FUNC_SDC) flow/setup.tcl flow/final.tcl,$(FAST_LIBS))
 
 $(FINAL_DEF): $(FINAL_DIR)/inputs.sha
 	@$(FLOW_ENV) FAST_LIBS="$(FAST_LIBS)" ROUTED_DB=$(ROUTED_DB) OUT_DIR=$(FINAL_DIR) $(PNR) $(PNR_LOG) $(FINAL_DIR)/final.log flow/final.tcl \
 	> /dev/null 2>&1 || { tail -30 $(FINAL_DIR)/final.log; exit 1; }
 
-$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py $(CELL_GDS)
 	$(KLAYOUT_PYTHON) flow/gds.py --def $(FINAL_DEF) --lefs "$(LEFS)" --cells "$(CELL_GDS)" \
 	--layers $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(TOP) --out $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 
-# picture of the final block, without the power grid
+# picture of the final block, cells and macros without wires
 picture: runs/final.png
 
 runs/final.png: $(FINAL_DEF) flow/picture.tcl
-	@$(FLOW_ENV) DEF=$(FINAL_DEF) IMAGE=$@ QT_QPA_PLATFORM=offscreen $(VIEW) flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
+	@$(FLOW_ENV) DEF=$(FINAL_DEF) IMAGE=$(FINAL_DIR)/final_full.png QT_QPA_PLATFORM=offscreen $(VIEW) flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
+	convert $(FINAL_DIR)/final_full.png -resize 640x -colors 64 $@
 
 # checks
 early: $(PLACED_DEF)

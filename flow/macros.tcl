@@ -42,22 +42,28 @@ proc place_on_track {inst x y orient} {
     $inst setPlacementStatus FIRM
 }
 
+# Stacked macros stand four rows apart. The lowest pin of the upper one lies 48 nm
+# above its edge, and abutted, no wire reaches it within the M4 corner spacing to
+# the lower one's obstruction.
+set stack_gap [expr {4 * $row_height}]
 proc place_column {insts x y_top orient} {
-    global core_y0 row_height
-    set height 0.0
+    global core_y0 row_height stack_gap
+    set height [expr {$stack_gap * ([llength $insts] - 1)}]
     foreach inst $insts { set height [expr {$height + [to_um [[$inst getMaster] getHeight]]}] }
     set y [expr {$core_y0 + $row_height * floor(($y_top - $height - $core_y0) / $row_height) + $height}]
     foreach inst $insts {
         set y [expr {$y - [to_um [[$inst getMaster] getHeight]]}]
         place_on_track $inst $x $y $orient
+        set y [expr {$y - $stack_gap}]
     }
     return [to_um [[$inst getBBox] xMax]]
 }
 proc place_column_up {insts x y_bottom orient} {
+    global stack_gap
     set y $y_bottom
     foreach inst $insts {
         place_on_track $inst $x $y $orient
-        set y [expr {$y + [to_um [[$inst getMaster] getHeight]]}]
+        set y [expr {$y + [to_um [[$inst getMaster] getHeight]] + $stack_gap}]
     }
     return [to_um [[$inst getBBox] xMax]]
 }

@@ -1,6 +1,14 @@
 # libraries
+# Stages after placement also load the fast views, so that repairs see setup and
+# hold at both corners.
 foreach lef $::env(LEFS) { read_lef $lef }
-foreach lib $::env(LIBS) { read_liberty $lib }
+if {[info exists ::env(FAST_LIBS)]} {
+    define_corners slow fast
+    foreach lib $::env(LIBS) { read_liberty -corner slow $lib }
+    foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
+} else {
+    foreach lib $::env(LIBS) { read_liberty $lib }
+}
 
 # cells
 # Repairs keep to the cells that synthesis may use: the platform's thin cells

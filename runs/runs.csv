@@ -3,3 +3,17 @@ place1,place,first full RTL,81273,-8.0,-15.9,2.8,routable (tightest 116%),not ro
 place2,place,full RTL of 20:22,80179,-18.8,-96.8,-1.3,routable (tightest 116%),not routed,29289,ideal clocks; west pins between the store and the sampler; layout keeps synthesis's barred cells
 place3,place,full RTL of 20:31,80662,-28.0,-403.9,-1.9,routable (tightest 118%),not routed,29387,floorplan check found two moment banks overlapping after place_macro moved one onto a track
 place4,place,full RTL of 20:44,76457,-34.9,-36.6,2.9,routable (tightest 117%),not routed,28403,new outline 271.512 x 217.620 um; west pins sized from their counts; floorplan check clean; early sign-off constraint checks pass
+cts1,cts,full RTL of 20:44,76457,0.3,0.0,-12.7,not routed,not routed,,SRAM clocks below the leaves (up to 506 ps against 482); 9729 hold buffers; stopped in its report
+cts2,cts,full RTL of 20:44,76457,14.0,0.0,7.0,not routed,not routed,29559,SRAM clocks at the mean flop arrival; skew 62 ps; 7376 hold buffers
+route1,global route,full RTL of 20:44,76457,-11.2,-22.5,-30.9,none (907 edges over the 0.2 adjustment),4 (M4 spacing at stacked SRAMs),30129,on cts2; 1888 clock buffers outside the exclusive fences; fill failed (DPL-0050)
+cts3,cts,full RTL of 20:44,76457,0.7,0.0,4.3,not routed,not routed,29426,inclusive fences; buffers still outside them; skew 181 ps
+cts4,cts,full RTL of 20:44,76457,10.9,0.0,9.4,not routed,not routed,28904,fences removed before the tree; skew 34 ps; 3667 hold buffers
+route2,global route,full RTL of 20:44,76457,9.5,0.0,10.0,none (98 edges over the 0.2 adjustment),4 (M4 spacing at stacked SRAMs),29138,on cts4; detailed route 53 s
+final1,final,full RTL of 20:44,76457,12.4,0.0,6.4,none,4 (M4 spacing at stacked SRAMs),29138,extracted; sign-off run stopped for the next pass
+place5,place,full RTL of 20:44,76457,-198.8,-3051.6,3.5,routable (tightest 116%),not routed,28397,stacked SRAMs four rows apart; floorplan check clean
+cts5,cts,full RTL of 20:44,76457,2.7,0.0,10.0,not routed,not routed,28918,skew 34 ps; 3684 hold buffers
+route3,global route,full RTL of 20:44,76457,12.1,0.0,10.1,none (120 edges over the 0.2 adjustment),0,29117,detailed route 52 s with no violation
+final2,final,full RTL of 20:44,76457,11.6,0.0,6.9,none,0,29117,extracted; sign-off: shift hold -96.6 ps (reg_clk into core_clk) and 148 scan enable pins over the slew limit at SS
+cts6,cts,full RTL of 20:44,76457,3.4,0.0,10.0,not routed,not routed,28918,8 delay buffers ahead of the reg_clk tree; scan_en tree repaired with its constant lifted
+route4,global route,full RTL of 20:44,76457,15.2,0.0,10.0,none (78 edges over the 0.2 adjustment),0,29127,detailed route 35 s with no violation
+final3,final,full RTL of 20:44,76457,18.5,0.0,7.4,none,0,29127,extracted; sign-off subset: placement grid macros electrical routing pass; shift hold -7.2 ps at FF and -1.1 ps at TT on 5 ends; clocks unchecked (stopped)
