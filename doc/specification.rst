@@ -313,12 +313,19 @@ The notch carries no row, cell, pin, wire or supply strap. Rows are cut at its w
 
 Each cluster's fence is 1.2 times the cluster's cell area with scan flops over 0.58, about 7,500 um2, against the limit of 1.5 times that area over 0.58 for the placed bounding box. Macros stand upright, R0 with pins west or MY with pins east. In each block the outer columns face inward and the middle pair stands back to back, so every pin edge faces a shared channel of 14 um and the outer edges are flush with the core, which leaves no short row without taps.
 
+Macros stacked in one column stand 1.08 um apart, because the router found no legal way into the lowest pin of an SRAM that abuts another.
+
 Pins are placed by query on the west edge (``flood_`` and ``spot_`` in the upper part of the 46 um gap between the correction store and the sampler block, then ``core_clk`` and ``core_rst_n``, then ``scan_``), on the south edge (``depth_``, a 20 um span east of the correction store) and on the east edge below the notch (``reg_``). No pin stands on the north edge or on the notch's edges.
 
 Power grid
 ----------
 
 Signals use M1 to M7, and M8 and M9 carry only power. The grid has followpin rails on M1 and M2, straps of 0.12 um on M5 at a 5.4 um pitch with extra M5 straps over every SRAM to reach its M4 supply pins, and a mesh of 1.6 um straps on M8 and M9 at a 10 um pitch per net, joined by via stacks. The subsystem feeds the block from bumps on M9, one of each rail every 50 um with the VSS bumps offset by 25 um in both directions, and sign-off's feed points are the M9 straps under each 16 um bump pad that lies wholly over the L. Static drop must stay within 3% of the supply on each rail, with 3 mW for each SRAM macro.
+
+Clock trees
+-----------
+
+``core_clk`` enters on the west edge and ``reg_clk`` in the register-port strip on the east edge. Both trees use LVT buffers of strength 4 to 12 with a BUFx16f root, wires estimated on M5 (19 ohm/um, against the platform's default of 51), a skew bound of 60 ps and a sink slew bound of 60 ps. The cluster fences are lifted before the tree is built, because the tree builder's buffers join no fence and were left up to 60 um from their flops. The SRAM clock pins are taken off the tree while it is built, and each SRAM then gets its own buffer on the register tree, moved up the branch until the SRAM is clocked no later than the mean flop arrival at SS. A lead for the SRAMs was tried and cost their write setup 50 ps, so they get none. Eight buffers ahead of the ``reg_clk`` tree bring its mean arrival to that of ``core_clk`` (350.5 ps against 353.1 ps at SS), which the shift mode needs because both clocks are in phase there. After the tree the constraints are read again, so the port delays follow the mean arrival, and setup and hold are repaired at SS and FF. ``scan_en`` has its own buffer tree, repaired with its case analysis lifted.
 
 Constraints
 -----------
