@@ -1,5 +1,6 @@
 module stream_slice #(
-  parameter WIDTH = 34
+  parameter WIDTH = 34,
+  parameter FLAGS = 2
 ) (
   input  wire             clk,
   input  wire             rst,
@@ -8,10 +9,14 @@ module stream_slice #(
   input  wire [WIDTH-1:0] in_data,
   output reg              out_valid,
   input  wire             out_ready,
-  output reg  [WIDTH-1:0] out_data
+  output wire [WIDTH-1:0] out_data
 );
 
-  reg [WIDTH-1:0] spare_data;
+  localparam PAYLOAD = WIDTH - FLAGS;
+
+  reg [FLAGS-1:0]   out_flags;
+  reg [PAYLOAD-1:0] out_payload;
+  reg [WIDTH-1:0]   spare_data;
   reg             spare_valid;
 
   wire push       = in_valid & in_ready;
@@ -41,16 +46,31 @@ module stream_slice #(
     end
   end
 
+  // flags
+  // The frame flags in the top bits are cleared by reset, so they are known
+  // from reset on, also while out_valid is low.
+  always @(posedge clk) begin
+    if (rst) begin
+      out_flags <= {FLAGS{1'b0}};
+    end else if (from_spare) begin
+      out_flags <= spare_data[WIDTH-1:PAYLOAD];
+    end else if (to_main) begin
+      out_flags <= in_data[WIDTH-1:PAYLOAD];
+    end
+  end
+
   // data
   always @(posedge clk) begin
     if (from_spare) begin
-      out_data <= spare_data;
+      out_payload <= spare_data[PAYLOAD-1:0];
     end else if (to_main) begin
-      out_data <= in_data;
+      out_payload <= in_data[PAYLOAD-1:0];
     end
     if (to_spare) begin
       spare_data <= in_data;
     end
   end
+
+  assign out_data = {out_flags, out_payload};
 
 endmodule

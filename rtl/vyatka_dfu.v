@@ -346,7 +346,8 @@ module vyatka_dfu #(
 
   // the early reset clears depth_tvalid in the cycle in which the apply lane enters reset
   stream_slice #(
-    .WIDTH (34)
+    .WIDTH (34),
+    .FLAGS (2)
   ) u_depth_slice (
     .clk       (core_clk),
     .rst       (core_rst_early),
