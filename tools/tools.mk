@@ -22,3 +22,6 @@ TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(SIM_TOOL) --ver
 
 # laypnr's own congestion estimate at the end of placement
 PLACE_HOOK = tools/congestion.tcl
+
+# laypnr's own wiring check on the routed design, counted with the final stage's flow checks
+FINAL_HOOK = tools/wiring.tcl
