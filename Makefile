@@ -1,5 +1,8 @@
 include tools/tools.mk
 include tests/tests.mk
+include tests/scan.mk
+include tests/reset.mk
+include tests/targets.mk
 
 TOP := vyatka_dfu
 THREADS := 6
@@ -40,6 +43,7 @@ MACRO_LEFS := $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* DFFL* DHL* DLL*
 
 FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
 SIGNOFF_SDC_DIR := /opt/signoff
 
 LIBS := $(SS_LIBS) $(MACRO_LIBS)
@@ -50,7 +54,7 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 
 # The layout scripts read their settings from the environment. They are passed
 # to each command alone, so that no other make (the testbench's) inherits them.
-FLOW_ENV = TOP=$(TOP) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) LIBS="$(LIBS)" LEFS="$(LEFS)" SDC=$(FUNC_SDC)
+FLOW_ENV = TOP=$(TOP) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) LIBS="$(LIBS)" LEFS="$(LEFS)" SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
 
 SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
@@ -77,7 +81,8 @@ define checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place cts route final picture early check-floorplan ci signoff-front versions FORCE
+.PHONY: all synth floorplan place cts route final picture early check-floorplan check-floorplan-bad check-flow check-flow-bad \
+	ci signoff-front signoff-full versions FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -123,7 +128,7 @@ $(PLACED_DEF): $(PLACE_DIR)/inputs.sha
 cts: $(CTS_DEF)
 
 $(CTS_DIR)/inputs.sha: $(PLACED_DEF) FORCE
-	$(call checksum,$(PLACED_DB) $(FUNC_SDC) flow/setup.tcl flow/cts.tcl,$(FAST_LIBS))
+	$(call checksum,$(PLACED_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/cts.tcl,$(FAST_LIBS))
 
 $(CTS_DEF): $(CTS_DIR)/inputs.sha
 	@$(FLOW_ENV) FAST_LIBS="$(FAST_LIBS)" PLACED_DB=$(PLACED_DB) OUT_DIR=$(CTS_DIR) $(PNR) $(PNR_LOG) $(CTS_DIR)/cts.log flow/cts.tcl \
@@ -133,7 +138,7 @@ $(CTS_DEF): $(CTS_DIR)/inputs.sha
 route: $(ROUTED_DEF)
 
 $(ROUTE_DIR)/inputs.sha: $(CTS_DEF) FORCE
-	$(call checksum,$(CTS_DB) $(FUNC_SDC) flow/setup.tcl flow/route.tcl,$(FAST_LIBS))
+	$(call checksum,$(CTS_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/route.tcl,$(FAST_LIBS))
 
 $(ROUTED_DEF): $(ROUTE_DIR)/inputs.sha
 	@$(FLOW_ENV) FAST_LIBS="$(FAST_LIBS)" CTS_DB=$(CTS_DB) OUT_DIR=$(ROUTE_DIR) $(PNR) $(PNR_LOG) $(ROUTE_DIR)/route.log flow/route.tcl \
@@ -144,10 +149,10 @@ $(ROUTED_DEF): $(ROUTE_DIR)/inputs.sha
 final: $(FINAL_GDS)
 
 $(FINAL_DIR)/inputs.sha: $(ROUTED_DEF) FORCE
-	$(call checksum,$(ROUTED_DB) $(FUNC_SDC) flow/setup.tcl flow/final.tcl,$(FAST_LIBS))
+	$(call checksum,$(ROUTED_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/final.tcl $(FINAL_HOOK),$(FAST_LIBS))
 
 $(FINAL_DEF): $(FINAL_DIR)/inputs.sha
-	@$(FLOW_ENV) FAST_LIBS="$(FAST_LIBS)" ROUTED_DB=$(ROUTED_DB) OUT_DIR=$(FINAL_DIR) $(PNR) $(PNR_LOG) $(FINAL_DIR)/final.log flow/final.tcl \
+	@$(FLOW_ENV) FAST_LIBS="$(FAST_LIBS)" ROUTED_DB=$(ROUTED_DB) OUT_DIR=$(FINAL_DIR) FINAL_HOOK=$(FINAL_HOOK) $(PNR) $(PNR_LOG) $(FINAL_DIR)/final.log flow/final.tcl \
 	> /dev/null 2>&1 || { tail -30 $(FINAL_DIR)/final.log; exit 1; }
 
 $(FINAL_GDS): $(FINAL_DEF) flow/gds.py $(CELL_GDS)
@@ -163,22 +168,53 @@ runs/final.png: $(FINAL_DEF) flow/picture.tcl
 
 # checks
 early: $(PLACED_DEF)
-	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(PLACED_DEF)
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/early --early $(PLACED_DEF)
 
 check-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF)
 
-signoff-front:
-	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,mutants
+check-floorplan-bad:
+	@$(MAKE) --no-print-directory -C tests/cases/floorplan
 
-# Every step runs even when an earlier one fails, and the target fails if any did.
+# constraint gaps, supplies, wiring, router DRC and slack of the routed layout
+check-flow: $(FINAL_GDS)
+	$(PYTHON) scripts/check_flow.py --checks $(FINAL_DIR)/checks.rpt \
+		--setup $(FINAL_DIR)/check_setup_func.rpt $(FINAL_DIR)/check_setup_shift.rpt --drc $(ROUTE_DIR)/drc.rpt
+
+check-flow-bad:
+	@$(MAKE) --no-print-directory -C tests/cases/flow
+
+SIGNOFF_FRONT := lock,design,bench,mutants
+
+signoff-front:
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/front --only $(SIGNOFF_FRONT)
+
+# the whole sign-off on the final layout
+signoff-full: $(FINAL_GDS)
+	signoff run signoff/$(TOP).toml -j 8 --out $(BUILD)/signoff/full
+
+# CI runs the tests and the front sign-off beside the layout, each lane in its
+# own log. Every step runs even when an earlier one fails, and the target fails
+# if any did.
+CI_FRONT := test-model test-generated test-units signoff-front
+CI_LAYOUT := final check-flow early check-floorplan check-targets check-scan check-reset-gates
+CI_BAD := check-floorplan-bad check-flow-bad check-targets-bad check-scan-bad check-reset-rtl check-reset-bad
+
+define ci_lane
+	for step in $(2); do \
+		echo "ci: $$step started $$(date +%H:%M:%S)"; \
+		$(MAKE) --no-print-directory $$step || echo "ci: $$step failed"; \
+	done > $(BUILD)/ci/$(1).log 2>&1
+endef
+
 ci:
-	@status=0; \
-	for step in test-model test-generated test-units signoff-front place early check-floorplan; do \
-		$(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; status=1; }; \
-	done; \
-	$(MAKE) --no-print-directory -C tests/cases/floorplan || { echo "ci: floorplan check test failed"; status=1; }; \
-	exit $$status
+	@mkdir -p $(BUILD)/ci
+	@{ $(call ci_lane,front,$(CI_FRONT)); } & \
+	{ $(call ci_lane,layout,$(CI_LAYOUT) $(CI_BAD)); }; \
+	wait; \
+	cat $(BUILD)/ci/front.log $(BUILD)/ci/layout.log; \
+	if grep -h '^ci: .* failed' $(BUILD)/ci/front.log $(BUILD)/ci/layout.log; then exit 1; fi; \
+	echo "ci: every step passed"
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -2,7 +2,7 @@ source flow/setup.tcl
 
 read_db $::env(PLACED_DB)
 set_dont_use $barred_cells
-read_sdc $::env(SDC)
+read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 outline_geometry
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -48,7 +48,7 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
 # Port budgets count from the mean register arrival once the tree stands, so the
 # constraints are read again. SRAMs are no part of that mean.
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_constraints
 estimate_parasitics -placement
 
 proc mean_arrival {clock} {
@@ -181,7 +181,7 @@ set report $::env(OUT_DIR)/timing.rpt
 report_worst_slack -max -digits 1 > $report
 report_tns -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
-foreach corner {slow fast} {
+foreach corner {slow fast shift_slow shift_fast} {
     report_checks -path_delay min_max -scene $corner -format end -group_path_count 1 -digits 1 >> $report
 }
 report_clock_skew -digits 1 >> $report

@@ -3,7 +3,7 @@ source flow/setup.tcl
 read_db $::env(CTS_DB)
 set_dont_use $barred_cells
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 outline_geometry
 set_wire_rc -clock -layer M5
@@ -36,7 +36,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 >> $report
 report_tns -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
-foreach corner {slow fast} {
+foreach corner {slow fast shift_slow shift_fast} {
     report_checks -path_delay min_max -scene $corner -format end -group_path_count 1 -digits 1 >> $report
 }
 report_checks -path_delay max -sort_by_slack -group_path_count 20 -format end -digits 1 >> $report

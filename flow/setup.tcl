@@ -10,6 +10,23 @@ if {[info exists ::env(FAST_LIBS)]} {
     foreach lib $::env(LIBS) { read_liberty $lib }
 }
 
+# constraints by mode
+# Stages after placement also time scan shift, in scenes of its own at both
+# corners. Both clocks run in phase there, so the paths between them get hold
+# checks that the functional mode leaves out, and hold repair sees them. The
+# functional slow scene stays the scene of commands.
+proc read_constraints {} {
+    read_sdc -mode func $::env(SDC)
+    if {![info exists ::env(FAST_LIBS)]} return
+    read_sdc -mode shift $::env(SHIFT_SDC)
+    if {![info exists ::shift_scenes]} {
+        define_scene shift_slow -mode shift -liberty $::env(LIBS)
+        define_scene shift_fast -mode shift -liberty $::env(FAST_LIBS)
+        set ::shift_scenes {shift_slow shift_fast}
+    }
+    set_scene slow
+}
+
 # cells
 # Repairs keep to the cells that synthesis may use: the platform's thin cells
 # crowd the routes, and flops without a scan twin would fall out of the chains.

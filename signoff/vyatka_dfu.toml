@@ -33,12 +33,6 @@ modes = ["func"]
 reason = "asynchronous reset input, taken into reg_clk by its two-flop reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "in shift mode the synchronizers' first stages take their scan input, so the resets reach no register"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.cross_req", "u_reg_bridge.cross_ack", "u_reg_core_registers.irq"]
 reason = "register-port request and acknowledge, each through a two-flop synchronizer"
@@ -63,3 +57,8 @@ sources.VSS = [["M9", 43.080, 37.500], ["M9", 33.080, 37.500], ["M9", 43.080, 87
 what = "latch"
 names = ["scan_lockup*"]
 reason = "lockup latch where chain 15 passes from core_clk to reg_clk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["spot_tdata[20]", "spot_tdata[21]", "spot_tdata[22]", "spot_tdata[23]", "spot_tdata[24]", "spot_tdata[25]", "spot_tdata[26]", "spot_tdata[27]", "spot_tdata[28]", "spot_tdata[29]", "spot_tdata[30]", "spot_tdata[31]"]
+reason = "spot_tdata bits 31 to 20 carry nothing: the interface defines the spot word as depth in bits 15 to 0 and confidence in bits 19 to 16, and the rest is ignored"
