@@ -33,9 +33,11 @@ proc read_constraints {} {
 set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN* DFFL* DHL* ICG*}
 
 # outline
-# An empty outline is worked out from the netlist at the starting utilization.
-set outline_width {}
-set outline_height {}
+# Frozen at RTL freeze: the die that 58% starting utilization gave on the scan
+# netlist of that synthesis. Empty values work the outline out again from the
+# netlist.
+set outline_width 270.864
+set outline_height 217.080
 set start_utilization 0.58
 set aspect_ratio 1.25
 set notch_width_share 0.40
