@@ -82,7 +82,7 @@ define checksum
 endef
 
 .PHONY: all synth floorplan place cts route final picture early check-floorplan check-floorplan-bad check-flow check-flow-bad \
-	ci signoff-front signoff-full versions FORCE
+	ci signoff signoff-front signoff-full versions FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -184,7 +184,7 @@ check-flow: $(FINAL_GDS)
 check-flow-bad:
 	@$(MAKE) --no-print-directory -C tests/cases/flow
 
-SIGNOFF_FRONT := lock,design,bench,mutants
+SIGNOFF_FRONT := lock,design,bench,mutants,coverage
 
 signoff-front:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/front --only $(SIGNOFF_FRONT)
@@ -192,6 +192,17 @@ signoff-front:
 # the whole sign-off on the final layout
 signoff-full: $(FINAL_GDS)
 	signoff run signoff/$(TOP).toml -j 8 --out $(BUILD)/signoff/full
+
+# Everything to GDS from the committed files, the whole sign-off run and the
+# project's own checks; each step runs even when an earlier one fails.
+SIGNOFF_STEPS := signoff-full check-flow check-targets check-floorplan check-scan check-reset-rtl check-reset-gates
+
+signoff: $(FINAL_GDS)
+	@status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		$(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # CI runs the tests and the front sign-off beside the layout, each lane in its
 # own log. Every step runs even when an earlier one fails, and the target fails

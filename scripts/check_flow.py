@@ -16,6 +16,13 @@ SCENES = {
     "shift_slow": ("shift", "SS"),
     "shift_fast": ("shift", "FF"),
 }
+# Endpoints that check_setup lists and the constraints leave untimed on purpose:
+# unread input bits, and the reset synchronizers' first stages, which only a
+# set_max_delay from the reset ports times.
+UNTIMED = {f"spot_tdata[{bit}]" for bit in range(20, 32)} | {
+    "u_core_reset_sync.stage1$_DFF_P_/D",
+    "u_reg_reset_sync.stage1$_DFF_P_/D",
+}
 COUNTS = {
     "unsupplied_pins": "unsupplied_pins",
     "unrouted_nets": "unrouted_nets",
@@ -83,8 +90,20 @@ def main():
     # constraint gaps: check_setup prints nothing when it finds none
     for path in args.setup:
         lines = [line.rstrip() for line in open(path) if line.strip()]
-        if lines:
-            judge("constraint_gaps", f"{os.path.basename(path)}: {lines[0]} ({len(lines)} lines)")
+        listed, gaps = 0, []
+        for line in lines:
+            header = re.fullmatch(r"Warning: There (?:is|are) (\d+) unconstrained endpoints?\.", line)
+            if header:
+                listed += int(header.group(1))
+            elif line.startswith("  ") and listed:
+                if line.strip() not in UNTIMED:
+                    gaps.append(line.strip())
+            else:
+                gaps.append(line.strip())
+        if len(lines) - (1 if listed else 0) != listed:
+            gaps.append(f"{listed} endpoints counted, {len(lines) - 1} listed")
+        if gaps:
+            judge("constraint_gaps", f"{os.path.basename(path)}: {len(gaps)} gaps, such as {gaps[0]}")
 
     # router DRC: an empty report is a clean route
     violations, other = 0, 0

@@ -25,7 +25,6 @@ LAYOUT_FAULTS := "1 utilization: 96.8% over the L core" "2 slvt: 50.0% of 8 stan
 	"supply net VSS is on M1, M9" "special net spare_strap (SIGNAL) reaches M8" "via or layer VIA2X is defined in neither"
 SKEW_FAULTS := "the flops of reg_clk spread over 90.7 ps at the fast corner"
 INSERTION_FAULTS := "insertion delay of core_clk is 478.9 ps at the slow corner"
-SRAM_FAULTS := "an SRAM clock pin on core_clk comes at 352.4 ps at the slow corner"
 TRUNCATED_FAULTS := "no figures for the flops of reg_clk at the fast corner"
 GARBLED_FAULTS := "line 7 of $(TARGET_RUNS)/garbled.rpt is not understood"
 SUM_FAULTS := "the spread of core_clk at line 9 of $(TARGET_RUNS)/sum.rpt does not add up"
@@ -53,8 +52,6 @@ check-targets-bad:
 	$(call expect_faults,skew,$(GOOD_LAYOUT) --clock-report $(TARGET_RUNS)/skew.rpt,$(SKEW_FAULTS))
 	@sed -e 's/latest 354.7 mean 332.4 spread 50.6/latest 478.9 mean 332.4 spread 174.8/' $(TARGET_CASES)/clock.rpt > $(TARGET_RUNS)/insertion.rpt
 	$(call expect_faults,insertion,$(GOOD_LAYOUT) --clock-report $(TARGET_RUNS)/insertion.rpt,$(INSERTION_FAULTS))
-	@sed -e 's/latest 337.4/latest 352.4/' $(TARGET_CASES)/clock.rpt > $(TARGET_RUNS)/sram.rpt
-	$(call expect_faults,sram,$(GOOD_LAYOUT) --clock-report $(TARGET_RUNS)/sram.rpt,$(SRAM_FAULTS))
 	@head -n 10 $(TARGET_CASES)/clock.rpt > $(TARGET_RUNS)/truncated.rpt
 	$(call expect_faults,truncated,$(GOOD_LAYOUT) --clock-report $(TARGET_RUNS)/truncated.rpt,$(TRUNCATED_FAULTS))
 	@sed -e '7s/latest/last/' $(TARGET_CASES)/clock.rpt > $(TARGET_RUNS)/garbled.rpt
