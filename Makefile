@@ -3,6 +3,7 @@ include tests/tests.mk
 include tests/scan.mk
 include tests/reset.mk
 include tests/targets.mk
+include tools/equiv.mk
 
 TOP := vyatka_dfu
 THREADS := 6
@@ -184,6 +185,10 @@ check-flow: $(FINAL_GDS)
 check-flow-bad:
 	@$(MAKE) --no-print-directory -C tests/cases/flow
 
+# equivalence of the synthesized and the routed netlist with the RTL
+equiv-synth: $(NETLIST)
+equiv-final: $(FINAL_GDS)
+
 SIGNOFF_FRONT := lock,design,bench,mutants,coverage
 
 signoff-front:
@@ -191,11 +196,11 @@ signoff-front:
 
 # the whole sign-off on the final layout
 signoff-full: $(FINAL_GDS)
-	signoff run signoff/$(TOP).toml -j 8 --out $(BUILD)/signoff/full
+	signoff run signoff/$(TOP).toml -j 8 --record --out $(BUILD)/signoff/full
 
 # Everything to GDS from the committed files, the whole sign-off run and the
 # project's own checks; each step runs even when an earlier one fails.
-SIGNOFF_STEPS := signoff-full check-flow check-targets check-floorplan check-scan check-reset-rtl check-reset-gates
+SIGNOFF_STEPS := signoff-full check-flow check-targets check-floorplan check-scan check-reset-rtl check-reset-gates equiv-final
 
 signoff: $(FINAL_GDS)
 	@status=0; \
@@ -208,8 +213,8 @@ signoff: $(FINAL_GDS)
 # own log. Every step runs even when an earlier one fails, and the target fails
 # if any did.
 CI_FRONT := test-model test-generated test-units signoff-front
-CI_LAYOUT := final check-flow early check-floorplan check-targets check-scan check-reset-gates
-CI_BAD := check-floorplan-bad check-flow-bad check-targets-bad check-scan-bad check-reset-rtl check-reset-bad
+CI_LAYOUT := final check-flow early check-floorplan check-targets check-scan check-reset-gates equiv-final
+CI_BAD := check-floorplan-bad check-flow-bad check-targets-bad check-scan-bad check-reset-rtl check-reset-bad equiv-bad
 
 define ci_lane
 	for step in $(2); do \

@@ -289,7 +289,21 @@ A cluster is smaller in area than the plan's 3,600 um2 because its register file
 Floorplan
 ---------
 
-The outline is a 1.25:1 rectangle without its northeast 40% of width by 45% of height, so it holds 0.82 of the rectangle. Its size follows from 58% starting utilization: the cell area of the scan netlist (each flop counted as its scan twin, 12,735 um2) plus the 15 macros (14,747 um2), over 0.58, gives 47,382 um2 of L core. With the core height rounded to an even number of 0.54 um rows and a 1.08 um margin, the core is 269.352 x 215.460 um and the die 271.512 x 217.620 um. The notch starts at x = 162.702 um and y = 119.340 um, and the L's core area is 47,563 um2 (57.6% at the start). The outline is computed by the floorplan script from each synthesis until RTL freeze, when it is fixed in the flow's settings.
+The outline is a 1.25:1 rectangle without its northeast 40% of width by 45% of height, so it holds 0.82 of the rectangle. Its size follows from 58% starting utilization on the scan netlist: the cell area with each flop counted as its scan twin (12,707 um2) plus the 15 macros (14,747 um2), over 0.58, gives 47,335 um2 of L core. With the core height rounded to an even number of 0.54 um rows and a 1.08 um margin, the outline below is fixed in the flow's settings since RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline, frozen at RTL freeze (commit cf83e69)
+     - Coordinates, um
+   * - Die (bounding rectangle)
+     - (0, 0) to (270.864, 217.080)
+   * - Core
+     - (1.080, 1.080) to (269.784, 216.000), 268.704 x 214.920
+   * - Notch, northeast corner of the core
+     - x from 162.324, y from 119.340, to the core's corner
+   * - L core area
+     - 47,363 um2 (58.0% at the start)
 
 The notch carries no row, cell, pin, wire or supply strap. Rows are cut at its west edge, a placement blockage covers it, and routing obstructions on every layer start 0.1 um above its floor.
 
@@ -320,12 +334,14 @@ Pins are placed by query on the west edge (``flood_`` and ``spot_`` in the upper
 Power grid
 ----------
 
-Signals use M1 to M7, and M8 and M9 carry only power. The grid has followpin rails on M1 and M2, straps of 0.12 um on M5 at a 5.4 um pitch with extra M5 straps over every SRAM to reach its M4 supply pins, and a mesh of 1.6 um straps on M8 and M9 at a 10 um pitch per net, joined by via stacks. The subsystem feeds the block from bumps on M9, one of each rail every 50 um with the VSS bumps offset by 25 um in both directions, and sign-off's feed points are the M9 straps under each 16 um bump pad that lies wholly over the L. Static drop must stay within 3% of the supply on each rail, with 3 mW for each SRAM macro.
+Signals use M1 to M7, and M8 and M9 carry only power. The grid has followpin rails on M1 and M2, straps of 0.12 um on M5 at a 5.4 um pitch with extra M5 straps over every SRAM to reach its M4 supply pins, straps of 0.288 um on M6 every 10.8 um and of 0.544 um on M7 every 10 um, and a mesh of 1.5 um straps on M8 and M9 at a 5 um pitch per net, so that the two rails alternate every 2.5 um. Each layer meets the next through via arrays. The M6 and M7 straps keep every landing pad within the deck's 0.64 um width on those layers, the via arrays from M6 up use a cut pitch of 0.08 um (0.114 um between M8 and M9) to keep the cuts' spacing, and the M8/M9 straps stay under the deck's 2 um width at the 1 um spacing that long wires need. The first grid, with 1.6 um straps at a 10 um pitch per net and M5 joined straight to M8, dropped 5.5% on VSS in the southwest corner and broke both rules (run full1). The subsystem feeds the block from bumps on M9, one of each rail every 50 um with the VSS bumps offset by 25 um in both directions, and sign-off's feed points are the M9 straps under each 16 um bump pad that lies wholly over the L. Static drop must stay within 3% of the supply on each rail, with 3 mW for each SRAM macro.
 
 Clock trees
 -----------
 
-``core_clk`` enters on the west edge and ``reg_clk`` in the register-port strip on the east edge. Both trees use LVT buffers of strength 4 to 12 with a BUFx16f root, wires estimated on M5 (19 ohm/um, against the platform's default of 51), a skew bound of 60 ps and a sink slew bound of 60 ps. The cluster fences are lifted before the tree is built, because the tree builder's buffers join no fence and were left up to 60 um from their flops. The SRAM clock pins are taken off the tree while it is built, and each SRAM then gets its own buffer on the register tree, moved up the branch until the SRAM is clocked no later than the mean flop arrival at SS. A lead for the SRAMs was tried and cost their write setup 50 ps, so they get none. Eight buffers ahead of the ``reg_clk`` tree bring its mean arrival to that of ``core_clk`` (350.5 ps against 353.1 ps at SS), which the shift mode needs because both clocks are in phase there. After the tree the constraints are read again, so the port delays follow the mean arrival, and setup and hold are repaired at SS and FF. ``scan_en`` has its own buffer tree, repaired with its case analysis lifted.
+``core_clk`` enters on the west edge and ``reg_clk`` in the register-port strip on the east edge. Both trees use LVT buffers of strength 4 to 12 with a BUFx16f root, wires estimated on M5 (19 ohm/um, against the platform's default of 51), a skew bound of 60 ps and a sink slew bound of 60 ps. The cluster fences are lifted before the tree is built, because the tree builder's buffers join no fence and were left up to 60 um from their flops. The SRAM clock pins are taken off the tree while it is built, and each SRAM then gets its own buffer on the register tree, moved up the branch until the SRAM is clocked no later than the mean flop arrival at SS. A lead for the SRAMs was tried and cost their write setup 50 ps, so they get none. Eight buffers ahead of the ``reg_clk`` tree bring its mean arrival to that of ``core_clk`` (350.5 ps against 353.1 ps at SS), which the shift mode needs because both clocks are in phase there. After the tree the constraints are read again, so the port delays follow the mean arrival, and setup and hold are repaired at SS and FF in both modes: the stages after placement read the shift constraints into a mode of their own, with a slow and a fast scene, so that hold repair also sees the paths between the two clocks that run in phase in shift. ``scan_en`` has its own buffer tree, repaired with its case analysis lifted.
+
+The flops of each tree must see their clock within 60 ps of each other at SS and at FF, and no later than 450 ps after the clock port at SS. Clock gates are left out of that spread, because they are clocked ahead of the flops they gate. The SRAM clock pins are reported beside it.
 
 Constraints
 -----------
@@ -401,3 +417,32 @@ The reference model in the model folder is bit-exact with the RTL and generates 
      - a frame start without ``tuser``, a short line, two early frame starts, spot words beyond entry 1,023, and preloaded coefficients read back
 
 Unit testbenches cover the FP units, the solver cluster, the sampler, the accumulator, the apply lane and the register port on their own cases. The mutant check of the sign-off command passes its bars. Two control-logic mutants survive, and neither can be seen at the ports. One sticks the apply lane's end-of-frame prefetch of the next frame's first line at the wrong row, which every frame start then discards, because the lane refetches its first nodes there. The other issues the add-compare unit in a slot without an addition, whose result is never written back because the write is qualified separately.
+
+The sign-off command measures line and branch coverage of the nine runs against a bar of 90%, and also judges the netlists, crossings, timing, power, IR drop and the layout. The project's own checks cover what it does not measure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Make target
+     - Content
+   * - Scan shift
+     - ``check-scan``
+     - a random sequence shifted through all 16 chains of the final netlist with zero-delay cell models, each ``scan_out`` held to its chain's length and inversion, no unknown value after the flush
+   * - Reset, four-state
+     - ``check-reset-rtl``, ``check-reset-gates``
+     - the RTL and the final netlist start from unknown state, each reset is held for its minimum length, and no control output (``flood_tready``, ``spot_tready``, ``depth_tvalid``, ``depth_tuser``, ``depth_tlast``, ``reg_ack``, ``reg_irq``) is unknown from the end of the synchronizers' latency on
+   * - Flow
+     - ``check-flow``
+     - on the routed layout, no untimed endpoint beyond the twelve unread ``spot_tdata`` bits and the reset synchronizers' first stages, no cell without supply, no signal net without wires, no router violation, and no negative slack in any scene that the open items do not list
+   * - Targets
+     - ``check-targets``
+     - utilization over the L, SLVT share, the clusters' bounding boxes on the placed layout, pin sides, macro orientation, routing layers and the clock trees' spread and insertion delay
+   * - Floorplan and scan
+     - ``check-floorplan``
+     - the placed layout against the outline, notch, pins, macros, fences and chains
+   * - Equivalence
+     - ``equiv-final``
+     - the final netlist against the RTL with ``scan_en`` held at 0
+
+Each check fails on a bad input that its ``-bad`` target builds or keeps under tests/cases.

@@ -17,3 +17,15 @@ final2,final,full RTL of 20:44,76457,11.6,0.0,6.9,none,0,29117,extracted; sign-o
 cts6,cts,full RTL of 20:44,76457,3.4,0.0,10.0,not routed,not routed,28918,8 delay buffers ahead of the reg_clk tree; scan_en tree repaired with its constant lifted
 route4,global route,full RTL of 20:44,76457,15.2,0.0,10.0,none (78 edges over the 0.2 adjustment),0,29127,detailed route 35 s with no violation
 final3,final,full RTL of 20:44,76457,18.5,0.0,7.4,none,0,29127,extracted; sign-off subset: placement grid macros electrical routing pass; shift hold -7.2 ps at FF and -1.1 ps at TT on 5 ends; clocks unchecked (stopped)
+cts7,cts,full RTL of 20:44,76457,2.0,0.0,2.9,not routed,not routed,,shift constraints in a mode of their own with slow and fast scenes in every repair; shift hold at FF +10.2 ps after the tree
+final4,final,full RTL of 20:44,76457,11.7,0.0,6.0,none,0,,flow checks: setup and hold met in all four scenes; its files replaced final3's while the sign-off run full1 was still reading them
+place7,place,RTL freeze cf83e69,76212,19.6,0.0,5.7,routable (tightest 120%),not routed,28388,outline frozen at 270.864 x 217.080 um; floorplan check clean
+cts8,cts,RTL freeze cf83e69,76212,7.6,0.0,10.0,not routed,not routed,28952,tree spread 40.7 ps at SS after routing; reg_clk mean within 13 ps of core_clk
+route6,global route,RTL freeze cf83e69,76212,14.2,0.0,10.1,none (99 edges over the 0.2 adjustment),0,29271,detailed route 52 s with no violation
+final5,final,RTL freeze cf83e69,76212,16.0,0.0,8.4,none,0,29271,extracted; flow checks met in all four scenes (shift hold +8.4 ps at FF); targets 7 of 7; scan shift and four-state reset checks pass
+full1,sign-off,full RTL of 20:44,76443,23.7,0.0,-7.2,none,deck: 467 M6.W.2 and 29585 V6.S,29127,whole sign-off on final3; VSS drop 5.48% in the southwest corner; shift hold -7.2 ps at FF; see runs/full1.rst
+place8,place,RTL freeze cf83e69,76212,-6.1,-6.1,5.7,routable (tightest 119%),not routed,28391,grid with M6 and M7 straps and an M8/M9 mesh at a 5 um pitch per rail
+cts9,cts,RTL freeze cf83e69,76212,14.2,0.0,10.0,not routed,not routed,28909,
+route7,global route,RTL freeze cf83e69,76212,10.4,0.0,10.0,none (21 edges over the 0.2 adjustment),0,29134,detailed route 28 s with no violation
+final6,final,RTL freeze cf83e69,76212,6.4,0.0,8.5,none,0,29134,extracted; flow checks met in all four scenes; targets 7 of 7; scan and reset checks pass; SLVT 9.8%
+grid6,sign-off,RTL freeze cf83e69,76212,,,,none,0 (124 of 616 windows),29134,drc power ir grid on final6: IR drop VDD 2.23% and VSS 2.49%; 108.6 mW at TT

@@ -50,8 +50,8 @@ reason = "scan flops, chains and the lockup latch are added after synthesis, in 
 
 [power]
 # feed points: the M9 straps under each 16 um bump pad, one bump of each rail every 50 um
-sources.VDD = [["M9", 28.080, 25.000], ["M9", 18.080, 25.000], ["M9", 28.080, 75.000], ["M9", 18.080, 75.000], ["M9", 28.080, 125.000], ["M9", 18.080, 125.000], ["M9", 28.080, 175.000], ["M9", 18.080, 175.000], ["M9", 78.080, 25.000], ["M9", 68.080, 25.000], ["M9", 78.080, 75.000], ["M9", 68.080, 75.000], ["M9", 78.080, 125.000], ["M9", 68.080, 125.000], ["M9", 78.080, 175.000], ["M9", 68.080, 175.000], ["M9", 128.080, 25.000], ["M9", 118.080, 25.000], ["M9", 128.080, 75.000], ["M9", 118.080, 75.000], ["M9", 128.080, 125.000], ["M9", 118.080, 125.000], ["M9", 128.080, 175.000], ["M9", 118.080, 175.000], ["M9", 178.080, 25.000], ["M9", 168.080, 25.000], ["M9", 178.080, 75.000], ["M9", 168.080, 75.000], ["M9", 228.080, 25.000], ["M9", 218.080, 25.000], ["M9", 228.080, 75.000], ["M9", 218.080, 75.000]]
-sources.VSS = [["M9", 43.080, 37.500], ["M9", 33.080, 37.500], ["M9", 43.080, 87.500], ["M9", 33.080, 87.500], ["M9", 43.080, 137.500], ["M9", 33.080, 137.500], ["M9", 43.080, 187.500], ["M9", 33.080, 187.500], ["M9", 93.080, 37.500], ["M9", 83.080, 37.500], ["M9", 93.080, 87.500], ["M9", 83.080, 87.500], ["M9", 93.080, 137.500], ["M9", 83.080, 137.500], ["M9", 93.080, 187.500], ["M9", 83.080, 187.500], ["M9", 143.080, 37.500], ["M9", 133.080, 37.500], ["M9", 143.080, 87.500], ["M9", 133.080, 87.500], ["M9", 143.080, 137.500], ["M9", 133.080, 137.500], ["M9", 143.080, 187.500], ["M9", 133.080, 187.500], ["M9", 193.080, 37.500], ["M9", 183.080, 37.500], ["M9", 193.080, 87.500], ["M9", 183.080, 87.500], ["M9", 243.080, 37.500], ["M9", 233.080, 37.500], ["M9", 243.080, 87.500], ["M9", 233.080, 87.500]]
+sources.VDD = [["M9", 29.580, 25.000], ["M9", 24.580, 25.000], ["M9", 19.580, 25.000], ["M9", 29.580, 75.000], ["M9", 24.580, 75.000], ["M9", 19.580, 75.000], ["M9", 29.580, 125.000], ["M9", 24.580, 125.000], ["M9", 19.580, 125.000], ["M9", 29.580, 175.000], ["M9", 24.580, 175.000], ["M9", 19.580, 175.000], ["M9", 79.580, 25.000], ["M9", 74.580, 25.000], ["M9", 69.580, 25.000], ["M9", 79.580, 75.000], ["M9", 74.580, 75.000], ["M9", 69.580, 75.000], ["M9", 79.580, 125.000], ["M9", 74.580, 125.000], ["M9", 69.580, 125.000], ["M9", 79.580, 175.000], ["M9", 74.580, 175.000], ["M9", 69.580, 175.000], ["M9", 129.580, 25.000], ["M9", 124.580, 25.000], ["M9", 119.580, 25.000], ["M9", 129.580, 75.000], ["M9", 124.580, 75.000], ["M9", 119.580, 75.000], ["M9", 129.580, 125.000], ["M9", 124.580, 125.000], ["M9", 119.580, 125.000], ["M9", 129.580, 175.000], ["M9", 124.580, 175.000], ["M9", 119.580, 175.000], ["M9", 179.580, 25.000], ["M9", 174.580, 25.000], ["M9", 169.580, 25.000], ["M9", 179.580, 75.000], ["M9", 174.580, 75.000], ["M9", 169.580, 75.000], ["M9", 229.580, 25.000], ["M9", 224.580, 25.000], ["M9", 219.580, 25.000], ["M9", 229.580, 75.000], ["M9", 224.580, 75.000], ["M9", 219.580, 75.000]]
+sources.VSS = [["M9", 42.080, 37.500], ["M9", 37.080, 37.500], ["M9", 32.080, 37.500], ["M9", 42.080, 87.500], ["M9", 37.080, 87.500], ["M9", 32.080, 87.500], ["M9", 42.080, 137.500], ["M9", 37.080, 137.500], ["M9", 32.080, 137.500], ["M9", 42.080, 187.500], ["M9", 37.080, 187.500], ["M9", 32.080, 187.500], ["M9", 92.080, 37.500], ["M9", 87.080, 37.500], ["M9", 82.080, 37.500], ["M9", 92.080, 87.500], ["M9", 87.080, 87.500], ["M9", 82.080, 87.500], ["M9", 92.080, 137.500], ["M9", 87.080, 137.500], ["M9", 82.080, 137.500], ["M9", 92.080, 187.500], ["M9", 87.080, 187.500], ["M9", 82.080, 187.500], ["M9", 142.080, 37.500], ["M9", 137.080, 37.500], ["M9", 132.080, 37.500], ["M9", 142.080, 87.500], ["M9", 137.080, 87.500], ["M9", 132.080, 87.500], ["M9", 142.080, 137.500], ["M9", 137.080, 137.500], ["M9", 132.080, 137.500], ["M9", 142.080, 187.500], ["M9", 137.080, 187.500], ["M9", 132.080, 187.500], ["M9", 192.080, 37.500], ["M9", 187.080, 37.500], ["M9", 182.080, 37.500], ["M9", 192.080, 87.500], ["M9", 187.080, 87.500], ["M9", 182.080, 87.500], ["M9", 242.080, 37.500], ["M9", 237.080, 37.500], ["M9", 232.080, 37.500], ["M9", 242.080, 87.500], ["M9", 237.080, 87.500], ["M9", 232.080, 87.500]]
 
 [[allow]]
 what = "latch"
