@@ -311,7 +311,7 @@ Each reset input is synchronized by two flops in its own domain and then acts as
      - Effect
    * - ``core_rst_n`` alone
      - 2 ``core_clk`` cycles
-     - clears every control flop of the core, the core side of the register crossing, the core registers and counters, the LO holding registers and CS_INDEX. Data in flight is lost. The start-up sweep then zeroes the correction store and the moment banks in 256 cycles. ``flood_tready`` and ``spot_tready`` are low and ``depth_tvalid`` is low from the first cycle of the reset until one cycle after the sweep. A register-port access to a core register or memory waits, with ``reg_ack`` withheld, and is performed on the reset state after the sweep. ID answers throughout.
+     - clears every control flop of the core, the core side of the register crossing, the core registers and counters, the LO holding registers and CS_INDEX. Data in flight is lost. The start-up sweep then zeroes the correction store and the moment banks in 256 cycles. ``flood_tready`` and ``spot_tready`` are low and ``depth_tvalid`` is low from the first cycle of the reset until one cycle after the sweep. ``depth_tuser`` and ``depth_tlast`` are 0 from the reset until the first corrected pixel, while ``depth_tdata`` holds no defined value until then. A register-port access to a core register or memory waits, with ``reg_ack`` withheld, and is performed on the reset state after the sweep. ID answers throughout.
    * - ``reg_rst_n`` alone
      - 5 ``reg_clk`` cycles
      - clears the register port. The master must drop ``reg_req``. An access that had already crossed is completed by the core without an acknowledge. A new access may start in the first cycle after the reset ends.
