@@ -29,3 +29,4 @@ cts9,cts,RTL freeze cf83e69,76212,14.2,0.0,10.0,not routed,not routed,28909,
 route7,global route,RTL freeze cf83e69,76212,10.4,0.0,10.0,none (21 edges over the 0.2 adjustment),0,29134,detailed route 28 s with no violation
 final6,final,RTL freeze cf83e69,76212,6.4,0.0,8.5,none,0,29134,extracted; flow checks met in all four scenes; targets 7 of 7; scan and reset checks pass; SLVT 9.8%
 grid6,sign-off,RTL freeze cf83e69,76212,,,,none,0 (124 of 616 windows),29134,drc power ir grid on final6: IR drop VDD 2.23% and VSS 2.49%; 108.6 mW at TT
+signoff1,sign-off,RTL freeze cf83e69,76197,10.9,0.0,8.4,none,0 (124 of 616 windows),29134,make signoff from a clean checkout of 7849351: SIGNOFF PASS; own checks pass; see runs/signoff1.rst
