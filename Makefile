@@ -83,7 +83,7 @@ define checksum
 endef
 
 .PHONY: all synth floorplan place cts route final picture early check-floorplan check-floorplan-bad check-flow check-flow-bad \
-	ci signoff signoff-front signoff-full versions FORCE
+	ci signoff signoff-front signoff-full views versions FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -159,6 +159,27 @@ $(FINAL_DEF): $(FINAL_DIR)/inputs.sha
 $(FINAL_GDS): $(FINAL_DEF) flow/gds.py $(CELL_GDS)
 	$(KLAYOUT_PYTHON) flow/gds.py --def $(FINAL_DEF) --lefs "$(LEFS)" --cells "$(CELL_GDS)" \
 	--layers $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(TOP) --out $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+
+# hand-off views: LEF abstract, Liberty models at SS and FF, SDC, with the
+# final netlist, SPEF and GDS
+# The models come from the functional constraints without set_driving_cell,
+# whose delay would count into every arc of the model once more at the top.
+VIEWS_DIR := $(BUILD)/views
+VIEWS := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_ff.lib $(VIEWS_DIR)/$(TOP).sdc
+
+views: $(VIEWS_DIR)/$(TOP)_ff.lib
+
+$(VIEWS_DIR)/views.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $@
+
+$(VIEWS_DIR)/$(TOP)_ss.lib: $(FINAL_GDS) $(VIEWS_DIR)/views.sdc flow/views.tcl
+	@$(FLOW_ENV) VIEW_SDC=$(VIEWS_DIR)/views.sdc VIEW_CORNER=ss FINAL_DB=$(FINAL_DIR)/final.odb FINAL_SPEF=$(FINAL_DIR)/$(TOP).spef \
+	OUT_DIR=$(VIEWS_DIR) $(PNR) $(PNR_LOG) $(VIEWS_DIR)/views_ss.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/views_ss.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP)_ff.lib: $(VIEWS_DIR)/$(TOP)_ss.lib
+	@$(FLOW_ENV) LIBS="$(FAST_LIBS)" VIEW_SDC=$(VIEWS_DIR)/views.sdc VIEW_CORNER=ff FINAL_DB=$(FINAL_DIR)/final.odb FINAL_SPEF=$(FINAL_DIR)/$(TOP).spef \
+	OUT_DIR=$(VIEWS_DIR) $(PNR) $(PNR_LOG) $(VIEWS_DIR)/views_ff.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/views_ff.log; exit 1; }
 
 # picture of the final block, cells and macros without wires
 picture: runs/final.png

@@ -4,7 +4,7 @@ Vyatka-DFU is the flood-and-spot depth fusion unit of a time-of-flight camera pa
 
 ![Routed layout](runs/final.png)
 
-**Sign-off:** `make signoff` from a clean checkout of commit 7849351 (run signoff1) gave SIGNOFF PASS, and every check of the project's own passed. RTL is frozen at commit cf83e69 and the outline at 270.864 x 217.080 um. The verdict rests on typical-only SRAM views, which make the SRAM paths, power and IR drop estimates, on SRAMs that are black boxes with their LEF pins in the GDS, DRC and LVS, and on a DRC deck run over a draw of 124 of the die's 616 windows (see `runs/signoff1.rst`). The Makefile does not yet build the hand-off views other than the GDS, netlist and SPEF (no LEF abstract or Liberty models).
+**Sign-off:** `make signoff` from a clean checkout of commit 7849351 (run signoff1) gave SIGNOFF PASS, and every check of the project's own passed. RTL is frozen at commit cf83e69 and the outline at 270.864 x 217.080 um. The verdict rests on typical-only SRAM views, which make the SRAM paths, power and IR drop estimates, on SRAMs that are black boxes with their LEF pins in the GDS, DRC and LVS, and on a DRC deck run over a draw of 124 of the die's 616 windows (see `runs/signoff1.rst`). `make views` writes the hand-off views beside the GDS, netlist and SPEF of the final stage: a LEF abstract, Liberty models at SS and FF, each from a session of its own corner, and the SDC. The sign-off run does not judge these views, and no top has read them yet.
 
 ## Targets
 
