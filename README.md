@@ -52,7 +52,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs two lanes side by side. One runs the model's tests, the generator checks, the unit testbenches and `signoff run --only lock,design,bench,mutants,coverage`. The other takes the layout at full size through detailed routing to GDS and runs `signoff run --early` on the placed DEF, the flow check (untimed endpoints, supplies, unrouted nets, router violations and negative slack that `signoff/pending` does not list), the floorplan, target, scan-shift and four-state reset checks, the equivalence check of the routed netlist, and each check's bad input. Each layout stage saves its database under `build/` and reruns only when the content of its inputs changes.
+It runs two lanes side by side. One runs the model's tests, the generator checks, the unit testbenches and `signoff run --only lock,design,bench,mutants,coverage`. The other takes the layout at full size through detailed routing to GDS and runs `signoff run --early` on the placed DEF, the flow check (untimed endpoints, supplies, unrouted nets, router violations and negative slack that `signoff/pending` does not list), the floorplan, target, scan-shift and four-state reset checks, the equivalence check of the routed netlist, and each check's bad input. Each layout stage saves its database under `build/` and reruns only when the content of its inputs changes. From a clean clone of commit 26ac62b with an empty HOME, `.ci/run` passed every step in 22 minutes on this machine.
 
     make signoff
 
