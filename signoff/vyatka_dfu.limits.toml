@@ -92,3 +92,8 @@ max = 307264
 [[goal]]
 figure = "bench_node_cycles"
 max = 48
+
+# outline frozen at RTL freeze: 270.864 x 217.080 um bounding rectangle of the L
+[[goal]]
+figure = "die_area_um2"
+max = 58800
