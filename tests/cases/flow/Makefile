@@ -3,11 +3,12 @@
 # third endpoint is an unread input, which may stay untimed, and the shift hold
 # miss is listed in pending, so both must pass.
 ROOT := ../../..
+PYTHON ?= python3
 LOG := $(ROOT)/build/tests/flow/bad.log
 
 check:
 	@mkdir -p $(dir $(LOG))
-	@if python3 $(ROOT)/scripts/check_flow.py --checks checks.rpt --setup check_setup_func.rpt check_setup_shift.rpt \
+	@if $(PYTHON) $(ROOT)/scripts/check_flow.py --checks checks.rpt --setup check_setup_func.rpt check_setup_shift.rpt \
 		--drc drc.rpt --pending pending > $(LOG); then \
 		echo "FAIL: the flow check passed bad reports"; exit 1; fi
 	@for line in "fault: unrouted_nets: 3" "fault: setup slack -4.2 ps in func at SS" \
