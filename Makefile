@@ -83,6 +83,7 @@ define checksum
 endef
 
 .PHONY: all synth floorplan place cts route final picture early check-floorplan check-floorplan-bad check-flow check-flow-bad \
+	power-sources check-power-sources check-power-sources-bad hold-classes hold-classes-bad \
 	ci signoff signoff-front signoff-full views versions FORCE
 .DELETE_ON_ERROR:
 
@@ -206,6 +207,36 @@ check-flow: $(FINAL_GDS)
 check-flow-bad:
 	@$(MAKE) --no-print-directory -C tests/cases/flow
 
+# sign-off's feed points follow the bump map over the floorplan's M9 straps
+# (the notch corner is the one that flow/setup.tcl derives)
+NOTCH := 162.324 119.340
+POWER_SOURCES = $(PYTHON) scripts/power_sources.py $(FLOORPLAN_DIR)/floorplan.def --notch $(NOTCH)
+
+power-sources: $(FLOORPLAN_DB)
+	@$(POWER_SOURCES)
+
+check-power-sources: $(FLOORPLAN_DB)
+	$(POWER_SOURCES) --check signoff/$(TOP).toml
+
+check-power-sources-bad: $(FLOORPLAN_DB)
+	@mkdir -p $(BUILD)/power
+	@sed -e '/^sources\.VSS/s/\.000\]/.500]/g' signoff/$(TOP).toml > $(BUILD)/power/moved.toml
+	@if cmp -s signoff/$(TOP).toml $(BUILD)/power/moved.toml; then echo "FAIL: no feed point was moved"; exit 1; fi
+	@if $(POWER_SOURCES) --check $(BUILD)/power/moved.toml; then echo "FAIL: moved feed points passed"; exit 1; fi
+	@echo "check-power-sources-bad: moved feed points were refused"
+
+# hold buffers by the class of endpoint they delay and the stage that added them
+$(FINAL_DIR)/hold_classes.rpt: $(FINAL_GDS) scripts/hold_classes.py
+	$(PYTHON) scripts/hold_classes.py $(FINAL_DIR)/$(TOP).v --earlier cts=$(CTS_DEF) --last-stage route > $@.new
+	@mv $@.new $@
+	@cat $@
+
+hold-classes: $(FINAL_DIR)/hold_classes.rpt
+
+hold-classes-bad:
+	@if $(PYTHON) scripts/hold_classes.py tests/cases/hold/dangling.v; then echo "FAIL: a dangling hold chain passed"; exit 1; fi
+	@echo "hold-classes-bad: the dangling hold chain was refused"
+
 # equivalence of the synthesized and the routed netlist with the RTL
 equiv-synth: $(NETLIST)
 equiv-final: $(FINAL_GDS)
@@ -221,7 +252,7 @@ signoff-full: $(FINAL_GDS)
 
 # Everything to GDS from the committed files, the whole sign-off run and the
 # project's own checks; each step runs even when an earlier one fails.
-SIGNOFF_STEPS := signoff-full check-flow check-targets check-floorplan check-scan check-reset-rtl check-reset-gates equiv-final
+SIGNOFF_STEPS := signoff-full check-flow check-targets check-floorplan check-power-sources hold-classes check-scan check-reset-rtl check-reset-gates equiv-final
 
 signoff: $(FINAL_GDS)
 	@status=0; \
@@ -234,8 +265,8 @@ signoff: $(FINAL_GDS)
 # own log. Every step runs even when an earlier one fails, and the target fails
 # if any did.
 CI_FRONT := test-model test-generated test-units signoff-front
-CI_LAYOUT := final check-flow early check-floorplan check-targets check-scan check-reset-gates equiv-final
-CI_BAD := check-floorplan-bad check-flow-bad check-targets-bad check-scan-bad check-reset-rtl check-reset-bad equiv-bad
+CI_LAYOUT := final check-flow early check-floorplan check-power-sources hold-classes check-targets check-scan check-reset-gates equiv-final
+CI_BAD := check-floorplan-bad check-flow-bad check-power-sources-bad hold-classes-bad check-targets-bad check-scan-bad check-reset-rtl check-reset-bad equiv-bad
 
 define ci_lane
 	for step in $(2); do \
