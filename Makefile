@@ -182,12 +182,11 @@ $(VIEWS_DIR)/$(TOP)_ff.lib: $(VIEWS_DIR)/$(TOP)_ss.lib
 	@$(FLOW_ENV) LIBS="$(FAST_LIBS)" VIEW_SDC=$(VIEWS_DIR)/views.sdc VIEW_CORNER=ff FINAL_DB=$(FINAL_DIR)/final.odb FINAL_SPEF=$(FINAL_DIR)/$(TOP).spef \
 	OUT_DIR=$(VIEWS_DIR) $(PNR) $(PNR_LOG) $(VIEWS_DIR)/views_ff.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/views_ff.log; exit 1; }
 
-# picture of the final block, cells and macros without wires
+# picture of the final block: cells coloured by unit, macros and pins
 picture: runs/final.png
 
-runs/final.png: $(FINAL_DEF) flow/picture.tcl
-	@$(FLOW_ENV) DEF=$(FINAL_DEF) IMAGE=$(FINAL_DIR)/final_full.png QT_QPA_PLATFORM=offscreen $(VIEW) flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
-	convert $(FINAL_DIR)/final_full.png -resize 640x -colors 64 $@
+runs/final.png: $(FINAL_DEF) scripts/picture.py
+	$(PYTHON) scripts/picture.py --def $(FINAL_DEF) --lefs "$(LEFS)" --notch $(NOTCH) --out $@
 
 # checks
 early: $(PLACED_DEF)
