@@ -83,7 +83,7 @@ define checksum
 endef
 
 .PHONY: all synth floorplan place cts route final picture early check-floorplan check-floorplan-bad check-flow check-flow-bad \
-	ci signoff signoff-front signoff-full views versions FORCE
+	ci signoff signoff-front signoff-full views update-views versions FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -160,26 +160,53 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py $(CELL_GDS)
 	$(KLAYOUT_PYTHON) flow/gds.py --def $(FINAL_DEF) --lefs "$(LEFS)" --cells "$(CELL_GDS)" \
 	--layers $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(TOP) --out $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 
-# hand-off views: LEF abstract, Liberty models at SS and FF, SDC, with the
-# final netlist, SPEF and GDS
+# hand-off views: LEF abstract, Liberty models at SS and FF, SDC of both modes,
+# with the final netlist, SPEF and GDS and a manifest of them all
 # The models come from the functional constraints without set_driving_cell,
 # whose delay would count into every arc of the model once more at the top.
+# The kit has one set of extraction rules, so the final SPEF serves both corners.
 VIEWS_DIR := $(BUILD)/views
-VIEWS := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_ff.lib $(VIEWS_DIR)/$(TOP).sdc
+VIEW_FILES := $(TOP).gds $(TOP).v $(TOP).spef $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP)_func.sdc $(TOP)_shift.sdc
+COMMITTED_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP)_pins.rst
+VIEW_ENV = $(FLOW_ENV) FINAL_DB=$(FINAL_DIR)/final.odb FINAL_SPEF=$(FINAL_DIR)/$(TOP).spef OUT_DIR=$(VIEWS_DIR)
 
-views: $(VIEWS_DIR)/$(TOP)_ff.lib
+views: $(VIEWS_DIR)/manifest.txt $(VIEWS_DIR)/$(TOP)_pins.rst
+
+$(VIEWS_DIR)/manifest.txt: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) scripts/manifest.py FORCE
+	$(PYTHON) scripts/manifest.py --out $@ $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
+
+# Hard links where the build folder allows them, since the three files take 390 MB.
+$(addprefix $(VIEWS_DIR)/,$(TOP).gds $(TOP).v $(TOP).spef): $(VIEWS_DIR)/%: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	ln -f $(FINAL_DIR)/$* $@ 2>/dev/null || cp $(FINAL_DIR)/$* $@
 
 $(VIEWS_DIR)/views.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $@
 
-$(VIEWS_DIR)/$(TOP)_ss.lib: $(FINAL_GDS) $(VIEWS_DIR)/views.sdc flow/views.tcl
-	@$(FLOW_ENV) VIEW_SDC=$(VIEWS_DIR)/views.sdc VIEW_CORNER=ss FINAL_DB=$(FINAL_DIR)/final.odb FINAL_SPEF=$(FINAL_DIR)/$(TOP).spef \
-	OUT_DIR=$(VIEWS_DIR) $(PNR) $(PNR_LOG) $(VIEWS_DIR)/views_ss.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/views_ss.log; exit 1; }
+$(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/ports_ss.tsv $(VIEWS_DIR)/abstract_raw.lef $(VIEWS_DIR)/outline.txt &: \
+		$(FINAL_GDS) $(VIEWS_DIR)/views.sdc flow/views.tcl flow/setup.tcl
+	@$(VIEW_ENV) VIEW_SDC=$(VIEWS_DIR)/views.sdc VIEW_CORNER=ss \
+	$(PNR) $(PNR_LOG) $(VIEWS_DIR)/views_ss.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/views_ss.log; exit 1; }
 
-$(VIEWS_DIR)/$(TOP)_ff.lib: $(VIEWS_DIR)/$(TOP)_ss.lib
-	@$(FLOW_ENV) LIBS="$(FAST_LIBS)" VIEW_SDC=$(VIEWS_DIR)/views.sdc VIEW_CORNER=ff FINAL_DB=$(FINAL_DIR)/final.odb FINAL_SPEF=$(FINAL_DIR)/$(TOP).spef \
-	OUT_DIR=$(VIEWS_DIR) $(PNR) $(PNR_LOG) $(VIEWS_DIR)/views_ff.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/views_ff.log; exit 1; }
+$(VIEWS_DIR)/$(TOP)_ff.lib $(VIEWS_DIR)/ports_ff.tsv &: $(FINAL_GDS) $(VIEWS_DIR)/views.sdc flow/views.tcl flow/setup.tcl
+	@$(VIEW_ENV) LIBS="$(FAST_LIBS)" VIEW_SDC=$(VIEWS_DIR)/views.sdc VIEW_CORNER=ff \
+	$(PNR) $(PNR_LOG) $(VIEWS_DIR)/views_ff.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/views_ff.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/abstract_raw.lef $(VIEWS_DIR)/outline.txt scripts/abstract_lef.py
+	$(PYTHON) scripts/abstract_lef.py --raw $(VIEWS_DIR)/abstract_raw.lef --outline $(VIEWS_DIR)/outline.txt --out $@
+
+$(VIEWS_DIR)/$(TOP)_pins.rst: $(VIEWS_DIR)/$(TOP).lef scripts/pin_table.py
+	$(PYTHON) scripts/pin_table.py --lef $< --out $@
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(FINAL_GDS) flow/mode_sdc.tcl flow/setup.tcl
+	@$(VIEW_ENV) MODE_SDC=$< OUT_SDC=$@ \
+	$(PNR) $(PNR_LOG) $(VIEWS_DIR)/sdc_$*.log flow/mode_sdc.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
+
+# Copies the views just built over the committed ones, which sign-off holds to them.
+update-views: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS))
+	@mkdir -p views
+	cp $^ views/
 
 # picture of the final block, cells and macros without wires
 picture: runs/final.png
