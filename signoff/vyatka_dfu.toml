@@ -62,3 +62,19 @@ reason = "lockup latch where chain 15 passes from core_clk to reg_clk flops"
 what = "unread_input"
 names = ["spot_tdata[20]", "spot_tdata[21]", "spot_tdata[22]", "spot_tdata[23]", "spot_tdata[24]", "spot_tdata[25]", "spot_tdata[26]", "spot_tdata[27]", "spot_tdata[28]", "spot_tdata[29]", "spot_tdata[30]", "spot_tdata[31]"]
 reason = "spot_tdata bits 31 to 20 carry nothing: the interface defines the spot word as depth in bits 15 to 0 and confidence in bits 19 to 16, and the rest is ignored"
+
+[[rebuilt]]
+committed = "views/vyatka_dfu.lef"
+built = "build/views/vyatka_dfu.lef"
+
+[[rebuilt]]
+committed = "views/vyatka_dfu_ss.lib"
+built = "build/views/vyatka_dfu_ss.lib"
+
+[[rebuilt]]
+committed = "views/vyatka_dfu_ff.lib"
+built = "build/views/vyatka_dfu_ff.lib"
+
+[[rebuilt]]
+committed = "views/vyatka_dfu_pins.rst"
+built = "build/views/vyatka_dfu_pins.rst"
