@@ -83,7 +83,7 @@ define checksum
 endef
 
 .PHONY: all synth floorplan place cts route final picture early check-floorplan check-floorplan-bad check-flow check-flow-bad \
-	ci signoff signoff-front signoff-full views update-views versions FORCE
+	ci signoff signoff-front signoff-full views update-views check-top check-top-bad versions FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -207,6 +207,59 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(FINAL_GDS) flow/mode_sdc.tcl flow
 update-views: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS))
 	@mkdir -p views
 	cp $^ views/
+
+# a small top that reads the views
+# Every port of the block is registered by a kit flop on its clock and timed on
+# the block's port budgets, one corner a session. The check fails on an overlap
+# of the notch's stand-in with the block's pins or obstructions, and on a model
+# arc that differs from the block's own timing by more than ARC_TOLERANCE ps.
+TOP_DIR := $(BUILD)/top
+ARC_TOLERANCE := 5.0
+# the kit's flops, with CORNER for SS or FF
+TOP_FLOP_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_CORNER_nldm_220123.lib
+TOP_INPUTS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_ff.lib $(VIEWS_DIR)/ports_ss.tsv \
+	$(VIEWS_DIR)/ports_ff.tsv $(VIEWS_DIR)/outline.txt $(TOP_DIR)/top.v flow/top.tcl $(FUNC_SDC)
+
+# run_top: corner, LEF abstract, Liberty model, output folder
+define run_top
+mkdir -p $(4) && TOP=$(TOP) CORNER=$(1) BLOCK_LEF=$(2) BLOCK_LIB=$(3) OUT_DIR=$(4) PORTS=$(VIEWS_DIR)/ports_$(1).tsv \
+	OUTLINE=$(VIEWS_DIR)/outline.txt TOP_NETLIST=$(TOP_DIR)/top.v TECH_LEF=$(TECH_LEF) \
+	CELL_LEF=$(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef CELL_LIB=$(subst CORNER,$$(echo $(1) | tr a-z A-Z),$(TOP_FLOP_LIB)) FUNC_SDC=$(FUNC_SDC) \
+	ARC_TOLERANCE=$(ARC_TOLERANCE) $(PNR) $(PNR_LOG) $(4)/top_$(1).log flow/top.tcl > /dev/null 2>&1
+endef
+
+$(TOP_DIR)/top.v: $(VIEWS_DIR)/ports_ss.tsv scripts/top_netlist.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/top_netlist.py --ports $< --block $(TOP) --out $@
+
+check-top: $(TOP_INPUTS)
+	@status=0; \
+	for corner in ss ff; do \
+		$(call run_top,$$corner,$(VIEWS_DIR)/$(TOP).lef,$(VIEWS_DIR)/$(TOP)_$$corner.lib,$(TOP_DIR)) || status=1; \
+		cat $(TOP_DIR)/top_$$corner.rpt 2>/dev/null || { echo "check-top: no report at $$corner"; status=1; }; \
+		grep -h '^top check' $(TOP_DIR)/top_$$corner.log || { echo "check-top: the $$corner run did not finish"; status=1; }; \
+	done; \
+	exit $$status
+
+# bad inputs: a copy of the abstract with an obstruction in the notch, and a
+# copy of the SS model with one setup arc 20 ps later
+TOP_BAD := $(TOP_DIR)/bad
+
+check-top-bad: $(TOP_INPUTS) tests/cases/top/bad_views.py
+	@mkdir -p $(TOP_BAD)/notch $(TOP_BAD)/arc
+	@$(PYTHON) tests/cases/top/bad_views.py --lef $(VIEWS_DIR)/$(TOP).lef --lib $(VIEWS_DIR)/$(TOP)_ss.lib \
+		--outline $(VIEWS_DIR)/outline.txt --out $(TOP_BAD)
+	@if $(call run_top,ss,$(TOP_BAD)/$(TOP).lef,$(VIEWS_DIR)/$(TOP)_ss.lib,$(TOP_BAD)/notch); then \
+		echo "FAIL: the top check passed an obstruction in the notch"; exit 1; fi
+	@grep -q '^fault: overlap: obstruction on M5' $(TOP_BAD)/notch/top_ss.rpt || \
+		{ echo "FAIL: the top check missed the obstruction in the notch"; exit 1; }
+	@if $(call run_top,ss,$(VIEWS_DIR)/$(TOP).lef,$(TOP_BAD)/$(TOP)_ss.lib,$(TOP_BAD)/arc); then \
+		echo "FAIL: the top check passed an edited arc"; exit 1; fi
+	@grep -q '^fault: arc: late required time of flood_tdata\[31\]' $(TOP_BAD)/arc/top_ss.rpt || \
+		{ echo "FAIL: the top check missed the edited arc"; exit 1; }
+	@! grep '^fault' $(TOP_BAD)/notch/top_ss.rpt | grep -v overlap || { echo "FAIL: other faults with the notch obstruction"; exit 1; }
+	@! grep '^fault' $(TOP_BAD)/arc/top_ss.rpt | grep -v 'arc: .* flood_tdata\[31\]' || { echo "FAIL: other faults with the edited arc"; exit 1; }
+	@echo "top check caught both bad views: $$(grep -h '^fault' $(TOP_BAD)/notch/top_ss.rpt $(TOP_BAD)/arc/top_ss.rpt | wc -l) faults"
 
 # picture of the final block, cells and macros without wires
 picture: runs/final.png
