@@ -222,7 +222,7 @@ TOP_INPUTS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(T
 
 # run_top: corner, LEF abstract, Liberty model, output folder
 define run_top
-mkdir -p $(4) && TOP=$(TOP) CORNER=$(1) BLOCK_LEF=$(2) BLOCK_LIB=$(3) OUT_DIR=$(4) PORTS=$(VIEWS_DIR)/ports_$(1).tsv \
+mkdir -p $(4) && rm -f $(4)/top_$(1).rpt $(4)/top_$(1).log && TOP=$(TOP) CORNER=$(1) BLOCK_LEF=$(2) BLOCK_LIB=$(3) OUT_DIR=$(4) PORTS=$(VIEWS_DIR)/ports_$(1).tsv \
 	OUTLINE=$(VIEWS_DIR)/outline.txt TOP_NETLIST=$(TOP_DIR)/top.v TECH_LEF=$(TECH_LEF) \
 	CELL_LEF=$(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef CELL_LIB=$(subst CORNER,$$(echo $(1) | tr a-z A-Z),$(TOP_FLOP_LIB)) FUNC_SDC=$(FUNC_SDC) \
 	ARC_TOLERANCE=$(ARC_TOLERANCE) $(PNR) $(PNR_LOG) $(4)/top_$(1).log flow/top.tcl > /dev/null 2>&1
