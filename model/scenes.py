@@ -37,6 +37,14 @@ def small_relief(base=2.0, span=0.03, seed=7):
     return metres(base + span * relief)
 
 
+def camera_floor(height=1.2, focal=457.0, steepest=130):
+    """Floor seen by a level camera from the given height, its top row where depth falls by
+    steepest units a pixel row; the fall is Z^2 / (height focal) metres a row."""
+    reach = height * focal
+    top = np.sqrt(steepest / UNITS_PER_METRE * reach)
+    return metres(reach / (ROWS + reach / top))
+
+
 # flood errors
 
 def phase_and_multipath(truth, offset=0.025, gain=0.015, bump=0.015, centre=(450, 300), radius=90):
@@ -103,6 +111,11 @@ def denser_layout(rows=32, first_row=8, row_step=15, per_row=48, x_step=13, firs
     """More dots on a line than the accumulator absorbs in one line time."""
     dots = grid(per_row, rows, first_column, x_step, first_row, row_step)
     return dots[:1024]
+
+
+def close_rows_layout(rows=32, first_row=2):
+    """The supported layout with its dotted rows as close as allowed, 3 pixel rows apart."""
+    return grid(32, rows, 10, 20, first_row, 3)
 
 
 def undetected(dots, positions):

@@ -217,6 +217,57 @@ def test_small_relief_depth_term(lam):
         f"median difference {np.median(np.abs(pipeline - fitted)):.4f}")
 
 
+# C4: a floor seen from above, whose depth falls by 30 to 130 units a pixel row
+
+FLOOR_FIT_BOUND = 0.25
+FLOOR_LAYOUTS = {"densest": scenes.densest_layout, "close_rows": scenes.close_rows_layout}
+
+
+@functools.lru_cache(maxsize=None)
+def floor_run(layout):
+    return run_frames(scenes.Scene(scenes.camera_floor()), FLOOR_LAYOUTS[layout]())
+
+
+def full_nodes(block):
+    spots = node_spots(block.last_frame)
+    return {index: node_list for index, node_list in spots.items() if len(node_list) >= dfu.MIN_SPOTS}
+
+
+@pytest.mark.parametrize("layout", list(FLOOR_LAYOUTS))
+def test_floor_keeps_every_node(layout):
+    block = floor_run(layout)
+    frame = block.last_frame
+    full = full_nodes(block)
+    solved = stored_solves(block)
+    assert len(full) > 300
+
+    reach = max(abs(mean - frame.nodes[index].ref) for index, node_list in full.items()
+                for _, _, mean, _, _ in node_list)
+    assert reach > 3000
+    short = sorted(index for index in full if frame.nodes[index].count < dfu.MIN_SPOTS)
+    assert not short, (f"{len(short)} nodes fell below six spots and kept their old coefficients, "
+                       f"in node rows {sorted({index // dfu.NODE_COLUMNS for index in short})}")
+    assert block.counters["SPOTS_OUT_OF_RANGE"] == 0
+    assert all(index in solved for index in full)
+
+
+@pytest.mark.parametrize("layout", list(FLOOR_LAYOUTS))
+def test_floor_fit_against_unquantized(layout):
+    block = floor_run(layout)
+    solved = stored_solves(block)
+    lam_value = as_float(dfu.LAMBDA_RESET)
+    worst = 0.0
+    for index, node_list in full_nodes(block).items():
+        node, values = solved[index]
+        u, v, mean, residual, weight = np.array(node_list, dtype=float).T
+        basis = np.stack([np.ones_like(u), u, v, mean - node.ref], axis=1)
+        weighted = basis * weight[:, None]
+        exact = np.linalg.solve(weighted.T @ basis + lam_value * REGULARIZED, weighted.T @ residual)
+        delta = fp32_unfolded(node, values) - exact
+        worst = max(worst, np.sqrt(np.sum(weight * (basis @ delta) ** 2) / np.sum(weight)))
+    assert worst <= FLOOR_FIT_BOUND, f"worst node differs by {worst:.3f} units rms"
+
+
 # zero-weight dots and the six-spot rule
 
 NODE_ROW = 10
