@@ -19,7 +19,7 @@ MIN_SPOTS = 6
 
 MOMENT_SHIFTS = (0, 0, 0, 0, 0, 0, 2, 0, 2, 7, 0, 2, 2, 7)
 RESIDUAL_LIMIT = 1023
-OFFSET_LIMIT = 1023
+OFFSET_LIMIT = 8191
 SOLVE_INPUTS = ("A00", "A01", "A02", "A03", "A11", "A12", "A13", "A22", "A23", "A33",
                 "B0", "B1", "B2", "B3")
 COEF_FRACTIONS = (("COEF_A", 2), ("COEF_B", 10), ("COEF_C", 10), ("COEF_E", 15))
