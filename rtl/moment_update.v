@@ -158,14 +158,14 @@ module moment_update #(
   wire        s2_reference_valid = s2_bank3[112];
   wire [16:0] s2_difference      = s2_reference_valid ? {1'b0, s2_mean} - {1'b0, s2_reference} : 17'd0;
 
-  assign in_range = (s2_difference[16:10] == 7'b0000000) | ((s2_difference[16:10] == 7'b1111111) & (s2_difference[9:0] != 10'd0));
+  assign in_range = (s2_difference[16:13] == 4'b0000) | ((s2_difference[16:13] == 4'b1111) & (s2_difference[12:0] != 13'd0));
 
   wire        s2_set_reference = stage_accumulate[2] & ~s2_reference_valid;
   wire [16:0] s2_new_reference = s2_set_reference ? {1'b1, s2_mean} : s2_bank3[112:96];
 
   wire signed [8:0]  s2_weight_signed = {1'b0, s2_weight};
-  wire signed [10:0] s2_z   = s2_difference[10:0];
-  wire signed [18:0] s2_wz  = s2_weight_signed * s2_z;
+  wire signed [13:0] s2_z   = s2_difference[13:0];
+  wire signed [21:0] s2_wz  = s2_weight_signed * s2_z;
   wire signed [18:0] s2_wuu = s2_wu * s2_u;
   wire signed [18:0] s2_wuv = s2_wu * s2_v;
   wire signed [18:0] s2_wvv = s2_wv * s2_v;
@@ -173,8 +173,8 @@ module moment_update #(
   wire signed [23:0] s2_wvr = s2_wr * s2_v + 24'sd2;
 
   // stages 3 and 4: z, z-free terms and the bank words
-  reg signed [10:0] s3_z;
-  reg signed [18:0] s3_wz;
+  reg signed [13:0] s3_z;
+  reg signed [21:0] s3_wz;
   reg        [7:0]  s3_term0;
   reg signed [13:0] s3_term1;
   reg signed [13:0] s3_term2;
@@ -212,24 +212,24 @@ module moment_update #(
   end
 
   // products with z, each with the rounding constant of its shift
-  wire signed [23:0] s3_wuz = s3_wz * s2_u + 24'sd2;
-  wire signed [23:0] s3_wvz = s3_wz * s2_v + 24'sd2;
-  wire signed [28:0] s3_wzz = s3_wz * s3_z + 29'sd64;
-  wire signed [28:0] s3_wzr = s2_wr * s3_z + 29'sd64;
+  wire signed [26:0] s3_wuz = s3_wz * s2_u + 27'sd2;
+  wire signed [26:0] s3_wvz = s3_wz * s2_v + 27'sd2;
+  wire signed [35:0] s3_wzz = s3_wz * s3_z + 36'sd64;
+  wire signed [32:0] s3_wzr = s2_wr * s3_z + 33'sd64;
 
   // stages 4 and 5: z terms
   reg        [7:0]  s4_address;
-  reg signed [21:0] s4_term6;
-  reg signed [21:0] s4_term8;
-  reg        [20:0] s4_term9;
-  reg signed [21:0] s4_term13;
+  reg signed [24:0] s4_term6;
+  reg signed [24:0] s4_term8;
+  reg        [26:0] s4_term9;
+  reg signed [25:0] s4_term13;
 
   always @(posedge stage_clk[3]) begin
     s4_address <= s2_address;
-    s4_term6   <= s3_wuz[23:2];
-    s4_term8   <= s3_wvz[23:2];
-    s4_term9   <= s3_wzz[27:7];
-    s4_term13  <= s3_wzr[28:7];
+    s4_term6   <= s3_wuz[26:2];
+    s4_term8   <= s3_wvz[26:2];
+    s4_term9   <= s3_wzz[33:7];
+    s4_term13  <= s3_wzr[32:7];
   end
 
   assign node_word = {15'd0, s3_reference, s3_saturated, 15'd0, s3_count, s3_field13, s3_field12, s3_bank012};
@@ -252,7 +252,7 @@ module moment_update #(
   assign s4_term[6]  = s4_term6;
   assign s4_term[7]  = s3_term7;
   assign s4_term[8]  = s4_term8;
-  assign s4_term[9]  = {11'd0, s4_term9};
+  assign s4_term[9]  = {5'd0, s4_term9};
   assign s4_term[10] = s3_term10;
   assign s4_term[11] = s3_term11;
   assign s4_term[12] = s3_term12;

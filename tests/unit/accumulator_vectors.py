@@ -15,7 +15,7 @@ NODES = COLUMNS * ROWS
 FRAME_ROWS = 480
 FRAME_COLUMNS = 640
 NO_ROW = 1023
-OFFSET_LIMIT = 1023
+OFFSET_LIMIT = 8191
 RESIDUAL_LIMIT = 1023
 
 SHIFTS = [0, 0, 0, 0, 0, 0, 2, 0, 2, 7, 0, 2, 2, 7]
@@ -248,13 +248,13 @@ def write_case(frames, out_dir):
 def self_check():
     assert B8[0] == 171 and B8[16] == 43 and B8[32] == 0 and B8[-32] == 0
     assert weight(127, 0, 0) == 227
-    largest = max((227 * 32 * OFFSET_LIMIT + 2) >> 2, (227 * OFFSET_LIMIT ** 2 + 64) >> 7)
-    assert largest == 1857768 and 1024 * largest < 2 ** 31
-    for spots, saturated in ((1023, False), (1200, True)):
+    largest = (227 * OFFSET_LIMIT ** 2 + 64) >> 7
+    assert largest == 118984322 and 18 * largest < 2 ** 31 <= 19 * largest
+    for z, spots, saturated in ((1023, 1023, False), (1023, 1200, True), (OFFSET_LIMIT, 18, False), (OFFSET_LIMIT, 19, True)):
         nodes = [Node() for _ in range(NODES)]
         accumulate(nodes, (160, 160, 0, 0, 127))
         for _ in range(spots):
-            accumulate(nodes, (160, 160, OFFSET_LIMIT, RESIDUAL_LIMIT, 127))
+            accumulate(nodes, (160, 160, z, RESIDUAL_LIMIT, 127))
         node = nodes[10 * COLUMNS + 10]
         assert node.saturated == saturated and node.count == spots + 1
         assert saturated or max(abs(m) for m in node.moments) < 2 ** 31
