@@ -152,10 +152,16 @@ module spot_accumulator #(
     end
   end
 
+  // walk_slot is three bits wide but names only slots 0 to 5, so the slot
+  // vectors are padded to eight entries that read as closed, never as x
+  wire [7:0]  slot_open_all   = {2'b00, slot_open};
+  wire [39:0] slot_row_all    = {10'd0, slot_row};
+  wire [7:0]  slot_parity_all = {2'b00, slot_parity};
+
   wire probe_hit;
   wire decide      = phase & ~sweep_busy;
   wire walk_active = walk_on_grid & (walk_weight != 8'd0);
-  wire slot_ok     = slot_open[walk_slot] & (slot_row[5*walk_slot +: 5] == walk_row) & (slot_parity[walk_slot] == walk_parity);
+  wire slot_ok     = slot_open_all[walk_slot] & (slot_row_all[5*walk_slot +: 5] == walk_row) & (slot_parity_all[walk_slot] == walk_parity);
   wire walk_ready  = walk_valid & (~walk_active | (slot_ok & ~probe_hit));
   wire take_node   = decide & ~load_valid & walk_ready;
 
