@@ -308,6 +308,68 @@ def sparse():
     return case
 
 
+FLOOR_LINES = 160
+FLOOR_ROWS = range(8)
+
+
+def floor():
+    """The steep top of a camera floor under dotted rows 3 apart, its node rows 0 to 7 read back."""
+    case = Case("floor")
+    scene = scenes.Scene(scenes.camera_floor(), seed=14)
+    dots = scenes.close_rows_layout()
+    targets = nodes_of_rows(FLOOR_ROWS)
+    case.preload(random_words(targets, 16))
+    case.program_dots([(x, y) for x, y, _ in dots])
+    case.save_commands("setup.hex", "register writes before the spot stream {op, address, data}")
+    case.spots("spots.hex", scene.spot_words(dots))
+
+    words, users, lasts = partial(scene.flood_frame(0), FLOOR_LINES)
+    case.flood(words, users, lasts, "flood.hex", "expect.hex")
+    case.settle_and_check_counters()
+    case.read_back(targets)
+    case.save_commands("check.hex", "register checks after the lines {op, address, data}")
+
+    assert case.block.counters["SPOTS_OUT_OF_RANGE"] == 0
+    assert case.block.counters["NODES_STORED"] >= 6 * dfu.NODE_COLUMNS
+    return case
+
+
+SATURATE_LINES = 120
+SATURATE_NODE = (2, 20)
+
+
+def saturate():
+    """Rows of 32 adjacent dots 2 rows apart around one node of the floor, which saturate sum W z z."""
+    case = Case("saturate")
+    scene = scenes.Scene(scenes.camera_floor(), seed=15)
+    row, column = SATURATE_NODE
+    node_x = dfu.PITCH * column
+    node_y = dfu.PITCH * row
+    dots = [(x, y, 15) for y in range(node_y - 28, node_y + 29, 2) for x in range(node_x - 16, node_x + 16)]
+    targets = nodes_of_rows(range(1, 6))
+    preloaded = random_words(targets, 17)
+    case.preload(preloaded)
+    case.program_dots([(x, y) for x, y, _ in dots])
+    case.save_commands("setup.hex", "register writes before the spot stream {op, address, data}")
+    case.spots("spots.hex", scene.spot_words(dots))
+
+    # full confidence over the dots, so that every spot has the largest weight
+    image = scene.flood_frame(0).reshape(dfu.HEIGHT, dfu.WIDTH)
+    image[:node_y + 40, node_x - 40:node_x + 40] |= 15 << 28
+    words, users, lasts = partial(image.reshape(-1), SATURATE_LINES)
+    case.flood(words, users, lasts, "flood.hex", "expect.hex")
+    case.settle_and_check_counters()
+    case.read_back(targets)
+    case.save_commands("check.hex", "register checks after the lines {op, address, data}")
+
+    saturated = [index for index, node in case.block.frame.nodes.items() if node.saturated]
+    assert row * dfu.NODE_COLUMNS + column in saturated
+    assert case.block.counters["NODES_SATURATED"] == len(saturated)
+    assert case.block.counters["SPOTS_OUT_OF_RANGE"] == 0
+    assert all(case.block.read_correction(index) == preloaded[index] for index in saturated)
+    return case
+
+
 RMW_LINES = 120
 
 
@@ -387,7 +449,7 @@ def main():
         if wanted("rmw"):
             summary.append(rmw(case))
     for name, build in (("reset", reset_traffic), ("backpressure", backpressure), ("dense", dense),
-                        ("sparse", sparse), ("malformed", malformed)):
+                        ("sparse", sparse), ("floor", floor), ("saturate", saturate), ("malformed", malformed)):
         if wanted(name):
             summary.append(build())
     for case in summary:

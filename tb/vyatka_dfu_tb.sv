@@ -848,6 +848,8 @@ module vyatka_dfu_tb;
       "backpressure": run_backpressure();
       "dense": run_dense();
       "sparse": run_model_case("sparse");
+      "floor": run_model_case("floor");
+      "saturate": run_model_case("saturate");
       "rmw": run_rmw();
       "malformed": run_malformed();
       default: mismatch($sformatf("unknown run %s", test_name));
