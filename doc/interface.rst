@@ -230,7 +230,7 @@ Addresses are word addresses. Unmapped addresses read 0, ignore writes and are a
      - SPOTS_OUT_OF_RANGE
      - RO
      - 0
-     - node updates skipped for abs(z) above 1,023
+     - node updates skipped for abs(z) above 8,191
    * - 0x020 + 2k
      - BURST_CYCLES k
      - RO

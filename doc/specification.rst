@@ -89,7 +89,9 @@ Each accepted spot updates its support nodes, the up to 16 nodes with nx = floor
 
    W = (w \cdot B8(U) \cdot B8(V) + 8192) \gg 14
 
-which lies in 0 to 227. With z = m - ref, where ref is the node's reference depth, a node is updated only when W is not zero and |z| <= 1023, so a spot more than 256 mm from the node's reference (across a depth edge) does not join that node's fit. A node's reference is the flood mean of the first spot that updates it, so that spot has z = 0. Zero-weight dots therefore never count towards the six-spot rule and never set a reference, and a dot exactly two pitches from a node leaves that node untouched. A node skipped for |z| > 1023 is counted in ``SPOTS_OUT_OF_RANGE``.
+which lies in 0 to 227. With z = m - ref, where ref is the node's reference depth, a node is updated only when W is not zero and |z| <= 8191, so a spot more than about 2 m from the node's reference (across a depth edge) does not join that node's fit. A node's reference is the flood mean of the first spot that updates it, so that spot has z = 0. Zero-weight dots therefore never count towards the six-spot rule and never set a reference, and a dot exactly two pitches from a node leaves that node untouched. A node skipped for |z| > 8191 is counted in ``SPOTS_OUT_OF_RANGE``.
+
+The range is set by a floor seen from a camera 1.2 m above it with a 70 degree field (f near 457 pixels). Its depth changes by Z^2 / (h f) per pixel row, which is 130 units (32.5 mm) at 4.2 m. B8 is zero for abs(t) >= 29, so the weighted spots of one node span 57 rows, and because the first spot in raster order sets the reference, z runs one way from it, up to 56 x 130 = 7,280 units. A reference nearer the node's centre would halve that spread, but it is not known when the node's first spot arrives.
 
 The node word is 512 bits across the four moment banks, sixteen 32-bit fields:
 
@@ -100,52 +102,64 @@ The node word is 512 bits across the four moment banks, sixteen 32-bit fields:
      - Content
      - Shift s
      - Per-spot bound after shift
+     - Bound for one node, supported layout
    * - 0
      - sum W
      - 0
      - 227
+     - 2,728
    * - 1, 2
      - sum W U, sum W V
      - 0
      - 7,264
+     - 23,642 and 20,487
    * - 3
      - sum W z
      - 0
-     - 232,221
+     - 1,859,357
+     - 22,345,048
    * - 4, 5, 7
      - sum W U U, sum W U V, sum W V V
      - 0
      - 232,448
+     - 264,382, 178,362 and 235,039
    * - 6, 8
      - sum W U z, sum W V z
      - 2
-     - 1,857,768
+     - 14,874,856
+     - 48,412,914 and 41,952,265
    * - 9
      - sum W z z
      - 7
-     - 1,855,954
+     - 118,984,322
+     - 1,429,908,500
    * - 10
      - sum W r
      - 0
      - 232,221
+     - 2,790,744
    * - 11, 12
      - sum W U r, sum W V r
      - 2
      - 1,857,768
+     - 6,046,450 and 5,239,561
    * - 13
      - sum W z r
      - 7
-     - 1,855,954
+     - 14,860,330
+     - 178,585,812
    * - 14
      - spot count in bits 15:0 (saturating), saturated flag in bit 31
+     -
      -
      -
    * - 15
      - reference depth in bits 15:0, valid in bit 16
      -
      -
+     -
 
-Each product keeps z and r at full resolution and is scaled before accumulation by its own shift, rounding to nearest with ties towards plus infinity ((p + 2^(s-1)) >> s, arithmetic). The largest per-spot term is 227 x 32 x 1023 / 4 = 1,857,768, so 1,024 spots at full weight on one node sum to at most 1,902,354,432, below 2^31 = 2,147,483,648. Every field therefore fits in 31 bits for a whole frame, and the saturating adds and the saturated flag are a guard that no frame of the stated format reaches. The shift of 7 on the z z and z r terms is the least that keeps the bound. A coarser one (11, for |z| up to 4095) rounds the z z term of a spot 30 units from its reference with weight 30 to 13, an error of several percent, and the reference model showed the gain term then drifting by a median of 0.028 on a surface with 30 mm of relief.
+Each product keeps z and r at full resolution and is scaled before accumulation by its own shift, rounding to nearest with ties towards plus infinity ((p + 2^(s-1)) >> s, arithmetic). The per-spot bounds take W = 227, abs(U) and abs(V) = 32, abs(z) = 8191 and abs(r) = 1023. The bound for one node is the largest value that a field reaches in one frame under the supported dot layout (below) with w = 127 and the largest abs(z) and abs(r) at every spot. A node's weighted spots lie within 57 rows and 57 columns of it, so they come from at most 19 dotted rows with at most 4 dots each, and because B8 sums to about 256 along a row of dots 16 pixels apart, sum W stays at or below 2,728. The script model/moment_bounds.py finds each bound by maximizing over every placement of dotted rows and dots relative to the node. For sum W z z it places 61 spots on the rows V = -28, -25, ..., 26. The largest bound, 1,429,908,500 for sum W z z, is below 2^31 = 2,147,483,648, so no field saturates under the supported layout. A denser layout can saturate a field. The add then holds the field at its limit and sets the saturated flag, which stays set for the rest of the frame, and the node keeps its previous coefficients and is counted in ``NODES_SATURATED``. The shift of 7 on the z z and z r terms is the least that keeps the bound, and doubling the z range would take sum W z z past 2^31. A coarser one (11, for |z| up to 4095) rounds the z z term of a spot 30 units from its reference with weight 30 to 13, an error of several percent, and the reference model showed the gain term then drifting by a median of 0.028 on a surface with 30 mm of relief.
 
 The fields are in these units: U and V in pixels, z and r in 0.25 mm. The solver undoes the shifts exactly when it converts a field to FP32.
 
@@ -392,7 +406,7 @@ The block is one flat level, so there is no timing across a hierarchy to run.
 Verification
 ------------
 
-The reference model in the model folder is bit-exact with the RTL and generates the testbench's cases. The top-level testbench has nine runs, all checked against the model's outputs or counters.
+The reference model in the model folder is bit-exact with the RTL and generates the testbench's cases. The top-level testbench has eleven runs, all checked against the model's outputs or counters.
 
 .. list-table::
    :header-rows: 1
@@ -413,12 +427,16 @@ The reference model in the model folder is bit-exact with the RTL and generates 
      - an undetected dot, a dark window, a dead dot first, a dot two pitches from a node, and a control node
    * - rmw
      - spot-depth writes against DOT_HI writes at every core-cycle offset, and correction-store writes meeting solver writes
+   * - floor
+     - 160 lines of a floor whose depth falls by 130 to 30 units a row, under dotted rows 3 apart. The counters, ``SPOTS_OUT_OF_RANGE`` among them, and the coefficients of node rows 0 to 7 are checked
+   * - saturate
+     - rows of 32 adjacent dots 2 rows apart around one node of that floor, which saturate sum W z z in three nodes. Each keeps its preloaded coefficients and ``NODES_SATURATED`` is checked
    * - malformed
      - a frame start without ``tuser``, a short line, two early frame starts, spot words beyond entry 1,023, and preloaded coefficients read back
 
 Unit testbenches cover the FP units, the solver cluster, the sampler, the accumulator, the apply lane and the register port on their own cases. The mutant check of the sign-off command passes its bars. Two control-logic mutants survive, and neither can be seen at the ports. One sticks the apply lane's end-of-frame prefetch of the next frame's first line at the wrong row, which every frame start then discards, because the lane refetches its first nodes there. The other issues the add-compare unit in a slot without an addition, whose result is never written back because the write is qualified separately.
 
-The sign-off command measures line and branch coverage of the nine runs against a bar of 90%, and also judges the netlists, crossings, timing, power, IR drop and the layout. The project's own checks cover what it does not measure.
+The sign-off command measures line and branch coverage of the eleven runs against a bar of 90%, and also judges the netlists, crossings, timing, power, IR drop and the layout. The project's own checks cover what it does not measure.
 
 .. list-table::
    :header-rows: 1
