@@ -152,16 +152,33 @@ module spot_accumulator #(
     end
   end
 
-  // walk_slot is three bits wide but names only slots 0 to 5, so the slot
-  // vectors are padded to eight entries that read as closed, never as x
-  wire [7:0]  slot_open_all   = {2'b00, slot_open};
-  wire [39:0] slot_row_all    = {10'd0, slot_row};
-  wire [7:0]  slot_parity_all = {2'b00, slot_parity};
+  // slot of the walk's node open for its row and frame
+  wire [5:0] slot_match;
+  reg        slot_ok;
+  genvar     slot;
+
+  generate
+    for (slot = 0; slot < 6; slot = slot + 1) begin : g_slot_match
+      assign slot_match[slot] = slot_open[slot] & (slot_row[5*slot +: 5] == walk_row) & (slot_parity[slot] == walk_parity);
+    end
+  endgenerate
+
+  // walk_slot has three bits for six slots. The unused codes fall to slot 5,
+  // as in the walk's own slot table, so that no code selects past the vectors.
+  always @(*) begin
+    case (walk_slot)
+      3'd0:    slot_ok = slot_match[0];
+      3'd1:    slot_ok = slot_match[1];
+      3'd2:    slot_ok = slot_match[2];
+      3'd3:    slot_ok = slot_match[3];
+      3'd4:    slot_ok = slot_match[4];
+      default: slot_ok = slot_match[5];
+    endcase
+  end
 
   wire probe_hit;
   wire decide      = phase & ~sweep_busy;
   wire walk_active = walk_on_grid & (walk_weight != 8'd0);
-  wire slot_ok     = slot_open_all[walk_slot] & (slot_row_all[5*walk_slot +: 5] == walk_row) & (slot_parity_all[walk_slot] == walk_parity);
   wire walk_ready  = walk_valid & (~walk_active | (slot_ok & ~probe_hit));
   wire take_node   = decide & ~load_valid & walk_ready;
 
