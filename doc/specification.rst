@@ -159,7 +159,7 @@ The node word is 512 bits across the four moment banks, sixteen 32-bit fields:
      -
      -
 
-Each product keeps z and r at full resolution and is scaled before accumulation by its own shift, rounding to nearest with ties towards plus infinity ((p + 2^(s-1)) >> s, arithmetic). The per-spot bounds take W = 227, abs(U) and abs(V) = 32, abs(z) = 8191 and abs(r) = 1023. The bound for one node is the largest value that a field reaches in one frame under the supported dot layout (below) with w = 127 and the largest abs(z) and abs(r) at every spot. A node's weighted spots lie within 57 rows and 57 columns of it, so they come from at most 19 dotted rows with at most 4 dots each, and because B8 sums to about 256 along a row of dots 16 pixels apart, sum W stays at or below 2,728. The script model/moment_bounds.py finds each bound by maximizing over every placement of dotted rows and dots relative to the node. For sum W z z it places 61 spots on the rows V = -28, -25, ..., 26. The largest bound, 1,429,908,500 for sum W z z, is below 2^31 = 2,147,483,648, so no field saturates under the supported layout. A denser layout can saturate a field. The add then holds the field at its limit and sets the saturated flag, which stays set for the rest of the frame, and the node keeps its previous coefficients and is counted in ``NODES_SATURATED``. The shift of 7 on the z z and z r terms is the least that keeps the bound, and doubling the z range would take sum W z z past 2^31. A coarser one (11, for |z| up to 4095) rounds the z z term of a spot 30 units from its reference with weight 30 to 13, an error of several percent, and the reference model showed the gain term then drifting by a median of 0.028 on a surface with 30 mm of relief.
+Each product keeps z and r at full resolution and is scaled before accumulation by its own shift, rounding to nearest with ties towards plus infinity ((p + 2^(s-1)) >> s, arithmetic). The per-spot bounds take W = 227, abs(U) and abs(V) = 32, abs(z) = 8191 and abs(r) = 1023. The bound for one node is the largest value that a field reaches in one frame under the supported dot layout (below) with w = 127 and the largest abs(z) and abs(r) at every spot. A node's weighted spots lie in the 57 rows and 57 columns around it (U and V from -28 to 28), so they come from at most 19 dotted rows with at most 4 dots each, and because B8 sums to about 256 along a row of dots 16 pixels apart, sum W stays at or below 2,728. The script model/moment_bounds.py finds each bound by maximizing over every placement of dotted rows and dots relative to the node. For sum W z z it places 61 spots on the rows V = -28, -25, ..., 26. The largest bound, 1,429,908,500 for sum W z z, is below 2^31 = 2,147,483,648, so no field saturates under the supported layout. A denser layout can saturate a field. The add then holds the field at its limit and sets the saturated flag, which stays set for the rest of the frame, and the node keeps its previous coefficients and is counted in ``NODES_SATURATED``. The shift of 7 on the z z and z r terms is the least that keeps the bound. A coarser one (11, for |z| up to 4095) rounds the z z term of a spot 30 units from its reference with weight 30 to 13, an error of several percent, and the reference model showed the gain term then drifting by a median of 0.028 on a surface with 30 mm of relief. With the shift kept at 7, doubling the z range would take sum W z z past 2^31.
 
 The fields are in these units: U and V in pixels, z and r in 0.25 mm. The solver undoes the shifts exactly when it converts a field to FP32.
 
@@ -428,7 +428,7 @@ The reference model in the model folder is bit-exact with the RTL and generates 
    * - rmw
      - spot-depth writes against DOT_HI writes at every core-cycle offset, and correction-store writes meeting solver writes
    * - floor
-     - 160 lines of a floor whose depth falls by 130 to 30 units a row, under dotted rows 3 apart. The counters, ``SPOTS_OUT_OF_RANGE`` among them, and the coefficients of node rows 0 to 7 are checked
+     - 160 lines of a floor whose depth falls by 130 units a pixel row at the top and by 26 at the last line, under dotted rows 3 apart. The counters, ``SPOTS_OUT_OF_RANGE`` among them, and the coefficients of node rows 0 to 7 are checked
    * - saturate
      - rows of 32 adjacent dots 2 rows apart around one node of that floor, which saturate sum W z z in three nodes. Each keeps its preloaded coefficients and ``NODES_SATURATED`` is checked
    * - malformed
