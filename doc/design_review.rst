@@ -53,7 +53,7 @@ The plan was reviewed against the requirements before design work, by working co
      - z stays at full resolution, and each product is scaled with its own shift before accumulation.
      - Model test of the quantized fit against an unquantized weighted least-squares fit on a surface with 30 mm of relief: e within 2^-7 in at least 90% of the nodes. It failed with the first shift of 11 (median error 0.028), which is why z and r were narrowed to 1,023 with a shift of 7.
    * - C4
-     - A node's reference is its first spot, which can lie 28 rows above the node, so z spreads one way. On a floor whose depth changes by g units a row, a spot 30 rows lower has z = -30 g, so for g above 34 units (8.5 mm) a row it is skipped for abs(z) > 1023, and the node falls below six spots and keeps stale coefficients. For a camera 1.2 m above the floor with a 70 degree field (f near 457 pixels), dZ/dv = Z^2 / (h f) passes 8.5 mm a row at about 2.2 m. On such a floor, falling by 130 to 30 units a row, 209 nodes in node rows 1 to 7 fell below six spots in the model with the densest supported layout.
+     - A node's reference is its first spot, which can lie 28 rows above the node, so z spreads one way. On a floor whose depth changes by g units a row, a spot 30 rows lower has z = -30 g, so for g above 34 units (8.5 mm) a row it is skipped for abs(z) > 1023, and the node falls below six spots and keeps stale coefficients. For a camera 1.2 m above the floor with a 70 degree field (f near 457 pixels), dZ/dv = Z^2 / (h f) passes 8.5 mm a row at about 2.2 m. On such a floor, falling by 130 to 30 units a row, 209 nodes in node rows 1 to 7 fell below six spots in the model with the densest supported layout (test_floor_keeps_every_node before the fix).
      - high
      - z is 14 bits and a node takes spots with abs(z) <= 8191, with the shifts of 2 and 7 kept. The 31-bit bound for 1,024 full-weight spots is replaced by the bound of each field under the supported dot layout, at most 1,429,908,500 for sum W z z. A denser layout can saturate a field, and the node then keeps its coefficients and is counted in ``NODES_SATURATED`` (specification, Spot accumulator).
-     - Model tests test_floor_keeps_every_node and test_floor_fit_against_unquantized, on the floor with the densest layout and with dotted rows 3 apart: every node with six spots is stored, and the fit is within 0.066 units rms of the unquantized fit against a bound of 0.25. The small-relief test still passes, and test_moment_bounds checks the bounds. The accumulator's unit cases edges and saturate take spots at abs(z) of 8,191 and 8,192 and saturate sum W z z with 19 full-weight spots, the flag set and the node handed on. The bench's floor and saturate runs pass, and both fail on the RTL before the fix.
+     - Model tests test_floor_keeps_every_node and test_floor_fit_against_unquantized, on the floor with the densest layout and with dotted rows 3 apart: every node with six spots is stored, and the fit is within 0.066 units rms of the unquantized fit against a bound of 0.25. The small-relief test still passes, and test_supported_layout_never_saturates checks the bounds. The accumulator's unit cases edges and saturate take spots at abs(z) of 8,191 and 8,192 and saturate sum W z z with 19 full-weight spots, the flag set and the node handed on. The bench's floor and saturate runs pass, and both fail on the RTL before the fix.
