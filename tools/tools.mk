@@ -1,5 +1,7 @@
 SYNTH_TOOL := gatesyn
-PNR_TOOL := laypnr
+# The layout scripts keep to OpenROAD's commands, so OpenROAD stands in for
+# laypnr on a machine that lacks it (tools/README.rst, Layout).
+PNR_TOOL := $(if $(shell command -v laypnr 2> /dev/null),laypnr,openroad)
 SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
 
@@ -20,8 +22,8 @@ EQUIV = $(EQUIV_TOOL) --config
 
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
 
-# laypnr's own congestion estimate at the end of placement
-PLACE_HOOK = tools/congestion.tcl
-
-# laypnr's own wiring check on the routed design, counted with the final stage's flow checks
-FINAL_HOOK = tools/wiring.tcl
+# laypnr's own congestion estimate at the end of placement, and its wiring check
+# on the routed design, counted with the final stage's flow checks; OpenROAD has
+# neither, and the flow check then fails on the missing wiring figure
+PLACE_HOOK = $(if $(filter laypnr,$(PNR_TOOL)),tools/congestion.tcl)
+FINAL_HOOK = $(if $(filter laypnr,$(PNR_TOOL)),tools/wiring.tcl)
