@@ -55,15 +55,29 @@ def confidence_of(amplitude):
     return np.clip(np.round(amplitude / 160.0), 1, 15)
 
 
+# depth noise, in units rms, grows with the square of range because the returned amplitude falls with it
+
+FLOOD_NOISE_AT_1M = 1.125
+SPOT_NOISE_AT_1M = 0.375
+
+
+def flood_noise_of(truth):
+    return FLOOD_NOISE_AT_1M * (truth / UNITS_PER_METRE) ** 2
+
+
+def spot_noise_of(truth):
+    return SPOT_NOISE_AT_1M * (truth / UNITS_PER_METRE) ** 2
+
+
 class Scene:
     """A true surface, its flood frame with errors, and its spot depths."""
 
-    def __init__(self, truth, error=phase_and_multipath, flood_noise=1.5, spot_noise=0.75,
+    def __init__(self, truth, error=phase_and_multipath, flood_noise=flood_noise_of, spot_noise=spot_noise_of,
                  dropout=0.01, seed=1):
         self.truth = np.asarray(truth, dtype=float)
         self.error = error(self.truth) if error else np.zeros_like(self.truth)
-        self.flood_noise = flood_noise
-        self.spot_noise = spot_noise
+        self.flood_noise = flood_noise(self.truth) if callable(flood_noise) else flood_noise
+        self.spot_noise = spot_noise(self.truth) if callable(spot_noise) else np.full(self.truth.shape, spot_noise)
         self.dropout = dropout
         self.seed = seed
 
@@ -83,7 +97,7 @@ class Scene:
         rng = np.random.default_rng([self.seed, frame, 1])
         words = []
         for x, y, confidence in dots:
-            depth = int(np.clip(round(self.truth[y, x] + rng.normal(0, self.spot_noise)), 0, 65535))
+            depth = int(np.clip(round(self.truth[y, x] + rng.normal(0, self.spot_noise[y, x])), 0, 65535))
             words.append(depth | (confidence << 16))
         return words
 

@@ -217,6 +217,70 @@ def test_small_relief_depth_term(lam):
         f"median difference {np.median(np.abs(pipeline - fitted)):.4f}")
 
 
+# C3: corrections on scenes with range-dependent noise
+
+# rms and largest correction error in units over the pixels whose four nodes were stored
+NOISY_BOUNDS = {
+    "wall_0.3": (2.0, 8),
+    "wall_1": (2.0, 8),
+    "wall_2": (2.0, 8),
+    "wall_4": (6.0, 24),
+    "tilted": (2.0, 8),
+}
+NOISY_TRUTHS = {
+    "wall_0.3": lambda: scenes.flat_wall(0.3),
+    "wall_1": lambda: scenes.flat_wall(1.0),
+    "wall_2": lambda: scenes.flat_wall(2.0),
+    "wall_4": lambda: scenes.flat_wall(4.0),
+    "tilted": scenes.tilted_plane,
+}
+REVIEW_NODE = 10 * dfu.NODE_COLUMNS + 10
+REVIEW_GAIN_BOUND = 0.125
+
+
+@functools.lru_cache(maxsize=None)
+def noisy_run(name):
+    """Fit on frame 0 and correct frame 1; the error map is the correction's error in frame 1."""
+    scene = scenes.Scene(NOISY_TRUTHS[name]())
+    block = run_frames(scene, scenes.densest_layout())
+    fitted = dict(block.counters)
+    stored = np.zeros(dfu.NODE_COUNT, dtype=bool)
+    solves = stored_solves(block)
+    stored[list(solves)] = True
+    words = scene.flood_frame(1)
+    users, lasts = dfu.frame_flags()
+    out = block.flood(words, users, lasts)
+    error = ((out & 0xFFFF) - (words & 0xFFFF) + scene.error.reshape(-1)).reshape(dfu.HEIGHT, dfu.WIDTH)
+    return solves, fitted, error, stored
+
+
+def test_noise_levels_at_4m():
+    scene = scenes.Scene(scenes.flat_wall(4.0), error=None, dropout=0.0)
+    depth = (scene.flood_frame() & 0xFFFF).reshape(dfu.HEIGHT, dfu.WIDTH) - scenes.metres(4.0)
+    means = depth[:477, :639].reshape(159, 3, 213, 3).mean(axis=(1, 3))
+    assert 5.0 <= np.std(means) <= 7.0
+    assert 0.2 <= np.mean((np.abs(means) >= 4) & (np.abs(means) <= 10)) <= 0.6
+
+
+@pytest.mark.parametrize("name", list(NOISY_BOUNDS))
+def test_noisy_scene_accuracy(name):
+    solves, fitted, error, stored = noisy_run(name)
+    assert fitted["NODES_STORED"] + fitted["NODES_SPARSE"] + fitted["NODES_SATURATED"] == dfu.NODE_COUNT
+    grid = stored.reshape(dfu.NODE_ROWS, dfu.NODE_COLUMNS)
+    four = grid[:-1, :-1] & grid[1:, :-1] & grid[:-1, 1:] & grid[1:, 1:]
+    pixels = np.repeat(np.repeat(four, dfu.PITCH, 0), dfu.PITCH, 1)
+    assert np.mean(pixels) >= 0.85
+    rms = float(np.sqrt(np.mean(error[pixels] ** 2)))
+    largest = float(np.max(np.abs(error[pixels])))
+    rms_bound, largest_bound = NOISY_BOUNDS[name]
+    assert rms <= rms_bound and largest <= largest_bound, (
+        f"{name}: correction error {rms:.2f} units rms, {largest:.0f} at most, "
+        f"{fitted['NODES_SATURATED']} nodes counted saturated")
+    assert stored[REVIEW_NODE]
+    _, values = solves[REVIEW_NODE]
+    assert abs(as_float(values["COEF_E"])) <= REVIEW_GAIN_BOUND
+
+
 # zero-weight dots and the six-spot rule
 
 NODE_ROW = 10
