@@ -35,6 +35,7 @@ REG_IRQ_ENABLE = 0x003
 REG_DOT_COUNT = 0x004
 REG_LAMBDA = 0x005
 REG_PIVOT_MIN = 0x006
+REG_SLOPE_LAMBDA = 0x007
 REG_FRAMES = 0x010
 REG_FORMAT_ERRORS = 0x011
 REG_SPOTS_ACCEPTED = 0x012
@@ -51,8 +52,9 @@ REG_CS_HI = 0x042
 REG_DOT_BASE = 0x800
 
 ID_VALUE = 0x56444655
-LAMBDA_RESET = 0x44800000
+LAMBDA_RESET = 0x44100000
 PIVOT_MIN_RESET = 0x3F800000
+SLOPE_LAMBDA_RESET = 0x44800000
 
 COUNTERS = {
     "FRAMES": REG_FRAMES,
@@ -201,10 +203,10 @@ def solve_inputs(fields, ref):
     return values
 
 
-def solve(inputs, lam=LAMBDA_RESET, thr=PIVOT_MIN_RESET, ops=SOLVE_OPS):
+def solve(inputs, lam=LAMBDA_RESET, thr=PIVOT_MIN_RESET, slope_lam=SLOPE_LAMBDA_RESET, ops=SOLVE_OPS):
     """Run the op list in order; returns every named value, FP32 patterns and flags."""
     values = dict(inputs)
-    values.update(LAM=lam, THR=thr, ONE=fp32.ONE, ZERO=0)
+    values.update(LAM=lam, SLAM=slope_lam, THR=thr, ONE=fp32.ONE, ZERO=0)
     for dest, opcode, negate, operands in ops:
         args = [values[name] for name in operands]
         if opcode == "FMA":
@@ -222,6 +224,10 @@ def solve(inputs, lam=LAMBDA_RESET, thr=PIVOT_MIN_RESET, ops=SOLVE_OPS):
 
 def coefficients(values):
     return [fp32.to_fixed(values[name], frac) for name, frac in COEF_FRACTIONS]
+
+
+def coefficients_saturated(values):
+    return any(fp32.fixed_saturates(values[name], frac) for name, frac in COEF_FRACTIONS)
 
 
 def pack_coefficients(coefs):
@@ -336,6 +342,7 @@ class Block:
         self.dot_count = 0
         self.lam = LAMBDA_RESET
         self.pivot_min = PIVOT_MIN_RESET
+        self.slope_lam = SLOPE_LAMBDA_RESET
         self.cs_index = 0
         self.held_dot_low = 0
         self.held_cs_low = 0
@@ -365,6 +372,8 @@ class Block:
             self.lam = value
         elif address == REG_PIVOT_MIN:
             self.pivot_min = value
+        elif address == REG_SLOPE_LAMBDA:
+            self.slope_lam = value
         elif address == REG_CS_INDEX:
             self.cs_index = value & 0x7FF
         elif address == REG_CS_LO:
@@ -394,6 +403,8 @@ class Block:
             return self.lam
         if address == REG_PIVOT_MIN:
             return self.pivot_min
+        if address == REG_SLOPE_LAMBDA:
+            return self.slope_lam
         for name, counter_address in COUNTERS.items():
             if address == counter_address:
                 return self.counters[name]
@@ -647,10 +658,13 @@ class Block:
         if node.saturated:
             self.count("NODES_SATURATED")
             return
-        values = solve(solve_inputs(node.fields, node.ref), self.lam, self.pivot_min)
+        values = solve(solve_inputs(node.fields, node.ref), self.lam, self.pivot_min, self.slope_lam)
         self.solves[index] = (node, values)
         if pivot_failed(values):
             self.count("NODES_PIVOT")
+            return
+        if coefficients_saturated(values):
+            self.count("NODES_SATURATED")
             return
         if not self.control:
             return

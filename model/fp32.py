@@ -166,3 +166,12 @@ def to_fixed(x, frac):
         return -32768 if x >> 31 else 32767
     scaled = round(signed_value(x) * 2 ** frac)
     return max(-32768, min(32767, scaled))
+
+
+def fixed_saturates(x, frac):
+    """The conversion to 16-bit fixed point saturates: the magnitude rounds to 2**15 or more; NaN does not."""
+    if is_nan(x):
+        return False
+    if is_inf(x):
+        return True
+    return abs(round(signed_value(x) * 2 ** frac)) >= 32768

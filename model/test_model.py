@@ -15,7 +15,12 @@ FIT_BOUND_UNITS = 0.5
 GAIN_BOUND = 2.0 ** -7
 GAIN_FLOOR = 2.0 ** -9
 
-REGULARIZED = np.diag([0.0, 1.0, 1.0, 1.0])
+
+def regularization(lam, weight):
+    """The slopes' fixed term and the gain term's variance times the node's weight (A00)."""
+    slope = as_float(dfu.SLOPE_LAMBDA_RESET)
+    return np.diag([0.0, slope, slope, as_float(lam) * weight])
+
 
 PAIRS = ((0, 0), (0, 1), (0, 2), (0, 3), (1, 1), (1, 2), (1, 3), (2, 2), (2, 3), (3, 3))
 
@@ -65,17 +70,17 @@ def node_spots(frame):
     return spots
 
 
-def moment_system(node, lam):
+def moment_system(node, lam=dfu.LAMBDA_RESET):
     matrix = np.zeros((4, 4))
     for k, (i, j) in enumerate(PAIRS):
         matrix[i, j] = matrix[j, i] = node.fields[k] * 2.0 ** dfu.MOMENT_SHIFTS[k]
     vector = np.array([node.fields[10 + k] * 2.0 ** dfu.MOMENT_SHIFTS[10 + k] for k in range(4)])
-    return matrix + lam * REGULARIZED, vector
+    return matrix + regularization(lam, matrix[0, 0]), vector
 
 
 def stored_solves(block):
     return {index: (node, values) for index, (node, values) in block.solves.items()
-            if not dfu.pivot_failed(values)}
+            if not dfu.pivot_failed(values) and not dfu.coefficients_saturated(values)}
 
 
 def fp32_unfolded(node, values):
@@ -173,7 +178,7 @@ def test_fp32_solve_against_double(name):
 
     worst = 0.0
     for index, (node, values) in solved.items():
-        matrix, vector = moment_system(node, as_float(dfu.LAMBDA_RESET))
+        matrix, vector = moment_system(node)
         exact = np.linalg.solve(matrix, vector)
         delta = fp32_unfolded(node, values) - exact
         u, v, mean, _, weight = np.array(spots[index], dtype=float).T
@@ -194,7 +199,6 @@ def test_small_relief_depth_term(lam):
     solved = stored_solves(block)
     assert len(solved) > 300
 
-    lam_value = as_float(lam)
     fitted = []
     pipeline = []
     stored = []
@@ -202,7 +206,7 @@ def test_small_relief_depth_term(lam):
         u, v, mean, residual, weight = np.array(spots[index], dtype=float).T
         basis = np.stack([np.ones_like(u), u, v, mean - node.ref], axis=1)
         weighted = basis * weight[:, None]
-        exact = np.linalg.solve(weighted.T @ basis + lam_value * REGULARIZED, weighted.T @ residual)
+        exact = np.linalg.solve(weighted.T @ basis + regularization(lam, np.sum(weight)), weighted.T @ residual)
         fitted.append(exact[3])
         pipeline.append(as_float(values["COEF_E"]))
         stored.append(block.coefs[index, 3])
@@ -381,7 +385,7 @@ def test_register_window_round_trip():
 
 
 def test_solve_reads_every_operand_after_it_is_written():
-    known = set(dfu.SOLVE_INPUTS) | {"REF", "LAM", "THR", "ONE", "ZERO"}
+    known = set(dfu.SOLVE_INPUTS) | {"REF", "LAM", "SLAM", "THR", "ONE", "ZERO"}
     for dest, _, _, operands in dfu.SOLVE_OPS:
         assert set(operands) <= known, dest
         known.add(dest)
@@ -389,7 +393,7 @@ def test_solve_reads_every_operand_after_it_is_written():
     counts = {}
     for _, opcode, _, _ in dfu.SOLVE_OPS:
         counts[opcode] = counts.get(opcode, 0) + 1
-    assert counts == {"FMA": 44, "ADD": 3, "CMPLT": 4, "SEED": 4}
+    assert counts == {"FMA": 45, "ADD": 2, "CMPLT": 4, "SEED": 4}
 
 
 def test_identity_system_solves_exactly():
@@ -400,6 +404,49 @@ def test_identity_system_solves_exactly():
         inputs[name] = float_bits(3.0)
     inputs.update(B0=float_bits(4.0), B1=float_bits(8.0), B2=float_bits(-4.0), B3=float_bits(2.0))
     inputs["REF"] = float_bits(100.0)
-    values = dfu.solve(inputs, lam=one)
+    values = dfu.solve(inputs, lam=float_bits(0.25), slope_lam=one)
     result = [as_float(values[name]) for name, _ in dfu.COEF_FRACTIONS]
     assert result == pytest.approx([1.0 - 0.5 * 100.0, 2.0, -1.0, 0.5], rel=2 ** -15)
+
+
+# C3: a coefficient that saturates in the conversion keeps the node's previous word
+
+def test_fixed_point_saturation_edges():
+    assert not fp32.fixed_saturates(float_bits(8191.75), 2)
+    assert fp32.fixed_saturates(float_bits(8191.875), 2)
+    assert not fp32.fixed_saturates(float_bits(-8191.625), 2)
+    assert fp32.fixed_saturates(float_bits(-8191.875), 2)
+    assert not fp32.fixed_saturates(float_bits(0.99997), 15)
+    assert fp32.fixed_saturates(float_bits(-1.0), 15)
+    assert fp32.fixed_saturates(0xFF800000, 10)
+    assert not fp32.fixed_saturates(0x7FC00000, 10)
+
+
+def gain_node(gain, ref):
+    node = dfu.Node()
+    node.ref = ref
+    node.ref_valid = True
+    for u in range(-24, 25, 12):
+        for v in range(-24, 25, 12):
+            z = (u * u - v * v) // 2
+            node.add(u, v, z, round(gain * z), 100)
+    return node
+
+
+def test_saturated_coefficient_keeps_the_word():
+    block = dfu.Block()
+    block.write_register(dfu.REG_CS_INDEX, NODE_INDEX)
+    block.write_register(dfu.REG_CS_LO, OLD_WORD & dfu.MASK32)
+    block.write_register(dfu.REG_CS_HI, OLD_WORD >> 32)
+    frame = dfu.Frame()
+
+    block.retire_node(frame, NODE_INDEX, gain_node(0.9, 4000))
+    assert block.counters["NODES_STORED"] == 1
+    stored = block.read_correction(NODE_INDEX)
+    assert stored != OLD_WORD
+
+    # the same gain 4 m away from the node's reference puts a' = a - e ref below -8,192 units
+    block.retire_node(frame, NODE_INDEX, gain_node(0.9, 16000))
+    assert block.counters["NODES_SATURATED"] == 1
+    assert block.counters["NODES_STORED"] == 1
+    assert block.read_correction(NODE_INDEX) == stored

@@ -28,7 +28,8 @@ import dfu  # noqa: E402
 INPUTS = {name: (field, dfu.MOMENT_SHIFTS[field]) for field, name in enumerate(dfu.SOLVE_INPUTS)}
 INPUTS["REF"] = (len(dfu.SOLVE_INPUTS), 0)
 
-CONSTANTS = {"ZERO": 0, "ONE": 1, "LAM": 2, "THR": 3}
+# operand select code of each constant; THR has none, because PIVOT_MIN reaches only the compare threshold
+CONSTANTS = {"ZERO": 0, "ONE": 1, "LAM": 2, "SLAM": 3, "THR": None}
 
 # position of each coefficient in the store word {e, c, b, a}
 OUTPUTS = {"COEF_A": 0, "COEF_B": 1, "COEF_C": 2, "COEF_E": 3}
@@ -91,6 +92,8 @@ def check_graph(ops):
                 fail(f"line {op.line}: the compare path reads one register against THR")
             if not op.name.startswith("F"):
                 fail(f"line {op.line}: a compare result is a pivot flag (F0..F3)")
+        elif "THR" in op.sources:
+            fail(f"line {op.line}: THR is read only by a compare")
 
 
 def value_users(ops):
