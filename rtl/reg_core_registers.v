@@ -27,6 +27,7 @@ module reg_core_registers #(
   output reg  [10:0]           dot_count,
   output reg  [31:0]           lambda,
   output reg  [31:0]           pivot_min,
+  output reg  [31:0]           slope_lambda,
   output reg                   irq
 );
 
@@ -39,6 +40,7 @@ module reg_core_registers #(
   localparam [11:0] DOT_COUNT_ADDR  = 12'h004;
   localparam [11:0] LAMBDA_ADDR     = 12'h005;
   localparam [11:0] PIVOT_MIN_ADDR  = 12'h006;
+  localparam [11:0] SLOPE_LAMBDA_ADDR = 12'h007;
 
   reg [2:0]  status;
   reg [2:0]  irq_enable;
@@ -74,8 +76,9 @@ module reg_core_registers #(
       update_enable <= 1'b1;
       irq_enable    <= 3'd0;
       dot_count     <= 11'd0;
-      lambda        <= 32'h44800000;
+      lambda        <= 32'h44100000;
       pivot_min     <= 32'h3F800000;
+      slope_lambda  <= 32'h44800000;
     end else if (access_write) begin
       case (access_addr)
         CONTROL_ADDR: begin
@@ -92,6 +95,9 @@ module reg_core_registers #(
         end
         PIVOT_MIN_ADDR: begin
           pivot_min <= access_wdata;
+        end
+        SLOPE_LAMBDA_ADDR: begin
+          slope_lambda <= access_wdata;
         end
         default: begin
         end
@@ -169,7 +175,7 @@ module reg_core_registers #(
 
   always @(posedge clk) begin
     select_index <= access_addr[3:0];
-    if (access_addr[11:3] == 9'd0 & access_addr[2:0] != 3'd0 & access_addr[2:0] != 3'd7) begin
+    if (access_addr[11:3] == 9'd0 & access_addr[2:0] != 3'd0) begin
       select_group <= GROUP_CONTROL;
     end else if (access_addr[11:4] == 8'h01 & access_addr[3:0] < COUNTER_LIMIT) begin
       select_group <= GROUP_COUNTER;
@@ -198,7 +204,8 @@ module reg_core_registers #(
           3'd3:    access_rdata <= {29'd0, irq_enable};
           3'd4:    access_rdata <= {21'd0, dot_count};
           3'd5:    access_rdata <= lambda;
-          default: access_rdata <= pivot_min;
+          3'd6:    access_rdata <= pivot_min;
+          default: access_rdata <= slope_lambda;
         endcase
       end
       GROUP_COUNTER: begin

@@ -10,6 +10,7 @@ module solver_sequencer (
   input  wire         waiting_saturated,
   input  wire [31:0]  lambda,
   input  wire [31:0]  pivot_min,
+  input  wire [31:0]  slope_lambda,
   input  wire         cmp_less,
   output wire         node_start,
   output wire         nodes_active,
@@ -402,7 +403,7 @@ module solver_sequencer (
     fma_write_slot_q, fma_write_target_q
   };
 
-  // LAMBDA and PIVOT_MIN as each node in flight saw them at its start
+  // LAMBDA, SLOPE_LAMBDA and PIVOT_MIN as each node in flight saw them at its start
   wire constant_clk;
 
   clock_gate u_constant_gate (
@@ -418,6 +419,9 @@ module solver_sequencer (
   reg [31:0] threshold_0;
   reg [31:0] threshold_1;
   reg [31:0] threshold_2;
+  reg [31:0] slope_lambda_0;
+  reg [31:0] slope_lambda_1;
+  reg [31:0] slope_lambda_2;
 
   always @(posedge constant_clk) begin
     lambda_0 <= lambda;
@@ -426,36 +430,49 @@ module solver_sequencer (
     threshold_0 <= pivot_min;
     threshold_1 <= threshold_0;
     threshold_2 <= threshold_1;
+    slope_lambda_0 <= slope_lambda;
+    slope_lambda_1 <= slope_lambda_0;
+    slope_lambda_2 <= slope_lambda_1;
   end
 
+  function [31:0] staged;
+    input [1:0]  stage;
+    input [95:0] values;
+    begin
+      staged = (stage == 2'd0) ? values[31:0] : (stage == 2'd1) ? values[63:32] : values[95:64];
+    end
+  endfunction
+
+  // operand code 3 is SLOPE_LAMBDA: PIVOT_MIN goes only to the compare threshold, so the select stays 4:1
   function [31:0] constant_of;
     input [1:0]  value;
     input [1:0]  stage;
     input [95:0] lambdas;
-    input [95:0] thresholds;
+    input [95:0] slope_lambdas;
     begin
       case (value)
         2'd0: constant_of = 32'd0;
         2'd1: constant_of = ONE;
-        2'd2: constant_of = (stage == 2'd0) ? lambdas[31:0] : (stage == 2'd1) ? lambdas[63:32] : lambdas[95:64];
-        default: constant_of = (stage == 2'd0) ? thresholds[31:0] : (stage == 2'd1) ? thresholds[63:32] : thresholds[95:64];
+        2'd2: constant_of = staged(stage, lambdas);
+        default: constant_of = staged(stage, slope_lambdas);
       endcase
     end
   endfunction
 
   wire [95:0] lambdas = {lambda_2, lambda_1, lambda_0};
+  wire [95:0] slope_lambdas = {slope_lambda_2, slope_lambda_1, slope_lambda_0};
   wire [95:0] thresholds = {threshold_2, threshold_1, threshold_0};
 
   assign read_constant = {
     96'd0,
-    constant_of(add_b_value_q, add_stage_q, lambdas, thresholds),
-    constant_of(add_a_value_q, add_stage_q, lambdas, thresholds),
-    constant_of(fma_c_value_q, fma_stage_q, lambdas, thresholds),
-    constant_of(fma_b_value_q, fma_stage_q, lambdas, thresholds),
-    constant_of(fma_a_value_q, fma_stage_q, lambdas, thresholds)
+    constant_of(add_b_value_q, add_stage_q, lambdas, slope_lambdas),
+    constant_of(add_a_value_q, add_stage_q, lambdas, slope_lambdas),
+    constant_of(fma_c_value_q, fma_stage_q, lambdas, slope_lambdas),
+    constant_of(fma_b_value_q, fma_stage_q, lambdas, slope_lambdas),
+    constant_of(fma_a_value_q, fma_stage_q, lambdas, slope_lambdas)
   };
 
-  assign cmp_threshold = constant_of(2'd3, cmp_stage_q, lambdas, thresholds);
+  assign cmp_threshold = staged(cmp_stage_q, thresholds);
 
   // slot table
   reg [10:0] slot_index [0:2];

@@ -230,6 +230,7 @@ module vyatka_dfu #(
   wire                   update_enable;
   wire [31:0]            lambda;
   wire [31:0]            pivot_min;
+  wire [31:0]            slope_lambda;
   wire [CLUSTERS-1:0]    coef_valid;
   wire [CLUSTERS-1:0]    coef_ready;
   wire [11*CLUSTERS-1:0] coef_index;
@@ -261,6 +262,7 @@ module vyatka_dfu #(
         .coef_data     (coef_data[64*cluster+:64]),
         .lambda        (lambda),
         .pivot_min     (pivot_min),
+        .slope_lambda  (slope_lambda),
         .update_enable (update_enable),
         .ev_stored     (ev_stored[cluster]),
         .ev_sparse     (ev_sparse[cluster]),
@@ -448,6 +450,7 @@ module vyatka_dfu #(
     .dot_count          (dot_count),
     .lambda             (lambda),
     .pivot_min          (pivot_min),
+    .slope_lambda       (slope_lambda),
     .irq                (core_irq)
   );
 

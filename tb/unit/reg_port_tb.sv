@@ -49,7 +49,8 @@ module register_path #(
   output logic                   update_enable,
   output logic [10:0]            dot_count,
   output logic [31:0]            lambda,
-  output logic [31:0]            pivot_min
+  output logic [31:0]            pivot_min,
+  output logic [31:0]            slope_lambda
 );
 
   logic        core_rst_early;
@@ -160,6 +161,7 @@ module register_path #(
     .dot_count          (dot_count),
     .lambda             (lambda),
     .pivot_min          (pivot_min),
+    .slope_lambda       (slope_lambda),
     .irq                (core_irq)
   );
 
@@ -180,6 +182,7 @@ module reg_port_tb;
   localparam logic [11:0] DOT_COUNT_ADDR   = 12'h004;
   localparam logic [11:0] LAMBDA_ADDR      = 12'h005;
   localparam logic [11:0] PIVOT_MIN_ADDR   = 12'h006;
+  localparam logic [11:0] SLOPE_LAMBDA_ADDR = 12'h007;
   localparam logic [11:0] FRAMES_ADDR      = 12'h010;
   localparam logic [11:0] BURST_ADDR       = 12'h020;
   localparam logic [11:0] CS_INDEX_ADDR    = 12'h040;
@@ -187,8 +190,9 @@ module reg_port_tb;
   localparam logic [11:0] CS_HI_ADDR       = 12'h042;
   localparam logic [11:0] DOT_ADDR         = 12'h800;
   localparam logic [31:0] ID_VALUE         = 32'h56444655;
-  localparam logic [31:0] LAMBDA_RESET     = 32'h44800000;
+  localparam logic [31:0] LAMBDA_RESET     = 32'h44100000;
   localparam logic [31:0] PIVOT_MIN_RESET  = 32'h3F800000;
+  localparam logic [31:0] SLOPE_LAMBDA_RESET = 32'h44800000;
 
   // clocks, with a random phase between them
   logic core_clk = 1'b0;
@@ -268,6 +272,7 @@ module reg_port_tb;
   logic [10:0]            dot_count;
   logic [31:0]            lambda;
   logic [31:0]            pivot_min;
+  logic [31:0]            slope_lambda;
 
   assign burst_cycles  = {32'hC1C1_0001, 32'hC0C0_0000};
   assign burst_retires = {32'hE1E1_0001, 32'hE0E0_0000};
@@ -477,7 +482,7 @@ module reg_port_tb;
   logic [31:0] expected_lambda;
 
   // every register after reset and after a write
-  logic [11:0] unmapped_addresses [8] = '{12'h007, 12'h00F, 12'h01A, 12'h024, 12'h03F,
+  logic [11:0] unmapped_addresses [8] = '{12'h008, 12'h00F, 12'h01A, 12'h024, 12'h03F,
                                           12'h043, 12'h400, 12'h7FF};
 
   task automatic test_registers();
@@ -498,6 +503,7 @@ module reg_port_tb;
     expect_read("DOT_COUNT reset", DOT_COUNT_ADDR, 32'd0);
     expect_read("LAMBDA reset", LAMBDA_ADDR, LAMBDA_RESET);
     expect_read("PIVOT_MIN reset", PIVOT_MIN_ADDR, PIVOT_MIN_RESET);
+    expect_read("SLOPE_LAMBDA reset", SLOPE_LAMBDA_ADDR, SLOPE_LAMBDA_RESET);
     for (int k = 0; k < 10; k++) begin
       expect_read($sformatf("counter %0d reset", k), FRAMES_ADDR + k, 32'd0);
     end
@@ -536,6 +542,9 @@ module reg_port_tb;
     write(PIVOT_MIN_ADDR, 32'h3A83_126F);
     expect_read("PIVOT_MIN", PIVOT_MIN_ADDR, 32'h3A83_126F);
     check("pivot_min", pivot_min, 32'h3A83_126F);
+    write(SLOPE_LAMBDA_ADDR, 32'h4380_0000);
+    expect_read("SLOPE_LAMBDA", SLOPE_LAMBDA_ADDR, 32'h4380_0000);
+    check("slope_lambda", slope_lambda, 32'h4380_0000);
     for (int k = 0; k < 10; k++) begin
       write(FRAMES_ADDR + k, 32'h5555_5555);
       expect_read($sformatf("counter %0d is read-only", k), FRAMES_ADDR + k, 32'd0);
