@@ -2,7 +2,8 @@ module fp_to_fixed (
   input  wire        clk,
   input  wire [31:0] x,
   input  wire [3:0]  frac,
-  output reg  [15:0] result
+  output reg  [15:0] result,
+  output reg         saturated
 );
 
   // operand classes
@@ -36,6 +37,11 @@ module fp_to_fixed (
   wire        round_up = round_1 & (sticky_1 | whole_1[0]);
   wire [15:0] rounded = {1'b0, whole_1} + {15'd0, round_up};
   wire        limit = saturates_1 | (~sign_1 & rounded[15]);
+
+  // a magnitude that rounds to 2**15 counts as saturated for either sign
+  always @(posedge clk) begin
+    saturated <= ~vanishes_1 & (saturates_1 | rounded[15]);
+  end
 
   always @(posedge clk) begin
     if (vanishes_1) begin

@@ -41,6 +41,7 @@ module solver_store (
 
   wire        convert_clk;
   wire [15:0] fixed;
+  wire        fixed_saturated;
 
   clock_gate u_convert_gate (
     .clk         (clk),
@@ -50,20 +51,23 @@ module solver_store (
   );
 
   fp_to_fixed u_convert (
-    .clk    (convert_clk),
-    .x      (operand),
-    .frac   (frac),
-    .result (fixed)
+    .clk       (convert_clk),
+    .x         (operand),
+    .frac      (frac),
+    .result    (fixed),
+    .saturated (fixed_saturated)
   );
 
   // store word {e, c, b, a}
   wire [63:0] word;
+  wire [3:0]  piece_saturated;
 
   genvar index;
   generate
     for (index = 0; index < 4; index = index + 1) begin : g_piece
       wire       piece_clk;
       reg [15:0] value;
+      reg        clipped;
 
       clock_gate u_gate (
         .clk         (clk),
@@ -74,14 +78,17 @@ module solver_store (
 
       always @(posedge piece_clk) begin
         value <= fixed;
+        clipped <= fixed_saturated;
       end
 
       assign word[16*index +: 16] = value;
+      assign piece_saturated[index] = clipped;
     end
   endgenerate
 
   // keep rule and retirement
-  wire keep = ~retire_abort & ~retire_sparse & ~retire_saturated & ~retire_pivot & update_enable;
+  wire coef_saturated = |piece_saturated;
+  wire keep = ~retire_abort & ~retire_sparse & ~retire_saturated & ~retire_pivot & ~coef_saturated & update_enable;
   wire room = ~coef_valid | coef_ready;
   wire fire = retire_candidate & ~hold;
   wire load = fire & keep;
@@ -126,7 +133,7 @@ module solver_store (
       ev_stored <= load;
       ev_aborted <= fire & retire_abort;
       ev_sparse <= fire & ~retire_abort & retire_sparse;
-      ev_saturated <= fire & ~retire_abort & ~retire_sparse & retire_saturated;
+      ev_saturated <= fire & ~retire_abort & ~retire_sparse & (retire_saturated | ~retire_pivot & coef_saturated);
       ev_pivot <= fire & ~retire_abort & ~retire_sparse & ~retire_saturated & retire_pivot;
     end
   end

@@ -64,10 +64,11 @@ module fp_units_tb;
   );
 
   fp_to_fixed u_fp_to_fixed (
-    .clk    (clk),
-    .x      (fixed_x),
-    .frac   (fixed_frac),
-    .result (fixed_result)
+    .clk       (clk),
+    .x         (fixed_x),
+    .frac      (fixed_frac),
+    .result    (fixed_result),
+    .saturated ()
   );
 
   // vectors, each led by a nibble that is 1 where the file has a line

@@ -27,6 +27,7 @@ module tb;
   logic [63:0]  coef_data;
   logic [31:0]  lambda = 32'h42800000;
   logic [31:0]  pivot_min = 32'h3F800000;
+  logic [31:0]  slope_lambda = 32'h44800000;
   logic         update_enable = 1'b1;
   logic         ev_stored;
   logic         ev_sparse;
@@ -55,6 +56,7 @@ module tb;
     .coef_data     (coef_data),
     .lambda        (lambda),
     .pivot_min     (pivot_min),
+    .slope_lambda  (slope_lambda),
     .update_enable (update_enable),
     .ev_stored     (ev_stored),
     .ev_sparse     (ev_sparse),
@@ -68,14 +70,18 @@ module tb;
   );
 
   // vectors
-  logic [671:0] records [CAPACITY];
+  logic [703:0] records [CAPACITY];
   int           nodes;
 
   function automatic logic [511:0] word_of(int n);
-    return records[n][671:160];
+    return records[n][703:192];
   endfunction
 
   function automatic logic [31:0] lambda_of(int n);
+    return records[n][191:160];
+  endfunction
+
+  function automatic logic [31:0] slope_lambda_of(int n);
     return records[n][159:128];
   endfunction
 
@@ -144,6 +150,7 @@ module tb;
           node_index <= index_of(handed);
           node_abort <= abort_of(handed);
           lambda <= lambda_of(handed);
+          slope_lambda <= slope_lambda_of(handed);
           pivot_min <= pivot_min_of(handed);
           handed_phase[handed] <= phase;
           handed_cycle[handed] <= cycle;
