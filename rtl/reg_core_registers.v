@@ -165,7 +165,9 @@ module reg_core_registers #(
   // read, select registered then multiplexed
   reg [3:0]  select_group;
   reg [3:0]  select_index;
+  reg [31:0] counter_word;
   reg [31:0] burst_word;
+  integer    item;
   integer    slot;
 
   localparam [3:0] GROUP_NONE    = 4'd0;
@@ -183,6 +185,16 @@ module reg_core_registers #(
       select_group <= GROUP_BURST;
     end else begin
       select_group <= GROUP_NONE;
+    end
+  end
+
+  // every index stays inside its array, so indices 10 to 15 read 0 rather than x beyond the counters
+  always @(*) begin
+    counter_word = 32'd0;
+    for (item = 0; item < COUNTERS; item = item + 1) begin
+      if (select_index == item[3:0]) begin
+        counter_word = counter[32*item+:32];
+      end
     end
   end
 
@@ -209,7 +221,7 @@ module reg_core_registers #(
         endcase
       end
       GROUP_COUNTER: begin
-        access_rdata <= counter[32*select_index+:32];
+        access_rdata <= counter_word;
       end
       GROUP_BURST: begin
         access_rdata <= burst_word;
