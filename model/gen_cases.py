@@ -308,6 +308,43 @@ def sparse():
     return case
 
 
+# C3: partial frames of noisy scenes, each from a reset, and node rows read back;
+# the 4 m wall runs to node row 10, which holds the review's node (10, 10)
+NOISE_SCENES = (
+    ("wall_0.3", lambda: scenes.flat_wall(0.3), 72, (1, 2)),
+    ("wall_1", lambda: scenes.flat_wall(1.0), 72, (1, 2)),
+    ("wall_2", lambda: scenes.flat_wall(2.0), 72, (1, 2)),
+    ("wall_4", lambda: scenes.flat_wall(4.0), 200, (2, 10)),
+    ("tilted", scenes.tilted_plane, 72, (1, 2)),
+)
+NOISE_SLOPE_LAMBDA = 0x43800000
+
+
+def noise():
+    cases = []
+    for number, (name, truth, lines, rows) in enumerate(NOISE_SCENES):
+        case = Case("noise")
+        scene = scenes.Scene(truth(), seed=20 + number)
+        dots = [dot for dot in scenes.densest_layout() if dot[1] + 1 < lines]
+        if name == "tilted":
+            case.write(dfu.REG_SLOPE_LAMBDA, NOISE_SLOPE_LAMBDA)
+        case.program_dots([(x, y) for x, y, _ in dots])
+        case.save_commands(f"setup{number}.hex", f"{name}: register writes before the spot stream {{op, address, data}}")
+        case.spots(f"spots{number}.hex", scene.spot_words(dots))
+        words, users, lasts = partial(scene.flood_frame(0), lines)
+        out = case.flood(words, users, lasts, f"flood{number}.hex")
+        assert np.array_equal(out, words)
+        case.settle_and_check_counters()
+        for address in (dfu.REG_LAMBDA, dfu.REG_SLOPE_LAMBDA, dfu.REG_PIVOT_MIN):
+            case.check(address)
+        case.read_back(nodes_of_rows(rows))
+        case.save_commands(f"check{number}.hex", f"{name}: register checks after {lines} lines {{op, address, data}}")
+        assert case.block.counters["NODES_STORED"] > 0
+        case.name = f"noise {name}"
+        cases.append(case)
+    return cases
+
+
 RMW_LINES = 120
 
 
@@ -390,6 +427,8 @@ def main():
                         ("sparse", sparse), ("malformed", malformed)):
         if wanted(name):
             summary.append(build())
+    if wanted("noise"):
+        summary += noise()
     for case in summary:
         counters = ", ".join(f"{name} {value}" for name, value in case.block.counters.items() if value)
         print(f"{case.name}: {counters}")

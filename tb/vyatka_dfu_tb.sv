@@ -18,6 +18,7 @@ module vyatka_dfu_tb;
   localparam logic [11:0] CONTROL = 12'h001;
   localparam logic [11:0] DOT_COUNT = 12'h004;
   localparam logic [11:0] LAMBDA = 12'h005;
+  localparam logic [11:0] SLOPE_LAMBDA = 12'h007;
   localparam logic [11:0] FRAMES = 12'h010;
   localparam logic [11:0] FORMAT_ERRORS = 12'h011;
   localparam logic [11:0] NODES_STORED = 12'h014;
@@ -29,7 +30,8 @@ module vyatka_dfu_tb;
   localparam logic [11:0] DOT_BASE = 12'h800;
 
   localparam logic [31:0] ID_VALUE = 32'h56444655;
-  localparam logic [31:0] LAMBDA_RESET = 32'h44800000;
+  localparam logic [31:0] LAMBDA_RESET = 32'h44100000;
+  localparam logic [31:0] SLOPE_LAMBDA_RESET = 32'h44800000;
 
   // minimum reset lengths at the functional clocks
   localparam int CORE_RESET_CYCLES = 2;
@@ -39,6 +41,7 @@ module vyatka_dfu_tb;
   localparam int POLL_LIMIT = 1000;
   localparam int RMW_LINES = 120;
   localparam int DENSE_FIRST_LINES = 60;
+  localparam int NOISE_SCENES = 5;
 
   // clocks
   real core_period = 0.833;
@@ -585,6 +588,21 @@ module vyatka_dfu_tb;
     check_bursts(1);
   endtask
 
+  // partial frames of the noisy scenes, each from a reset, with node rows read back
+  task automatic run_noise();
+    int count;
+    for (int scene = 0; scene < NOISE_SCENES; scene++) begin
+      load_file($sformatf("noise/flood%0d.hex", scene), count, "flood");
+      start_up();
+      run_commands($sformatf("noise/setup%0d.hex", scene));
+      send_spot_file($sformatf("noise/spots%0d.hex", scene));
+      out_index = 0;
+      stream(1, count, 2);
+      run_commands($sformatf("noise/check%0d.hex", scene));
+      $display("noise scene %0d: %0d pixels, %0d mismatches so far", scene, count, errors);
+    end
+  endtask
+
   task automatic run_model_case(string name);
     int count;
     load_file({name, "/flood.hex"}, count, "flood");
@@ -603,6 +621,7 @@ module vyatka_dfu_tb;
     start_up();
     reg_write(DOT_COUNT, 0);
     reg_write(LAMBDA, 32'h44800000);
+    reg_write(SLOPE_LAMBDA, 32'h3F800000);
 
     out_mode = 0;
     offer_flood(1, count + 1);
@@ -638,6 +657,7 @@ module vyatka_dfu_tb;
     reg_check(FORMAT_ERRORS, 0, "format errors after the core reset");
     reg_check(DOT_COUNT, 0, "DOT_COUNT after the core reset");
     reg_check(CONTROL, 1, "CONTROL after the core reset");
+    reg_check(SLOPE_LAMBDA, SLOPE_LAMBDA_RESET, "SLOPE_LAMBDA after the core reset");
   endtask
 
   // a register reset while a transfer crosses to the core and pixels flow
@@ -687,6 +707,7 @@ module vyatka_dfu_tb;
     reg_check(ID, ID_VALUE, "ID from the start state");
     reg_check(FRAMES, 0, "FRAMES from the start state");
     reg_check(LAMBDA, LAMBDA_RESET, "LAMBDA from the start state");
+    reg_check(SLOPE_LAMBDA, SLOPE_LAMBDA_RESET, "SLOPE_LAMBDA from the start state");
     stream(1, 4 * LINE_PIXELS, 2);
 
     @(negedge reg_clk);
@@ -720,6 +741,7 @@ module vyatka_dfu_tb;
         end
       join
       reg_check(LAMBDA, LAMBDA_RESET, $sformatf("LAMBDA after both resets at offset %0d", offset));
+      reg_check(SLOPE_LAMBDA, SLOPE_LAMBDA_RESET, $sformatf("SLOPE_LAMBDA after both resets at offset %0d", offset));
       reg_check(FRAMES, 0, $sformatf("FRAMES after both resets at offset %0d", offset));
     end
 
@@ -850,6 +872,7 @@ module vyatka_dfu_tb;
       "sparse": run_model_case("sparse");
       "rmw": run_rmw();
       "malformed": run_malformed();
+      "noise": run_noise();
       default: mismatch($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
