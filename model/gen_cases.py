@@ -316,6 +316,7 @@ NOISE_SCENES = (
     ("wall_2", lambda: scenes.flat_wall(2.0), 72, (1, 2)),
     ("wall_4", lambda: scenes.flat_wall(4.0), 200, (2, 10)),
     ("tilted", scenes.tilted_plane, 72, (1, 2)),
+    ("wall_4_unregularized", lambda: scenes.flat_wall(4.0), 72, (1, 2)),
 )
 NOISE_SLOPE_LAMBDA = 0x43800000
 
@@ -328,6 +329,9 @@ def noise():
         dots = [dot for dot in scenes.densest_layout() if dot[1] + 1 < lines]
         if name == "tilted":
             case.write(dfu.REG_SLOPE_LAMBDA, NOISE_SLOPE_LAMBDA)
+        if name == "wall_4_unregularized":
+            # without the gain term's regularization e fits the noise, so coefficients saturate
+            case.write(dfu.REG_LAMBDA, 0)
         case.program_dots([(x, y) for x, y, _ in dots])
         case.save_commands(f"setup{number}.hex", f"{name}: register writes before the spot stream {{op, address, data}}")
         case.spots(f"spots{number}.hex", scene.spot_words(dots))
@@ -340,6 +344,8 @@ def noise():
         case.read_back(nodes_of_rows(rows))
         case.save_commands(f"check{number}.hex", f"{name}: register checks after {lines} lines {{op, address, data}}")
         assert case.block.counters["NODES_STORED"] > 0
+        if name == "wall_4_unregularized":
+            assert case.block.counters["NODES_SATURATED"] > 0
         case.name = f"noise {name}"
         cases.append(case)
     return cases

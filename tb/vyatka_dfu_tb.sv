@@ -41,7 +41,7 @@ module vyatka_dfu_tb;
   localparam int POLL_LIMIT = 1000;
   localparam int RMW_LINES = 120;
   localparam int DENSE_FIRST_LINES = 60;
-  localparam int NOISE_SCENES = 5;
+  localparam int NOISE_SCENES = 6;
 
   // clocks
   real core_period = 0.833;
