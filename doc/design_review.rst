@@ -52,3 +52,13 @@ The plan was reviewed against the requirements before design work, by working co
      - medium
      - z stays at full resolution, and each product is scaled with its own shift before accumulation.
      - Model test of the quantized fit against an unquantized weighted least-squares fit on a surface with 30 mm of relief: e within 2^-7 in at least 90% of the nodes. It failed with the first shift of 11 (median error 0.028), which is why z and r were narrowed to 1,023 with a shift of 7.
+   * - C3
+     - Flood noise enters z (flood mean less the node's reference) and r (spot less flood mean) with opposite signs, so the gain term fits it: e tends to -Z/(Z + LAMBDA), Z the node's weighted residual z energy, which grows with the node's weight while LAMBDA did not. At node (10, 10) of a flat wall at 4 m, with dots every 20 px, w = 14 and flood-mean deviations of +2.5, -1.0 and +1.25 mm, Z = 1,380, e = -0.57, a' = a - e ref saturates at 8,191.75 and the node's correction is -1,187 units instead of -340 (about 210 mm wrong). The node is stored and nothing is counted. The model's scenes had 1.5 units of flood noise at every range, so every test passed.
+     - high
+     - The gain term is regularized by LAMBDA x A00, with LAMBDA a variance in units^2 per unit weight whose reset value of 576.0 follows from the stated flood noise at 4 m, and the slopes by the new register SLOPE_LAMBDA (1024.0). A node whose a', b, c or e saturates keeps its coefficients and is counted in NODES_SATURATED (specification, Regularization and Coefficients).
+     - Model test test_noisy_scene_accuracy on walls at 0.3, 1, 2 and 4 m and the tilted plane with range-dependent noise. With LAMBDA 1024 on every diagonal it failed at 4 m (1,793 units rms, 7,843 at most, nothing counted), at 2 m (10 units at most against 8) and at 1 m (e = -0.23 at node (10, 10)). It now passes, 4.77 units rms and 18 at most at 4 m. The bench's noise run reads node rows of the same scenes back, node (10, 10) at 4 m among them, and a 4 m wall with LAMBDA at 0 whose saturated nodes must be kept and counted. It gave 834 mismatches on the RTL before the fix and 132 with the regularization alone, and passes now. The cluster's unit bench covers nodes whose a' saturates.
+   * - L1
+     - The register block read its event counters with the registered low address nibble as the index into the ten counters, so indices 10 to 15 read past the array and gave x in the RTL, which the RTL equivalence check took as don't-care.
+     - low
+     - The read cannot be reached, because the group decode registered in the same cycle selects the counters only for indices 0 to 9. The counter word is now picked by a loop over the ten counters, as the burst word already was, and reads 0 for any other index, so no defined behaviour changed.
+     - The register unit bench passes, with every counter, control register and unmapped address read. No other index in the register block leaves its array.

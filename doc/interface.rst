@@ -174,13 +174,18 @@ Addresses are word addresses. Unmapped addresses read 0, ignore writes and are a
    * - 0x005
      - LAMBDA
      - RW
-     - 0x44800000
-     - FP32 regularization added to the U, V and z diagonal entries (1024.0)
+     - 0x44100000
+     - FP32 variance in units^2 per unit weight. LAMBDA times the node's weight (A00) is added to the z diagonal entry (576.0)
    * - 0x006
      - PIVOT_MIN
      - RW
      - 0x3F800000
      - FP32 least pivot (1.0)
+   * - 0x007
+     - SLOPE_LAMBDA
+     - RW
+     - 0x44800000
+     - FP32 regularization added to the U and V diagonal entries (1024.0)
    * - 0x010
      - FRAMES
      - RO
@@ -215,7 +220,7 @@ Addresses are word addresses. Unmapped addresses read 0, ignore writes and are a
      - NODES_SATURATED
      - RO
      - 0
-     - nodes kept for a saturated moment
+     - nodes kept for a saturated moment, or for a saturated coefficient when no pivot failed
    * - 0x017
      - NODES_PIVOT
      - RO
@@ -294,8 +299,8 @@ Where requests meet
      - the sampler reads up to five entries ahead of the pixels, so a write to one of those entries may or may not be seen by that frame. Calibration writes belong between frames.
    * - Spot stream during a flood frame
      - held off: ``spot_tready`` stays low until the frame's last pixel.
-   * - DOT_COUNT or LAMBDA changed mid-frame
-     - taken at once: DOT_COUNT by the sampler at its next dot, LAMBDA and PIVOT_MIN by the next node to start its solve.
+   * - DOT_COUNT, LAMBDA, SLOPE_LAMBDA or PIVOT_MIN changed mid-frame
+     - taken at once: DOT_COUNT by the sampler at its next dot, LAMBDA, SLOPE_LAMBDA and PIVOT_MIN by the next node to start its solve.
 
 Resets
 ------

@@ -175,11 +175,11 @@ Each cluster holds a 48-entry, 32-bit register file with eight read and four wri
 Schedule
 ~~~~~~~~
 
-An operation reads its operands in cycle t into operand flops at the end of t, the unit takes them in t + 1, and its result is written into the register file at the end of t + L - 1, where L is 6 for the multiply-add, 4 for the addition and comparison and 3 for the seed. A dependent operation reads in t + L at the earliest, so a dependent multiply-add issues six cycles after its producer's operand read. The write lands in the entry one cycle before that read, so no forwarding is needed, and the read path is the 48:1 multiplexer and a select that can force a constant (0, 1, LAMBDA or PIVOT_MIN) into the operand flop. This select is the only logic between the register file and the operand flops of the multiply-add, the add-compare unit and the seed unit.
+An operation reads its operands in cycle t into operand flops at the end of t, the unit takes them in t + 1, and its result is written into the register file at the end of t + L - 1, where L is 6 for the multiply-add, 4 for the addition and comparison and 3 for the seed. A dependent operation reads in t + L at the earliest, so a dependent multiply-add issues six cycles after its producer's operand read. The write lands in the entry one cycle before that read, so no forwarding is needed, and the read path is the 48:1 multiplexer and a select that can force a constant (0, 1, LAMBDA or SLOPE_LAMBDA) into the operand flop. This select is the only logic between the register file and the operand flops of the multiply-add, the add-compare unit and the seed unit. PIVOT_MIN reaches only the compare unit's threshold flop, so the constant select stays 4:1.
 
-The solve of one node is longer than 48 cycles, so the schedule keeps up to three nodes in flight and gives each its own 16 registers, register = 16 x slot + local index, with the slot rotating from node to node. The schedule is a modulo schedule at an interval of 48, generated from the operation list by scripts/solver_schedule.py into a ROM indexed by the cycle within the interval. The multiply-add issues in 44 of the 48 cycles. Per interval the other units issue 3 additions, 4 comparisons, 4 seeds, 15 loader writes and 4 store reads. A node retires in its cycle 118, at most 14 of its 16 registers are live at once, and its coefficient word is in the output buffer 119 cycles after its start.
+The solve of one node is longer than 48 cycles, so the schedule keeps up to three nodes in flight and gives each its own 16 registers, register = 16 x slot + local index, with the slot rotating from node to node. The schedule is a modulo schedule at an interval of 48, generated from the operation list by scripts/solver_schedule.py into a ROM indexed by the cycle within the interval. The multiply-add issues in 45 of the 48 cycles. Per interval the other units issue 2 additions, 4 comparisons, 4 seeds, 15 loader writes and 4 store reads. A node retires in its cycle 119, all 16 of its registers are live at its busiest cycle, and its coefficient word is in the output buffer 120 cycles after its start.
 
-A node starts only at an interval boundary. If the prefetch buffer is empty there, that slot runs empty, so the sequencer never waits on a memory within a burst. A kept node whose coefficient word finds the one-entry buffer still full freezes the whole cluster until the word is taken, which loses nothing and never happens while the correction store answers within 47 cycles (its bound is CLUSTERS + 4). LAMBDA and PIVOT_MIN are captured at each node's start.
+A node starts only at an interval boundary. If the prefetch buffer is empty there, that slot runs empty, so the sequencer never waits on a memory within a burst. A kept node whose coefficient word finds the one-entry buffer still full freezes the whole cluster until the word is taken, which loses nothing and never happens while the correction store answers within 47 cycles (its bound is CLUSTERS + 4). LAMBDA, SLOPE_LAMBDA and PIVOT_MIN are captured at each node's start.
 
 Arithmetic
 ~~~~~~~~~~
@@ -195,7 +195,83 @@ as y0 = 2^(126 - e) (1 + T[i]/256) for unbiased exponent e, and then one Newton 
 Solve
 ~~~~~
 
-The loader converts field k of the node word to FP32 (round to nearest even) and multiplies it by 2^s exactly. With the basis [1, U, V, z], the system is A x = b, A the symmetric matrix of fields 0 to 9 and b the vector of fields 10 to 13. The register LAMBDA (default 1024.0) is added to the diagonal entries of U, V and z. The offset's entry is left alone, because a shrunken offset would be taken up by the gain term through the mean of z. On a flat wall the gain term is barely observable, and the reference model showed that a LAMBDA of 64 let e reach about 1, so that a' = a - e ref saturated and the correction at 4 m had an rms error of 3,449 units. With 1024 every test scene came out at about 1.6 units rms and every node with six spots was stored. The factorization takes the pivots in order 0 to 3. Each pivot is compared with PIVOT_MIN (default 1.0), and its reciprocal comes from the seed and the Newton step. Forward substitution, the diagonal scaling and back substitution follow, and the reference depth is folded into the constant term, a' = a - e ref, so the apply lane works on plain depth. The exact operation list, 44 multiply-adds, 3 additions, 4 comparisons and 4 seeds, is kept in the model folder as the single source for the reference model and the schedule generator.
+The loader converts field k of the node word to FP32 (round to nearest even) and multiplies it by 2^s exactly. With the basis [1, U, V, z], the system is A x = b, A the symmetric matrix of fields 0 to 9 and b the vector of fields 10 to 13. The register SLOPE_LAMBDA (default 1024.0) is added to the diagonal entries of U and V, and LAMBDA times A00 (LAMBDA's default is 576.0) to the diagonal entry of z, as derived under Regularization. The offset's entry is left alone, because a shrunken offset would be taken up by the gain term through the mean of z. The factorization takes the pivots in order 0 to 3. Each pivot is compared with PIVOT_MIN (default 1.0), and its reciprocal comes from the seed and the Newton step. Forward substitution, the diagonal scaling and back substitution follow, and the reference depth is folded into the constant term, a' = a - e ref, so the apply lane works on plain depth. The exact operation list, 45 multiply-adds, 2 additions, 4 comparisons and 4 seeds, is kept in the model folder as the single source for the reference model and the schedule generator.
+
+Regularization
+~~~~~~~~~~~~~~
+
+Flood noise enters z (flood mean less the node's reference) and r (spot depth less flood mean) with opposite signs. On a surface that the offset and the slopes describe, a flat wall or a plane, z is left with only the noise of the flood mean, and the gain term fits that noise as
+
+.. math::
+
+   e \approx -\frac{\sigma_m^2}{\sigma_m^2 + \mathrm{LAMBDA}}
+
+where sigma_m is the rms noise of the flood mean. The gain term's pivot grows with the node's weight, so a fixed regularization loses its hold as spots are added, and a fixed LAMBDA of 1024 let e tend to -Z/(Z + 1024) with Z the node's weighted residual z energy. LAMBDA is therefore a variance in units^2 per unit weight, and LAMBDA x A00 is added to the z diagonal by one multiply-add. The slopes keep a fixed term, SLOPE_LAMBDA, because their diagonals hold only about 87 px^2 per unit weight (the median of A11 / A00 on the 2 m wall), and a weight-scaled term of 576 would shrink the slopes to about an eighth.
+
+Time-of-flight depth noise is inversely proportional to the returned amplitude, which falls with the square of range. The block is specified for a flood pixel noise of 1.125 units rms at 1 m, growing with the square of range, and a spot noise of a third of that, because the dot concentrates the illumination. The 3 x 3 flood mean has a third of the pixel noise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Range
+     - Flood pixel, units rms
+     - Flood mean, units rms
+     - Spot, units rms
+     - Expected e on a wall, LAMBDA = 576
+   * - 0.3 m
+     - 0.10
+     - 0.03
+     - 0.03
+     - 0.000
+   * - 1 m
+     - 1.1
+     - 0.38
+     - 0.38
+     - -0.000
+   * - 2 m
+     - 4.5
+     - 1.5
+     - 1.5
+     - -0.004
+   * - 4 m
+     - 18 (4.5 mm)
+     - 6 (1.5 mm)
+     - 6 (1.5 mm)
+     - -0.059
+
+At 4 m the flood means of a wall have 5.97 units rms, and 42% of them deviate by 1 to 2.5 mm (model test test_noise_levels_at_4m). LAMBDA's reset value is sixteen times the flood mean's variance at 4 m, 16 x 6^2 = 576 units^2, which holds the gain of a wall at 4 m to about -1/17. Then a' = a - e ref moves by about 960 units, far inside its limit of 8,191.75, and the gain adds about 1 unit rms to the correction through the pixel's own noise of 18 units. A gain that the surface makes observable, through curvature within a node's support, is shrunk only by LAMBDA against the z variance per unit weight that the curvature leaves after the slopes.
+
+The reference model fits one frame of each scene below with the densest dot layout and corrects a second frame. Over the pixels whose four nodes were stored, the correction's error (corrected depth less flood depth, plus the flood's depth error) must stay within the bounds of the table (model test test_noisy_scene_accuracy). The scenes carry the phase offset, range gain and multipath bump of the model's flood error and the noise above. The earlier figures are from the same test with LAMBDA 1024 added to every diagonal (commit 2d846b9), where no node was kept for a saturated coefficient.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scene
+     - Bound, units rms and largest
+     - LAMBDA 1024 on every diagonal
+     - LAMBDA x A00 and SLOPE_LAMBDA
+   * - Wall at 0.3 m
+     - 2, 8
+     - 0.29, 1
+     - 0.30, 1
+   * - Wall at 1 m
+     - 2, 8
+     - 0.48, 2
+     - 0.47, 2
+   * - Wall at 2 m
+     - 2, 8
+     - 1.51, 10
+     - 1.30, 5
+   * - Wall at 4 m
+     - 6, 24
+     - 1,793, 7,843
+     - 4.77, 18
+   * - Tilted plane, 1.1 to 2.9 m
+     - 2, 8
+     - 1.43, 7
+     - 1.42, 7
+
+The test also requires the gain of node (10, 10) to stay within 0.125 in every scene. It was -0.23 at 1 m and -0.44 at 4 m before, and is at most 0.024 now.
 
 Coefficients
 ~~~~~~~~~~~~
@@ -216,9 +292,9 @@ Coefficients
      - depth gain
      - signed 16-bit, 15 fraction bits
 
-Each is converted by rounding to nearest even and saturating. The correction word of a node is {e, c, b, a'} with a' in bits 15:0.
+Each is converted by rounding to nearest even and saturating. A coefficient saturates when its magnitude rounds to 2^15 or more in its format (8,192 units for a'), so -2^15 itself counts, while a NaN converts to 0 and does not. The correction word of a node is {e, c, b, a'} with a' in bits 15:0.
 
-A node keeps its previous coefficients, and the matching counter moves, when its fit was aborted (``NODES_ABORTED``), it has fewer than six spots (``NODES_SPARSE``), any of its moments saturated (``NODES_SATURATED``), or a pivot was below PIVOT_MIN or not a number (``NODES_PIVOT``), in that order of priority. It also keeps them when CONTROL.update_enable is 0.
+A node keeps its previous coefficients, and the matching counter moves, when its fit was aborted (``NODES_ABORTED``), it has fewer than six spots (``NODES_SPARSE``), any of its moments saturated (``NODES_SATURATED``), a pivot was below PIVOT_MIN or not a number (``NODES_PIVOT``), or any of a', b, c and e saturated (``NODES_SATURATED``), in that order of priority. It also keeps them when CONTROL.update_enable is 0, and the counters then move as before.
 
 Correction store and apply lane
 -------------------------------
@@ -392,7 +468,7 @@ The block is one flat level, so there is no timing across a hierarchy to run.
 Verification
 ------------
 
-The reference model in the model folder is bit-exact with the RTL and generates the testbench's cases. The top-level testbench has nine runs, all checked against the model's outputs or counters.
+The reference model in the model folder is bit-exact with the RTL and generates the testbench's cases. The top-level testbench has ten runs, all checked against the model's outputs or counters.
 
 .. list-table::
    :header-rows: 1
@@ -415,10 +491,12 @@ The reference model in the model folder is bit-exact with the RTL and generates 
      - spot-depth writes against DOT_HI writes at every core-cycle offset, and correction-store writes meeting solver writes
    * - malformed
      - a frame start without ``tuser``, a short line, two early frame starts, spot words beyond entry 1,023, and preloaded coefficients read back
+   * - noise
+     - partial frames of the noisy walls at 0.3, 1, 2 and 4 m (to node row 10, which holds node (10, 10)) and of the tilted plane with SLOPE_LAMBDA at 256.0, each from a reset, then a 4 m wall with LAMBDA at 0, whose saturated nodes are kept and counted. Node rows are read back and compared with the model
 
 Unit testbenches cover the FP units, the solver cluster, the sampler, the accumulator, the apply lane and the register port on their own cases. The mutant check of the sign-off command passes its bars. Two control-logic mutants survive, and neither can be seen at the ports. One sticks the apply lane's end-of-frame prefetch of the next frame's first line at the wrong row, which every frame start then discards, because the lane refetches its first nodes there. The other issues the add-compare unit in a slot without an addition, whose result is never written back because the write is qualified separately.
 
-The sign-off command measures line and branch coverage of the nine runs against a bar of 90%, and also judges the netlists, crossings, timing, power, IR drop and the layout. The project's own checks cover what it does not measure.
+The sign-off command measures line and branch coverage of the ten runs against a bar of 90%, and also judges the netlists, crossings, timing, power, IR drop and the layout. The project's own checks cover what it does not measure.
 
 .. list-table::
    :header-rows: 1
