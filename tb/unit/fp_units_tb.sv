@@ -30,6 +30,7 @@ module fp_units_tb;
   logic [31:0] fixed_x;
   logic [3:0]  fixed_frac;
   logic [15:0] fixed_result;
+  logic        fixed_saturated;
 
   fp_fma u_fma (
     .clk    (clk),
@@ -68,7 +69,7 @@ module fp_units_tb;
     .x         (fixed_x),
     .frac      (fixed_frac),
     .result    (fixed_result),
-    .saturated ()
+    .saturated (fixed_saturated)
   );
 
   // vectors, each led by a nibble that is 1 where the file has a line
@@ -77,7 +78,7 @@ module fp_units_tb;
   logic [71:0]  cmp_cases [DEPTH];
   logic [67:0]  seed_cases [DEPTH];
   logic [71:0]  int_to_fp_cases [DEPTH];
-  logic [55:0]  to_fixed_cases [DEPTH];
+  logic [59:0]  to_fixed_cases [DEPTH];
 
   int fma_count;
   int add_count;
@@ -110,7 +111,7 @@ module fp_units_tb;
     logic [71:0]  cmp_case;
     logic [67:0]  seed_case;
     logic [71:0]  int_to_fp_case;
-    logic [55:0]  to_fixed_case;
+    logic [59:0]  to_fixed_case;
 
     index = cycle - FMA_LATENCY;
     if (index >= 0 && index < fma_count) begin
@@ -142,6 +143,7 @@ module fp_units_tb;
     if (index >= 0 && index < to_fixed_count) begin
       to_fixed_case = to_fixed_cases[index];
       report("to_fixed", index, {16'd0, fixed_result}, {16'd0, to_fixed_case[15:0]});
+      report("to_fixed saturated", index, {31'd0, fixed_saturated}, {28'd0, to_fixed_case[55:52]});
     end
   endtask
 
@@ -151,7 +153,7 @@ module fp_units_tb;
     logic [71:0]  cmp_case;
     logic [67:0]  seed_case;
     logic [71:0]  int_to_fp_case;
-    logic [55:0]  to_fixed_case;
+    logic [59:0]  to_fixed_case;
 
     fma_case = (index < fma_count) ? fma_cases[index] : '0;
     add_case = (index < add_count) ? add_cases[index] : '0;
@@ -205,7 +207,7 @@ module fp_units_tb;
       cmp_count += present(cmp_cases[index][71:68]);
       seed_count += present(seed_cases[index][67:64]);
       int_to_fp_count += present(int_to_fp_cases[index][71:68]);
-      to_fixed_count += present(to_fixed_cases[index][55:52]);
+      to_fixed_count += present(to_fixed_cases[index][59:56]);
     end
   endtask
 

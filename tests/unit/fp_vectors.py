@@ -234,7 +234,7 @@ def to_fixed_vectors(rng, count):
             x = random_word(rng)
         cases.append((x, frac))
     for x, frac in cases[:count]:
-        yield "1%x%08x%04x" % (frac, x, fp32.to_fixed(x, frac) & 0xFFFF)
+        yield "1%x%x%08x%04x" % (int(fp32.fixed_saturates(x, frac)), frac, x, fp32.to_fixed(x, frac) & 0xFFFF)
 
 
 UNITS = [
@@ -243,7 +243,7 @@ UNITS = [
     ("cmp", "valid x y less", cmp_vectors),
     ("seed", "valid d y0", seed_vectors),
     ("int_to_fp", "valid shift value result", int_to_fp_vectors),
-    ("to_fixed", "valid frac x result", to_fixed_vectors),
+    ("to_fixed", "valid saturated frac x result", to_fixed_vectors),
 ]
 
 
