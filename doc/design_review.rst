@@ -16,7 +16,7 @@ The plan was reviewed against the requirements before design work, by working co
      - Moments of [1, u, v, z] with raw 16-bit depth overflow at ordinary range. At a 2 m wall (z near 8,000) sum W z^2 of about 14 spots is near 10^10, and below saturation the depth pivot is the difference of two numbers near 2e9 whose FP32 spacing is 128.
      - high
      - z is taken from the node's reference depth, each product has its own shift, and every field is bounded to 31 bits for 1,024 spots at full weight (specification, Spot accumulator). A node with a saturated moment keeps its coefficients and is counted.
-     - Model test of the FP32 solve against a double-precision solve for walls at 0.3, 2 and 4 m and a tilted plane. The bench cannot saturate a moment, because the bound rules it out for every frame of the stated format, so the saturated path is held by the model test alone. The model test passes (worst node 0.14 units rms against a bound of 0.5), and the accumulator's unit bench shows 1,024 full-weight spots unsaturated and 1,201 saturated.
+     - Model test of the FP32 solve against a double-precision solve for walls at 0.3, 2 and 4 m and a tilted plane. The bench cannot saturate a moment, because the bound rules it out for every frame of the stated format, so the saturated path is held by the model test alone. The model test passes (worst node 0.003 units rms against a bound of 0.5 with the noise and regularization of C3, 0.14 before them), and the accumulator's unit bench shows 1,024 full-weight spots unsaturated and 1,201 saturated.
    * - R2
      - The south arm was overloaded: two cluster fences, the banks, the correction store, the apply lane and the register port needed about 121% of its area, while the west arm had room to spare.
      - high
