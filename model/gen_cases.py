@@ -308,8 +308,8 @@ def sparse():
     return case
 
 
-# C3: partial frames of noisy scenes, each from a reset, and node rows read back;
-# the 4 m wall runs to node row 10, which holds the review's node (10, 10)
+# C3: partial frames of the noisy scenes, each from a reset, with node rows read back.
+# The 4 m wall runs to node row 10, which holds the review's node (10, 10).
 NOISE_SCENES = (
     ("wall_0.3", lambda: scenes.flat_wall(0.3), 72, (1, 2)),
     ("wall_1", lambda: scenes.flat_wall(1.0), 72, (1, 2)),

@@ -443,7 +443,7 @@ module solver_sequencer (
     end
   endfunction
 
-  // operand code 3 is SLOPE_LAMBDA: PIVOT_MIN goes only to the compare threshold, so the select stays 4:1
+  // operand code 3 is SLOPE_LAMBDA, because PIVOT_MIN goes only to the compare threshold and the select must stay 4:1
   function [31:0] constant_of;
     input [1:0]  value;
     input [1:0]  stage;

@@ -28,7 +28,7 @@ import dfu  # noqa: E402
 INPUTS = {name: (field, dfu.MOMENT_SHIFTS[field]) for field, name in enumerate(dfu.SOLVE_INPUTS)}
 INPUTS["REF"] = (len(dfu.SOLVE_INPUTS), 0)
 
-# operand select code of each constant; THR has none, because PIVOT_MIN reaches only the compare threshold
+# operand select code of each constant. THR has none, because PIVOT_MIN reaches only the compare threshold.
 CONSTANTS = {"ZERO": 0, "ONE": 1, "LAM": 2, "SLAM": 3, "THR": None}
 
 # position of each coefficient in the store word {e, c, b, a}
