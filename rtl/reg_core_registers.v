@@ -27,6 +27,7 @@ module reg_core_registers #(
   output reg  [10:0]           dot_count,
   output reg  [31:0]           lambda,
   output reg  [31:0]           pivot_min,
+  output reg  [31:0]           slope_lambda,
   output reg                   irq
 );
 
@@ -39,6 +40,7 @@ module reg_core_registers #(
   localparam [11:0] DOT_COUNT_ADDR  = 12'h004;
   localparam [11:0] LAMBDA_ADDR     = 12'h005;
   localparam [11:0] PIVOT_MIN_ADDR  = 12'h006;
+  localparam [11:0] SLOPE_LAMBDA_ADDR = 12'h007;
 
   reg [2:0]  status;
   reg [2:0]  irq_enable;
@@ -74,8 +76,9 @@ module reg_core_registers #(
       update_enable <= 1'b1;
       irq_enable    <= 3'd0;
       dot_count     <= 11'd0;
-      lambda        <= 32'h44800000;
+      lambda        <= 32'h44100000;
       pivot_min     <= 32'h3F800000;
+      slope_lambda  <= 32'h44800000;
     end else if (access_write) begin
       case (access_addr)
         CONTROL_ADDR: begin
@@ -92,6 +95,9 @@ module reg_core_registers #(
         end
         PIVOT_MIN_ADDR: begin
           pivot_min <= access_wdata;
+        end
+        SLOPE_LAMBDA_ADDR: begin
+          slope_lambda <= access_wdata;
         end
         default: begin
         end
@@ -159,7 +165,9 @@ module reg_core_registers #(
   // read, select registered then multiplexed
   reg [3:0]  select_group;
   reg [3:0]  select_index;
+  reg [31:0] counter_word;
   reg [31:0] burst_word;
+  integer    item;
   integer    slot;
 
   localparam [3:0] GROUP_NONE    = 4'd0;
@@ -169,7 +177,7 @@ module reg_core_registers #(
 
   always @(posedge clk) begin
     select_index <= access_addr[3:0];
-    if (access_addr[11:3] == 9'd0 & access_addr[2:0] != 3'd0 & access_addr[2:0] != 3'd7) begin
+    if (access_addr[11:3] == 9'd0 & access_addr[2:0] != 3'd0) begin
       select_group <= GROUP_CONTROL;
     end else if (access_addr[11:4] == 8'h01 & access_addr[3:0] < COUNTER_LIMIT) begin
       select_group <= GROUP_COUNTER;
@@ -177,6 +185,16 @@ module reg_core_registers #(
       select_group <= GROUP_BURST;
     end else begin
       select_group <= GROUP_NONE;
+    end
+  end
+
+  // every index stays inside its array, so indices 10 to 15 read 0 rather than x beyond the counters
+  always @(*) begin
+    counter_word = 32'd0;
+    for (item = 0; item < COUNTERS; item = item + 1) begin
+      if (select_index == item[3:0]) begin
+        counter_word = counter[32*item+:32];
+      end
     end
   end
 
@@ -198,11 +216,12 @@ module reg_core_registers #(
           3'd3:    access_rdata <= {29'd0, irq_enable};
           3'd4:    access_rdata <= {21'd0, dot_count};
           3'd5:    access_rdata <= lambda;
-          default: access_rdata <= pivot_min;
+          3'd6:    access_rdata <= pivot_min;
+          default: access_rdata <= slope_lambda;
         endcase
       end
       GROUP_COUNTER: begin
-        access_rdata <= counter[32*select_index+:32];
+        access_rdata <= counter_word;
       end
       GROUP_BURST: begin
         access_rdata <= burst_word;
