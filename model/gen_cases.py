@@ -372,6 +372,29 @@ def malformed():
     return case
 
 
+WRAP_FRAMES = 2
+
+
+def wrap():
+    """32 dots on pixel row 2 and 32 on row 478, on the workload's flood frames, streamed back to back."""
+    case = Case("wrap")
+    scene = workload_scene()
+    dots = scenes.grid(32, 1, 1, 16, 2, 1) + scenes.grid(32, 1, 142, 16, 478, 1)
+    case.program_dots([(x, y) for x, y, _ in dots])
+    case.save_commands("setup.hex", "register writes before the spot stream {op, address, data}")
+    case.spots("spots.hex", scene.spot_words(dots))
+
+    # every node has at most four spots, so no coefficient is stored and both frames pass through
+    users, lasts = dfu.frame_flags()
+    for frame in range(WRAP_FRAMES):
+        words = scene.flood_frame(frame)
+        assert np.array_equal(case.flood(words, users, lasts), words)
+    case.settle_and_check_counters()
+    case.save_commands("check.hex", "register checks after the frames {op, address, data}")
+    assert case.block.counters["NODES_SPARSE"] == WRAP_FRAMES * dfu.NODE_COUNT
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", help="runs to write, all by default")
@@ -387,7 +410,7 @@ def main():
         if wanted("rmw"):
             summary.append(rmw(case))
     for name, build in (("reset", reset_traffic), ("backpressure", backpressure), ("dense", dense),
-                        ("sparse", sparse), ("malformed", malformed)):
+                        ("sparse", sparse), ("malformed", malformed), ("wrap", wrap)):
         if wanted(name):
             summary.append(build())
     for case in summary:

@@ -3,6 +3,7 @@
 module vyatka_dfu_tb;
 
   localparam int FRAME_PIXELS = 307200;
+  localparam int FRAME_BUDGET = 307264;
   localparam int LINE_PIXELS = 640;
   localparam int NODE_COLUMNS = 41;
   localparam int NODE_ROWS = 31;
@@ -827,6 +828,35 @@ module vyatka_dfu_tb;
     run_model_case("malformed");
   endtask
 
+  // two frames back to back with dots on pixel rows 478 and 2, so that the second frame's first
+  // spots meet the loads of the first frame's last rows
+  task automatic run_wrap();
+    int count;
+    longint cycles;
+    // the second frame is read first, so that the first frame's last word overwrites its count
+    load_file("workload/flood2.hex", count, "flood", FRAME_PIXELS);
+    load_file("workload/flood1.hex", count, "flood", 0);
+    start_up();
+    run_commands("wrap/setup.hex");
+    send_spot_file("wrap/spots.hex");
+
+    out_mode = 2;
+    out_base = 1;
+    out_index = 0;
+    out_end = 2 * FRAME_PIXELS;
+    flood_mark = FRAME_PIXELS + 1;
+    offer_flood(1, 2 * FRAME_PIXELS + 1);
+    wait_outputs(0);
+    cycles = frame_cycles();
+    run_commands("wrap/check.hex");
+
+    $display("second frame %0d cycles, flood_tready low in %0d", cycles, flood_ready_low);
+    $display("FIGURE frame_cycles %0d", cycles);
+    if (cycles > FRAME_BUDGET) begin
+      mismatch($sformatf("second frame took %0d cycles, more than %0d", cycles, FRAME_BUDGET));
+    end
+  endtask
+
   // watchdog
   initial begin
     #20ms;
@@ -850,6 +880,7 @@ module vyatka_dfu_tb;
       "sparse": run_model_case("sparse");
       "rmw": run_rmw();
       "malformed": run_malformed();
+      "wrap": run_wrap();
       default: mismatch($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
