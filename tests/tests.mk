@@ -60,3 +60,36 @@ unit-reg:
 	mkdir -p $(UNIT_DIR)
 	$(UNIT_VERILATOR) --top-module reg_port_tb -Mdir $(UNIT_DIR)/reg $(REG_UNIT_RTL) tb/unit/reg_port_tb.sv > $(UNIT_DIR)/reg.build.log 2>&1
 	$(UNIT_DIR)/reg/Vreg_port_tb +seed=1
+
+# the top-level testbench's wrap run, with a watch on the band and the spot FIFO for its figures
+BENCH_DIR = $(BUILD)/bench
+BENCH_TIMEOUT ?= 120
+BENCH_FILES = $(SIM_MODELS) $(filter-out rtl/vyatka_dfu.v,$(RTL_FILES)) tb/vyatka_dfu_tb.sv tb/wrap_probe.sv
+
+# $(call bench_wrap,NAME,TOP FILE): a failed build, a time-out or a missing verdict fails the target
+define bench_wrap
+	@mkdir -p $(BENCH_DIR)/$(1)
+	@$(UNIT_VERILATOR) --top-module vyatka_dfu_wrap_probe -Mdir $(BENCH_DIR)/$(1) $(2) $(BENCH_FILES) \
+		> $(BENCH_DIR)/$(1).build.log 2>&1 || { tail -20 $(BENCH_DIR)/$(1).build.log; exit 1; }
+	@status=0; timeout $(BENCH_TIMEOUT) $(BENCH_DIR)/$(1)/Vvyatka_dfu_wrap_probe +test=wrap +period_ns=0.833 \
+		> $(BENCH_DIR)/$(1).log 2>&1 || status=$$?; \
+	grep -E '^(WRAP|second frame|MISMATCH|BENCH)' $(BENCH_DIR)/$(1).log; \
+	if [ $$status -eq 0 ] && [ "$$(grep '^BENCH' $(BENCH_DIR)/$(1).log | tail -1)" = "BENCH PASS" ]; then \
+		echo "$@: the second frame is within 307,264 cycles"; \
+	else \
+		echo "$@: FAILED, the second frame is over 307,264 cycles or the run did not finish (status $$status)"; exit 1; \
+	fi
+endef
+
+.PHONY: bench-wrap bench-wrap-one-cluster
+
+bench-wrap:
+	$(call bench_wrap,wrap,rtl/vyatka_dfu.v)
+
+# the same run with one solver cluster, from a copy of the top with its CLUSTERS default set to 1
+bench-wrap-one-cluster:
+	@mkdir -p $(BENCH_DIR)
+	@sed 's/^  parameter CLUSTERS = 2$$/  parameter CLUSTERS = 1/' rtl/vyatka_dfu.v > $(BENCH_DIR)/vyatka_dfu_one_cluster.v
+	@grep -q '^  parameter CLUSTERS = 1$$' $(BENCH_DIR)/vyatka_dfu_one_cluster.v || \
+		{ echo "bench-wrap-one-cluster: FAILED, no CLUSTERS default found in rtl/vyatka_dfu.v"; exit 1; }
+	$(call bench_wrap,wrap_one_cluster,$(BENCH_DIR)/vyatka_dfu_one_cluster.v)
