@@ -16,6 +16,8 @@ module band_manager #(
   output wire [5:0]          slot_open,
   output wire [29:0]         slot_row,
   output wire [5:0]          slot_parity,
+  output reg  [5:0]          wrap_columns,
+  output wire                wrap_parity,
 
   input  wire [CLUSTERS-1:0] node_req,
   input  wire [CLUSTERS-1:0] node_valid,
@@ -34,6 +36,7 @@ module band_manager #(
   localparam SLOT_FREE  = 2'd0;
   localparam SLOT_OPEN  = 2'd1;
   localparam SLOT_FINAL = 2'd2;
+  localparam SLOT_WRAP  = 2'd3;
 
   localparam FRAME_RUN        = 2'd0;
   localparam FRAME_DRAIN      = 2'd1;
@@ -150,8 +153,12 @@ module band_manager #(
   reg [4:0] open_row;
   reg [2:0] open_slot;
   reg       open_parity;
+  reg       load_wrap;
 
-  wire open_now = slot_state[open_slot] == SLOT_FREE;
+  // row 0 need not wait for the whole of row 30 in its slot: it opens as that row's loads begin,
+  // and each of its nodes takes spots once the node of row 30 in the same column has been loaded
+  wire wrap_now = load_wrap & (open_row == 5'd0);
+  wire open_now = (slot_state[open_slot] == SLOT_FREE) | wrap_now;
 
   // a row is final once the oldest spot not yet written lies below its reach
   reg [4:0] final_row;
@@ -246,6 +253,8 @@ module band_manager #(
   wire                row_done = load_take & row_last;
   wire                frame_loaded = row_done & (rows_loaded == 5'd30);
 
+  assign wrap_parity = ~load_parity;
+
   assign load_valid      = load_active & (|eligible);
   assign load_abort      = abort_flag[load_parity];
   assign load_frame_last = row_last & (rows_loaded == 5'd30);
@@ -325,6 +334,8 @@ module band_manager #(
       final_parity     <= 1'b0;
       close_pending    <= 1'b0;
       load_active      <= 1'b0;
+      load_wrap        <= 1'b0;
+      wrap_columns     <= 6'd0;
       load_slot        <= 3'd0;
       load_column      <= 6'd0;
       load_address     <= 8'd0;
@@ -333,7 +344,7 @@ module band_manager #(
       load_parity      <= 1'b0;
     end else begin
       if (open_now) begin
-        slot_state[open_slot]      <= SLOT_OPEN;
+        slot_state[open_slot]      <= wrap_now ? SLOT_WRAP : SLOT_OPEN;
         slot_row_number[open_slot] <= open_row;
         slot_frame[open_slot]      <= open_parity;
         if (open_row == 5'd30) begin
@@ -377,21 +388,31 @@ module band_manager #(
         load_column  <= 6'd0;
         load_address <= best_base;
         load_index   <= {best_row, 5'd0} + {3'd0, best_row, 3'd0} + {6'd0, best_row};
+        load_wrap    <= best_row == 5'd30;
       end
 
       if (load_take) begin
         load_column  <= load_column + 6'd1;
         load_address <= load_address + 8'd1;
         load_index   <= load_index + 11'd1;
+        if (load_wrap) begin
+          wrap_columns <= load_column + 6'd1;
+        end
       end
 
       if (row_done) begin
         load_active             <= 1'b0;
+        load_wrap               <= 1'b0;
+        wrap_columns            <= 6'd0;
         slot_state[load_slot]   <= SLOT_FREE;
         rows_loaded             <= frame_loaded ? 5'd0 : rows_loaded + 5'd1;
         if (frame_loaded) begin
           load_parity <= ~load_parity;
         end
+      end
+
+      if (row_done & (slot_state[0] == SLOT_WRAP)) begin
+        slot_state[0] <= SLOT_OPEN;
       end
     end
   end

@@ -103,6 +103,8 @@ module spot_accumulator #(
   wire [5:0]  slot_open;
   wire [29:0] slot_row;
   wire [5:0]  slot_parity;
+  wire [5:0]  wrap_columns;
+  wire        wrap_parity;
   wire        load_valid;
   wire        load_take;
   wire [7:0]  load_address;
@@ -128,6 +130,8 @@ module spot_accumulator #(
     .slot_open       (slot_open),
     .slot_row        (slot_row),
     .slot_parity     (slot_parity),
+    .wrap_columns    (wrap_columns),
+    .wrap_parity     (wrap_parity),
     .node_req        (node_req),
     .node_valid      (node_valid),
     .load_valid      (load_valid),
@@ -155,7 +159,8 @@ module spot_accumulator #(
   wire probe_hit;
   wire decide      = phase & ~sweep_busy;
   wire walk_active = walk_on_grid & (walk_weight != 8'd0);
-  wire slot_ok     = slot_open[walk_slot] & (slot_row[5*walk_slot +: 5] == walk_row) & (slot_parity[walk_slot] == walk_parity);
+  wire wrap_ok     = (walk_row == 5'd0) & (walk_parity == wrap_parity) & (walk_address[5:0] < wrap_columns);
+  wire slot_ok     = (slot_open[walk_slot] & (slot_row[5*walk_slot +: 5] == walk_row) & (slot_parity[walk_slot] == walk_parity)) | wrap_ok;
   wire walk_ready  = walk_valid & (~walk_active | (slot_ok & ~probe_hit));
   wire take_node   = decide & ~load_valid & walk_ready;
 
