@@ -140,6 +140,12 @@ module band_manager #(
   reg [4:0] slot_row_number [0:5];
   reg [5:0] slot_frame;
 
+  // The slot pointers count from 0 to 5. Their unused codes 6 and 7 are read as 4 and 5, so that
+  // no read leaves the six-entry table and gives x.
+  function [2:0] slot_index(input [2:0] index);
+    slot_index = {index[2], index[1] & ~index[2], index[0]};
+  endfunction
+
   genvar s;
   generate
     for (s = 0; s < 6; s = s + 1) begin : g_slot_out
@@ -158,7 +164,7 @@ module band_manager #(
   // row 0 need not wait for the whole of row 30 in its slot: it opens as that row's loads begin,
   // and each of its nodes takes spots once the node of row 30 in the same column has been loaded
   wire wrap_now = load_wrap & (open_row == 5'd0);
-  wire open_now = (slot_state[open_slot] == SLOT_FREE) | wrap_now;
+  wire open_now = (slot_state[slot_index(open_slot)] == SLOT_FREE) | wrap_now;
 
   // a row is final once the oldest spot not yet written lies below its reach
   reg [4:0] final_row;
@@ -168,7 +174,8 @@ module band_manager #(
   wire frame_clear   = ~oldest_valid | (oldest_parity != final_parity);
   wire row_clear     = frame_clear | ({1'b0, oldest_y[8:4]} >= {1'b0, final_row} + 6'd2);
   wire row_reached   = (frame_state == FRAME_RUN) & (final_parity == push_parity) & ~close_pending & (final_row <= 5'd27) & (done_row[9:4] >= {1'b0, final_row} + 6'd2);
-  wire final_open    = (slot_state[final_slot] == SLOT_OPEN) & (slot_row_number[final_slot] == final_row) & (slot_frame[final_slot] == final_parity);
+  wire [2:0] final_index = slot_index(final_slot);
+  wire final_open    = (slot_state[final_index] == SLOT_OPEN) & (slot_row_number[final_index] == final_row) & (slot_frame[final_index] == final_parity);
   wire final_now     = row_reached & row_clear & final_open;
   wire close_drained = close_pending & frame_clear;
 
@@ -267,8 +274,9 @@ module band_manager #(
   always @(*) begin
     pick   = 2'd0;
     picked = 1'b0;
+    // turn stays below CLUSTERS, and its unused codes start at cluster 0 so that no read leaves eligible
     for (offset = 0; offset < CLUSTERS; offset = offset + 1) begin
-      cluster = turn + offset;
+      cluster = ((turn < CLUSTERS) ? turn : 0) + offset;
       if (cluster >= CLUSTERS) begin
         cluster = cluster - CLUSTERS;
       end
