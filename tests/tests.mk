@@ -15,7 +15,7 @@ APPLY_UNIT_RTL := rtl/clock_gate.v rtl/sram_256x64.v rtl/correction_store.v rtl/
 REG_UNIT_RTL := rtl/reset_sync.v rtl/sync_bit.v rtl/reg_port.v rtl/reg_bridge.v rtl/reg_core_registers.v
 ACCUM_CASES := edges random dense saturate layout
 
-.PHONY: test-model test-units test-generated unit-fp unit-cluster unit-sampler unit-accum unit-apply unit-reg
+.PHONY: test-model test-units test-generated unit-fp unit-cluster unit-sampler unit-accum unit-accum-wrap unit-apply unit-reg
 
 test-model:
 	$(PYTHON) -m pytest -q model
@@ -26,7 +26,7 @@ test-generated:
 	$(PYTHON) tests/unit/fp_vectors.py --out $(UNIT_DIR)/fp_cases
 	diff -r tests/cases/fp $(UNIT_DIR)/fp_cases
 
-test-units: unit-fp unit-cluster unit-sampler unit-accum unit-apply unit-reg
+test-units: unit-fp unit-cluster unit-sampler unit-accum unit-accum-wrap unit-apply unit-reg
 
 unit-fp:
 	mkdir -p $(UNIT_DIR)
@@ -49,6 +49,16 @@ unit-accum:
 	set -e; for case in $(ACCUM_CASES); do \
 		$(PYTHON) tests/unit/accumulator_vectors.py tests/cases/accum/$$case.txt $(UNIT_DIR)/accum_cases/$$case; \
 		$(UNIT_DIR)/accum/Vspot_accumulator_tb +case=$(UNIT_DIR)/accum_cases/$$case +cluster_gap=0; \
+	done
+
+# frames back to back across the band's wrap, at one and two clusters that each take a node every 48 cycles
+unit-accum-wrap:
+	mkdir -p $(UNIT_DIR)
+	$(PYTHON) tests/unit/accumulator_vectors.py tests/cases/accum/wrap.txt $(UNIT_DIR)/accum_cases/wrap
+	set -e; for clusters in 1 2; do \
+		$(UNIT_VERILATOR) --top-module spot_accumulator_tb -GCLUSTERS=$$clusters -Mdir $(UNIT_DIR)/accum_wrap$$clusters $(SIM_MODELS) \
+			$(ACCUM_UNIT_RTL) tb/unit/spot_accumulator_tb.sv > $(UNIT_DIR)/accum_wrap$$clusters.build.log 2>&1; \
+		$(UNIT_DIR)/accum_wrap$$clusters/Vspot_accumulator_tb +case=$(UNIT_DIR)/accum_cases/wrap +cluster_rate=48; \
 	done
 
 unit-apply:
