@@ -155,17 +155,42 @@ Supported dot layout
 Each spot costs the banks 32 cycles, a read and a write of the 512-bit node word for each of its 16 support nodes, and a node load costs 2. The frame runs at one pixel a cycle when the dots obey these rules:
 
 - at most 32 dots on one pixel row, at least 16 pixels apart,
-- pixel rows that hold dots at least 3 rows apart,
-- with ``CLUSTERS`` = 1 and frames back to back, no dot on pixel row 1.
+- pixel rows that hold dots at least 3 rows apart.
 
-The 32 dots of one row arrive over 31 x 16 = 496 cycles. Meanwhile the accumulator takes one spot at once and one more every 32 cycles, less the 82 cycles of one node row's loads, 1 + (496 - 82) / 32 = 13 spots, so the FIFO holds at most 19. The sampler admits a pixel only while the FIFO has at least as many free entries as windows in its 13-cycle pipeline plus 3, which with dots 16 pixels apart asks for 4. The FIFO therefore has 24 entries. One dotted row keeps the accumulator busy for 32 x 32 + 82 = 1,106 cycles, and the next dotted row's first dot comes at least 3 x 640 - 636 = 1,284 cycles after the last dot of the row before, so the FIFO is empty again before it. At a frame's start, node row 0 reuses the slot of the previous frame's row 30, which is loaded first. Two or three clusters load it in under 900 cycles, before the first spot at pixel (2, 2), 1,282 cycles into the frame. One cluster needs about 1,850 cycles, which is why a dot on row 1 is excluded there.
+The 32 dots of one row arrive over 31 x 16 = 496 cycles. Meanwhile the accumulator takes one spot at once and one more every 32 cycles, less the 82 cycles of one node row's loads, 1 + (496 - 82) / 32 = 13 spots, so the FIFO holds at most 19. The sampler admits a pixel only while the FIFO has at least as many free entries as windows in its 13-cycle pipeline plus 3, which with dots 16 pixels apart asks for 4. The FIFO therefore has 24 entries. One dotted row keeps the accumulator busy for 32 x 32 + 82 = 1,106 cycles, and the next dotted row's first dot comes at least 3 x 640 - 636 = 1,284 cycles after the last dot of the row before, so the FIFO is empty again before it. At a frame's start, node row 0 reuses the slot of the previous frame's row 30, which is loaded first, once the previous frame's last spots have been written. Row 0 opens as these loads begin, and each of its nodes takes spots as soon as the node of row 30 in its column has been loaded. A spot therefore waits only for the columns that it reaches. The earliest spot of a frame, from a dot on pixel row 1, completes its window at pixel (2, 2), 1,282 cycles into the frame.
+
+The wrap run of the testbench has frames back to back with 32 dots on pixel row 478 (x = 142 to 638) and 32 on pixel row 2 (x = 1 to 497), so the previous frame's last spots are written as late as the rules allow. Its figures for the second frame, from ``make bench-wrap`` and ``make bench-wrap-one-cluster``, are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, cycles into the frame
+     - ``CLUSTERS`` = 2
+     - ``CLUSTERS`` = 1
+   * - Row 0 opens, loads of row 30 begin
+     - 553
+     - 553
+   * - Last load of row 30
+     - 1,474
+     - 2,434
+   * - First update of a node of row 0
+     - 1,971
+     - 1,971
+   * - FIFO peak, entries
+     - 17
+     - 17
+   * - Frame cycles (limit 307,264)
+     - 307,230
+     - 307,230
+
+One cluster loads a node of row 30 about every 46 cycles, ahead of the columns that the spots of pixel row 1 or 2 reach, so the rules above hold for every cluster count. The accumulator's unit test ``unit-accum-wrap`` runs frames back to back with dots on pixel row 478 and then on row 2 or row 1, with one or two clusters that each take a node every 48 cycles, and every frame runs at one pixel a cycle. Three clusters were not run.
 
 A denser layout fills the FIFO, and the sampler then holds ``flood_tready`` low, so the frame slows and no spot is lost. A layout of 32 adjacent dots on three consecutive rows took 309,082 to 309,150 cycles for a frame.
 
 Band manager
 ------------
 
-The moment banks hold a rolling band of six node rows, node (r, c) at address (r mod 6) x 41 + c, 246 of the 256 words. A spot at row y reaches node rows up to floor(y/16) + 2, so node row r is complete once every dot with y <= 16 r + 31 has been accumulated. The sampler reports the rows whose dots it has finished, and the band manager then waits for its FIFO and pipeline to hold no older spot. At the end of a frame every remaining row is complete. Complete nodes are handed to the clusters in row-major order. Each load reads the node's word and then writes zero to it, so the slot is clear for reuse, and loads take priority over the accumulator. After a core reset a start-up sweep clears all 256 words of every bank.
+The moment banks hold a rolling band of six node rows, node (r, c) at address (r mod 6) x 41 + c, 246 of the 256 words. A spot at row y reaches node rows up to floor(y/16) + 2, so node row r is complete once every dot with y <= 16 r + 31 has been accumulated. The sampler reports the rows whose dots it has finished, and the band manager then waits for its FIFO and pipeline to hold no older spot. At the end of a frame every remaining row is complete. Complete nodes are handed to the clusters in row-major order. Each load reads the node's word and then writes zero to it, so the slot is clear for reuse, and loads take priority over the accumulator. Rows open in order as their slots free, except row 0, which shares its slot with the previous frame's row 30. Row 0 opens when the loads of that row begin, and until the last of them a node of row 0 takes spots only if the node of row 30 in its column has already been loaded. The band manager counts these loads, and the accumulator compares the count with the column of each node of row 0 that a spot reaches. A spot that meets a load of the same word still in the pipeline waits until its zero has been written. After a core reset a start-up sweep clears all 256 words of every bank.
 
 Solver cluster
 --------------
@@ -392,7 +417,7 @@ The block is one flat level, so there is no timing across a hierarchy to run.
 Verification
 ------------
 
-The reference model in the model folder is bit-exact with the RTL and generates the testbench's cases. The top-level testbench has nine runs, all checked against the model's outputs or counters.
+The reference model in the model folder is bit-exact with the RTL and generates the testbench's cases. The top-level testbench has ten runs, all checked against the model's outputs or counters.
 
 .. list-table::
    :header-rows: 1
@@ -415,10 +440,12 @@ The reference model in the model folder is bit-exact with the RTL and generates 
      - spot-depth writes against DOT_HI writes at every core-cycle offset, and correction-store writes meeting solver writes
    * - malformed
      - a frame start without ``tuser``, a short line, two early frame starts, spot words beyond entry 1,023, and preloaded coefficients read back
+   * - wrap
+     - two frames back to back with 32 dots on pixel row 478 and 32 on pixel row 2, so that row 0 of the second frame opens behind the loads of row 30. Every output word and the counters are checked, and the run fails if the second frame takes more than 307,264 cycles
 
 Unit testbenches cover the FP units, the solver cluster, the sampler, the accumulator, the apply lane and the register port on their own cases. The mutant check of the sign-off command passes its bars. Two control-logic mutants survive, and neither can be seen at the ports. One sticks the apply lane's end-of-frame prefetch of the next frame's first line at the wrong row, which every frame start then discards, because the lane refetches its first nodes there. The other issues the add-compare unit in a slot without an addition, whose result is never written back because the write is qualified separately.
 
-The sign-off command measures line and branch coverage of the nine runs against a bar of 90%, and also judges the netlists, crossings, timing, power, IR drop and the layout. The project's own checks cover what it does not measure.
+The sign-off command measures line and branch coverage of the ten runs against a bar of 90%, and also judges the netlists, crossings, timing, power, IR drop and the layout. The project's own checks cover what it does not measure.
 
 .. list-table::
    :header-rows: 1
