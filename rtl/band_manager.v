@@ -49,7 +49,6 @@ module band_manager #(
   integer reset_slot;
   integer close_slot;
   integer other;
-  integer offset;
   integer grant_index;
 
   // start-up sweep
@@ -140,18 +139,23 @@ module band_manager #(
   reg [4:0] slot_row_number [0:5];
   reg [5:0] slot_frame;
 
-  // The slot pointers count from 0 to 5. Their unused codes 6 and 7 are read as 4 and 5, so that
-  // no read leaves the six-entry table and gives x.
-  function [2:0] slot_index(input [2:0] index);
-    slot_index = {index[2], index[1] & ~index[2], index[0]};
-  endfunction
-
   genvar s;
   generate
     for (s = 0; s < 6; s = s + 1) begin : g_slot_out
       assign slot_open[s]          = slot_state[s] == SLOT_OPEN;
       assign slot_row[5*s+4:5*s]   = slot_row_number[s];
       assign slot_parity[s]        = slot_frame[s];
+    end
+  endgenerate
+
+  // The slot pointers count from 0 to 5. They read the table through eight entries, in which
+  // their unused codes 6 and 7 repeat entries 4 and 5, so that no read leaves the table and gives x.
+  wire [63:0] slot_view;
+
+  generate
+    for (s = 0; s < 8; s = s + 1) begin : g_slot_view
+      localparam integer ENTRY = (s < 6) ? s : s - 2;
+      assign slot_view[8*s +: 8] = {slot_state[ENTRY], slot_row_number[ENTRY], slot_frame[ENTRY]};
     end
   endgenerate
 
@@ -164,7 +168,8 @@ module band_manager #(
   // row 0 need not wait for the whole of row 30 in its slot: it opens as that row's loads begin,
   // and each of its nodes takes spots once the node of row 30 in the same column has been loaded
   wire wrap_now = load_wrap & (open_row == 5'd0);
-  wire open_now = (slot_state[slot_index(open_slot)] == SLOT_FREE) | wrap_now;
+  wire [7:0] open_entry = slot_view[8*open_slot +: 8];
+  wire       open_now   = (open_entry[7:6] == SLOT_FREE) | wrap_now;
 
   // a row is final once the oldest spot not yet written lies below its reach
   reg [4:0] final_row;
@@ -174,8 +179,8 @@ module band_manager #(
   wire frame_clear   = ~oldest_valid | (oldest_parity != final_parity);
   wire row_clear     = frame_clear | ({1'b0, oldest_y[8:4]} >= {1'b0, final_row} + 6'd2);
   wire row_reached   = (frame_state == FRAME_RUN) & (final_parity == push_parity) & ~close_pending & (final_row <= 5'd27) & (done_row[9:4] >= {1'b0, final_row} + 6'd2);
-  wire [2:0] final_index = slot_index(final_slot);
-  wire final_open    = (slot_state[final_index] == SLOT_OPEN) & (slot_row_number[final_index] == final_row) & (slot_frame[final_index] == final_parity);
+  wire [7:0] final_entry = slot_view[8*final_slot +: 8];
+  wire final_open    = (final_entry[7:6] == SLOT_OPEN) & (final_entry[5:1] == final_row) & (final_entry[0] == final_parity);
   wire final_now     = row_reached & row_clear & final_open;
   wire close_drained = close_pending & frame_clear;
 
@@ -266,23 +271,20 @@ module band_manager #(
   assign load_abort      = abort_flag[load_parity];
   assign load_frame_last = row_last & (rows_loaded == 5'd30);
 
-  // round robin among the requesting clusters
+  // round robin, the first eligible cluster from turn on or else the lowest
   reg [1:0] pick;
-  reg       picked;
   integer   cluster;
 
   always @(*) begin
-    pick   = 2'd0;
-    picked = 1'b0;
-    // turn stays below CLUSTERS, and its unused codes start at cluster 0 so that no read leaves eligible
-    for (offset = 0; offset < CLUSTERS; offset = offset + 1) begin
-      cluster = ((turn < CLUSTERS) ? turn : 0) + offset;
-      if (cluster >= CLUSTERS) begin
-        cluster = cluster - CLUSTERS;
+    pick = 2'd0;
+    for (cluster = CLUSTERS - 1; cluster >= 0; cluster = cluster - 1) begin
+      if (eligible[cluster]) begin
+        pick = cluster;
       end
-      if (~picked & eligible[cluster]) begin
-        pick   = cluster;
-        picked = 1'b1;
+    end
+    for (cluster = CLUSTERS - 1; cluster >= 0; cluster = cluster - 1) begin
+      if (eligible[cluster] & (cluster >= turn)) begin
+        pick = cluster;
       end
     end
   end
