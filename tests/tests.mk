@@ -51,15 +51,18 @@ unit-accum:
 		$(UNIT_DIR)/accum/Vspot_accumulator_tb +case=$(UNIT_DIR)/accum_cases/$$case +cluster_gap=0; \
 	done
 
-# frames back to back across the band's wrap, at one and two clusters that each take a node every 48 cycles
+# frames back to back across the band's wrap, at one and two clusters that each take a node every 48 cycles,
+# then with one cluster that takes a node every 160 cycles, which the spots of row 0 overtake
 unit-accum-wrap:
 	mkdir -p $(UNIT_DIR)
 	$(PYTHON) tests/unit/accumulator_vectors.py tests/cases/accum/wrap.txt $(UNIT_DIR)/accum_cases/wrap
+	$(PYTHON) tests/unit/accumulator_vectors.py tests/cases/accum/wrap_slow.txt $(UNIT_DIR)/accum_cases/wrap_slow
 	set -e; for clusters in 1 2; do \
 		$(UNIT_VERILATOR) --top-module spot_accumulator_tb -GCLUSTERS=$$clusters -Mdir $(UNIT_DIR)/accum_wrap$$clusters $(SIM_MODELS) \
 			$(ACCUM_UNIT_RTL) tb/unit/spot_accumulator_tb.sv > $(UNIT_DIR)/accum_wrap$$clusters.build.log 2>&1; \
 		$(UNIT_DIR)/accum_wrap$$clusters/Vspot_accumulator_tb +case=$(UNIT_DIR)/accum_cases/wrap +cluster_rate=48; \
 	done
+	$(UNIT_DIR)/accum_wrap1/Vspot_accumulator_tb +case=$(UNIT_DIR)/accum_cases/wrap_slow +cluster_rate=160
 
 unit-apply:
 	mkdir -p $(UNIT_DIR)
