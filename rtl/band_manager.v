@@ -165,8 +165,8 @@ module band_manager #(
   reg       open_parity;
   reg       load_wrap;
 
-  // row 0 need not wait for the whole of row 30 in its slot: it opens as that row's loads begin,
-  // and each of its nodes takes spots once the node of row 30 in the same column has been loaded
+  // Row 0 shares its slot with row 30 of the frame before. It opens as the loads of that row begin,
+  // and each of its nodes takes spots once the node of row 30 in the same column has been loaded.
   wire wrap_now = load_wrap & (open_row == 5'd0);
   wire [7:0] open_entry = slot_view[8*open_slot +: 8];
   wire       open_now   = (open_entry[7:6] == SLOT_FREE) | wrap_now;
