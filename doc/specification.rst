@@ -183,7 +183,7 @@ The wrap run of the testbench has frames back to back with 32 dots on pixel row 
      - 307,230
      - 307,230
 
-One cluster loads a node of row 30 about every 46 cycles, ahead of the columns that the spots of pixel row 1 or 2 reach, so the rules above hold for every cluster count. The accumulator's unit test ``unit-accum-wrap`` runs frames back to back with dots on pixel row 478 and then on row 2 or row 1, with one or two clusters that each take a node every 48 cycles, and every frame runs at one pixel a cycle. It runs the same frames with one cluster that takes a node every 160 cycles, so that the spots of row 0 wait for the loads of row 30 column by column, and every node word matches the model. Three clusters were not run.
+One cluster loads a node of row 30 about every 46 cycles, ahead of the columns that the spots of pixel row 1 or 2 reach, so one cluster needs no rule of its own. The accumulator's unit test ``unit-accum-wrap`` runs frames back to back with dots on pixel row 478 and then on row 2 or row 1, with one or two clusters that each take a node every 48 cycles, and every frame runs at one pixel a cycle. It runs the same frames with one cluster that takes a node every 160 cycles, so that the spots of row 0 wait for the loads of row 30 column by column, and every node word matches the model. Three clusters were not run.
 
 A denser layout fills the FIFO, and the sampler then holds ``flood_tready`` low, so the frame slows and no spot is lost. A layout of 32 adjacent dots on three consecutive rows took 309,082 to 309,150 cycles for a frame.
 
