@@ -90,7 +90,7 @@ define bench_wrap
 	if [ $$status -eq 0 ] && [ "$$(grep '^BENCH' $(BENCH_DIR)/$(1).log | tail -1)" = "BENCH PASS" ]; then \
 		echo "$@: the second frame is within 307,264 cycles"; \
 	else \
-		echo "$@: FAILED, the second frame is over 307,264 cycles or the run did not finish (status $$status)"; exit 1; \
+		echo "$@: FAILED, the run ended with status $$status and without BENCH PASS"; exit 1; \
 	fi
 endef
 
