@@ -90,7 +90,11 @@
       "+test=dense",
       "+test=sparse",
       "+test=rmw",
-      "+test=malformed"
+      "+test=malformed",
+      "+test=floor",
+      "+test=saturate",
+      "+test=noise",
+      "+test=wrap"
     ]
   },
   "spec": "doc/specification.rst",

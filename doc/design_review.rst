@@ -62,6 +62,11 @@ The plan was reviewed against the requirements before design work, by working co
      - high
      - z is 14 bits and a node takes spots with abs(z) <= 8191, with the shifts of 2 and 7 kept. The 31-bit bound for 1,024 full-weight spots is replaced by the bound of each field under the supported dot layout, at most 1,429,908,500 for sum W z z. A denser layout can saturate a field, and the node then keeps its coefficients and is counted in ``NODES_SATURATED`` (specification, Spot accumulator).
      - Model tests test_floor_keeps_every_node and test_floor_fit_against_unquantized, on the floor with the densest layout and with dotted rows 3 apart: every node with six spots is stored, and the fit is within 0.066 units rms of the unquantized fit against a bound of 0.25. The small-relief test still passes, and test_supported_layout_never_saturates checks the bounds. The accumulator's unit cases edges and saturate take spots at abs(z) of 8,191 and 8,192 and saturate sum W z z with 19 full-weight spots, the flag set and the node handed on. The bench's floor and saturate runs pass, and both fail on the RTL before the fix.
+   * - C5
+     - With ``CLUSTERS`` = 1 and frames back to back, 32 dots on pixel row 478 and 32 on pixel row 2, a layout that the rules allow. Node row 0 reuses the slot of the previous frame's row 30 and opened only after all 41 nodes of row 30 had been loaded, 2,435 cycles into the frame, and rows 1 to 5 open after it. The FIFO reached 22 entries and the sampler held ``flood_tready`` low, so the frame took 307,541 cycles against the limit of 307,264. With two clusters row 0 opened at cycle 1,475, not under 900 as the specification stated, but before the first spot, and the frame took 307,230 cycles.
+     - medium
+     - Row 0 opens when the loads of row 30 begin, and a node of row 0 takes spots once the node of row 30 in its column has been loaded. The band manager counts the loaded nodes, and the accumulator compares the count with the node's column. The exclusion of pixel row 1 for one cluster is dropped (specification, Supported dot layout and Band manager).
+     - Bench wrap run, ``make bench-wrap`` and ``make bench-wrap-one-cluster``: 307,230 cycles for the second frame and at most 17 FIFO entries at two clusters and at one. The one-cluster run failed before the fix. The accumulator's ``unit-accum-wrap`` checks every node word across frames with dots on pixel row 478 and then on row 2 or row 1, at one and two clusters, and each frame runs at one pixel a cycle. With one cluster slower than the spots it checks the gate by column, and it failed with the gate forced open. The wrap run is not yet among the runs that the sign-off command runs.
    * - L1
      - The register block read its event counters with the registered low address nibble as the index into the ten counters, so indices 10 to 15 read past the array and gave x in the RTL, which the RTL equivalence check took as don't-care.
      - low

@@ -16,6 +16,8 @@ module band_manager #(
   output wire [5:0]          slot_open,
   output wire [29:0]         slot_row,
   output wire [5:0]          slot_parity,
+  output reg  [5:0]          wrap_columns,
+  output wire                wrap_parity,
 
   input  wire [CLUSTERS-1:0] node_req,
   input  wire [CLUSTERS-1:0] node_valid,
@@ -34,6 +36,7 @@ module band_manager #(
   localparam SLOT_FREE  = 2'd0;
   localparam SLOT_OPEN  = 2'd1;
   localparam SLOT_FINAL = 2'd2;
+  localparam SLOT_WRAP  = 2'd3;
 
   localparam FRAME_RUN        = 2'd0;
   localparam FRAME_DRAIN      = 2'd1;
@@ -46,7 +49,6 @@ module band_manager #(
   integer reset_slot;
   integer close_slot;
   integer other;
-  integer offset;
   integer grant_index;
 
   // start-up sweep
@@ -146,12 +148,28 @@ module band_manager #(
     end
   endgenerate
 
+  // The slot pointers count from 0 to 5. They read the table through eight entries, in which
+  // their unused codes 6 and 7 repeat entries 4 and 5, so that no read leaves the table and gives x.
+  wire [63:0] slot_view;
+
+  generate
+    for (s = 0; s < 8; s = s + 1) begin : g_slot_view
+      localparam integer ENTRY = (s < 6) ? s : s - 2;
+      assign slot_view[8*s +: 8] = {slot_state[ENTRY], slot_row_number[ENTRY], slot_frame[ENTRY]};
+    end
+  endgenerate
+
   // rows open in order as their slot frees
   reg [4:0] open_row;
   reg [2:0] open_slot;
   reg       open_parity;
+  reg       load_wrap;
 
-  wire open_now = slot_state[open_slot] == SLOT_FREE;
+  // Row 0 shares its slot with row 30 of the frame before. It opens as the loads of that row begin,
+  // and each of its nodes takes spots once the node of row 30 in the same column has been loaded.
+  wire wrap_now = load_wrap & (open_row == 5'd0);
+  wire [7:0] open_entry = slot_view[8*open_slot +: 8];
+  wire       open_now   = (open_entry[7:6] == SLOT_FREE) | wrap_now;
 
   // a row is final once the oldest spot not yet written lies below its reach
   reg [4:0] final_row;
@@ -161,7 +179,8 @@ module band_manager #(
   wire frame_clear   = ~oldest_valid | (oldest_parity != final_parity);
   wire row_clear     = frame_clear | ({1'b0, oldest_y[8:4]} >= {1'b0, final_row} + 6'd2);
   wire row_reached   = (frame_state == FRAME_RUN) & (final_parity == push_parity) & ~close_pending & (final_row <= 5'd27) & (done_row[9:4] >= {1'b0, final_row} + 6'd2);
-  wire final_open    = (slot_state[final_slot] == SLOT_OPEN) & (slot_row_number[final_slot] == final_row) & (slot_frame[final_slot] == final_parity);
+  wire [7:0] final_entry = slot_view[8*final_slot +: 8];
+  wire final_open    = (final_entry[7:6] == SLOT_OPEN) & (final_entry[5:1] == final_row) & (final_entry[0] == final_parity);
   wire final_now     = row_reached & row_clear & final_open;
   wire close_drained = close_pending & frame_clear;
 
@@ -246,26 +265,26 @@ module band_manager #(
   wire                row_done = load_take & row_last;
   wire                frame_loaded = row_done & (rows_loaded == 5'd30);
 
+  assign wrap_parity = ~load_parity;
+
   assign load_valid      = load_active & (|eligible);
   assign load_abort      = abort_flag[load_parity];
   assign load_frame_last = row_last & (rows_loaded == 5'd30);
 
-  // round robin among the requesting clusters
+  // round robin, the first eligible cluster from turn on or else the lowest
   reg [1:0] pick;
-  reg       picked;
   integer   cluster;
 
   always @(*) begin
-    pick   = 2'd0;
-    picked = 1'b0;
-    for (offset = 0; offset < CLUSTERS; offset = offset + 1) begin
-      cluster = turn + offset;
-      if (cluster >= CLUSTERS) begin
-        cluster = cluster - CLUSTERS;
+    pick = 2'd0;
+    for (cluster = CLUSTERS - 1; cluster >= 0; cluster = cluster - 1) begin
+      if (eligible[cluster]) begin
+        pick = cluster;
       end
-      if (~picked & eligible[cluster]) begin
-        pick   = cluster;
-        picked = 1'b1;
+    end
+    for (cluster = CLUSTERS - 1; cluster >= 0; cluster = cluster - 1) begin
+      if (eligible[cluster] & (cluster >= turn)) begin
+        pick = cluster;
       end
     end
   end
@@ -325,6 +344,8 @@ module band_manager #(
       final_parity     <= 1'b0;
       close_pending    <= 1'b0;
       load_active      <= 1'b0;
+      load_wrap        <= 1'b0;
+      wrap_columns     <= 6'd0;
       load_slot        <= 3'd0;
       load_column      <= 6'd0;
       load_address     <= 8'd0;
@@ -333,7 +354,7 @@ module band_manager #(
       load_parity      <= 1'b0;
     end else begin
       if (open_now) begin
-        slot_state[open_slot]      <= SLOT_OPEN;
+        slot_state[open_slot]      <= wrap_now ? SLOT_WRAP : SLOT_OPEN;
         slot_row_number[open_slot] <= open_row;
         slot_frame[open_slot]      <= open_parity;
         if (open_row == 5'd30) begin
@@ -377,21 +398,31 @@ module band_manager #(
         load_column  <= 6'd0;
         load_address <= best_base;
         load_index   <= {best_row, 5'd0} + {3'd0, best_row, 3'd0} + {6'd0, best_row};
+        load_wrap    <= best_row == 5'd30;
       end
 
       if (load_take) begin
         load_column  <= load_column + 6'd1;
         load_address <= load_address + 8'd1;
         load_index   <= load_index + 11'd1;
+        if (load_wrap) begin
+          wrap_columns <= load_column + 6'd1;
+        end
       end
 
       if (row_done) begin
         load_active             <= 1'b0;
+        load_wrap               <= 1'b0;
+        wrap_columns            <= 6'd0;
         slot_state[load_slot]   <= SLOT_FREE;
         rows_loaded             <= frame_loaded ? 5'd0 : rows_loaded + 5'd1;
         if (frame_loaded) begin
           load_parity <= ~load_parity;
         end
+      end
+
+      if (row_done & (slot_state[0] == SLOT_WRAP)) begin
+        slot_state[0] <= SLOT_OPEN;
       end
     end
   end

@@ -103,6 +103,8 @@ module spot_accumulator #(
   wire [5:0]  slot_open;
   wire [29:0] slot_row;
   wire [5:0]  slot_parity;
+  wire [5:0]  wrap_columns;
+  wire        wrap_parity;
   wire        load_valid;
   wire        load_take;
   wire [7:0]  load_address;
@@ -128,6 +130,8 @@ module spot_accumulator #(
     .slot_open       (slot_open),
     .slot_row        (slot_row),
     .slot_parity     (slot_parity),
+    .wrap_columns    (wrap_columns),
+    .wrap_parity     (wrap_parity),
     .node_req        (node_req),
     .node_valid      (node_valid),
     .load_valid      (load_valid),
@@ -154,7 +158,7 @@ module spot_accumulator #(
 
   // slot of the walk's node open for its row and frame
   wire [5:0] slot_match;
-  reg        slot_ok;
+  reg        slot_hit;
   genvar     slot;
 
   generate
@@ -167,18 +171,20 @@ module spot_accumulator #(
   // as in the walk's own slot table, so that no code selects past the vectors.
   always @(*) begin
     case (walk_slot)
-      3'd0:    slot_ok = slot_match[0];
-      3'd1:    slot_ok = slot_match[1];
-      3'd2:    slot_ok = slot_match[2];
-      3'd3:    slot_ok = slot_match[3];
-      3'd4:    slot_ok = slot_match[4];
-      default: slot_ok = slot_match[5];
+      3'd0:    slot_hit = slot_match[0];
+      3'd1:    slot_hit = slot_match[1];
+      3'd2:    slot_hit = slot_match[2];
+      3'd3:    slot_hit = slot_match[3];
+      3'd4:    slot_hit = slot_match[4];
+      default: slot_hit = slot_match[5];
     endcase
   end
 
   wire probe_hit;
   wire decide      = phase & ~sweep_busy;
   wire walk_active = walk_on_grid & (walk_weight != 8'd0);
+  wire wrap_ok     = (walk_row == 5'd0) & (walk_parity == wrap_parity) & (walk_address[5:0] < wrap_columns);
+  wire slot_ok     = slot_hit | wrap_ok;
   wire walk_ready  = walk_valid & (~walk_active | (slot_ok & ~probe_hit));
   wire take_node   = decide & ~load_valid & walk_ready;
 
