@@ -92,7 +92,6 @@
       "+test=rmw",
       "+test=malformed",
       "+test=floor",
-      "+test=saturate",
       "+test=noise",
       "+test=wrap"
     ]

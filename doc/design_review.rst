@@ -16,7 +16,7 @@ The plan was reviewed against the requirements before design work, by working co
      - Moments of [1, u, v, z] with raw 16-bit depth overflow at ordinary range. At a 2 m wall (z near 8,000) sum W z^2 of about 14 spots is near 10^10, and below saturation the depth pivot is the difference of two numbers near 2e9 whose FP32 spacing is 128.
      - high
      - z is taken from the node's reference depth, each product has its own shift, and every field is bounded to 31 bits under the supported dot layout since C4 (specification, Spot accumulator). A node with a saturated moment keeps its coefficients and is counted.
-     - Model test of the FP32 solve against a double-precision solve for walls at 0.3, 2 and 4 m and a tilted plane. The bench's saturate run, added with C4, saturates a moment with a denser layout than supported. The model test passes (worst node 0.003 units rms against a bound of 0.5 with the noise and regularization of C3, 0.14 before them), and the accumulator's unit bench shows 1,024 full-weight spots unsaturated and 1,201 saturated.
+     - Model test of the FP32 solve against a double-precision solve for walls at 0.3, 2 and 4 m and a tilted plane. The bench's floor run, extended with C4, saturates a moment with a denser layout than supported. The model test passes (worst node 0.003 units rms against a bound of 0.5 with the noise and regularization of C3, 0.14 before them), and the accumulator's unit bench shows 1,024 full-weight spots unsaturated and 1,201 saturated.
    * - R2
      - The south arm was overloaded: two cluster fences, the banks, the correction store, the apply lane and the register port needed about 121% of its area, while the west arm had room to spare.
      - high
@@ -61,7 +61,7 @@ The plan was reviewed against the requirements before design work, by working co
      - A node's reference is its first spot, which can lie 28 rows above the node, so z spreads one way. On a floor whose depth changes by g units a row, a spot 30 rows lower has z = -30 g, so for g above 34 units (8.5 mm) a row it is skipped for abs(z) > 1023, and the node falls below six spots and keeps stale coefficients. For a camera 1.2 m above the floor with a 70 degree field (f near 457 pixels), dZ/dv = Z^2 / (h f) passes 8.5 mm a row at about 2.2 m. On such a floor, falling by 130 to 30 units a row, 209 nodes in node rows 1 to 7 fell below six spots in the model with the densest supported layout (test_floor_keeps_every_node before the fix).
      - high
      - z is 14 bits and a node takes spots with abs(z) <= 8191, with the shifts of 2 and 7 kept. The 31-bit bound for 1,024 full-weight spots is replaced by the bound of each field under the supported dot layout, at most 1,429,908,500 for sum W z z. A denser layout can saturate a field, and the node then keeps its coefficients and is counted in ``NODES_SATURATED`` (specification, Spot accumulator).
-     - Model tests test_floor_keeps_every_node and test_floor_fit_against_unquantized, on the floor with the densest layout and with dotted rows 3 apart: every node with six spots is stored, and the fit is within 0.066 units rms of the unquantized fit against a bound of 0.25. The small-relief test still passes, and test_supported_layout_never_saturates checks the bounds. The accumulator's unit cases edges and saturate take spots at abs(z) of 8,191 and 8,192 and saturate sum W z z with 19 full-weight spots, the flag set and the node handed on. The bench's floor and saturate runs pass, and both fail on the RTL before the fix.
+     - Model tests test_floor_keeps_every_node and test_floor_fit_against_unquantized, on the floor with the densest layout and with dotted rows 3 apart: every node with six spots is stored, and the fit is within 0.066 units rms of the unquantized fit against a bound of 0.25. The small-relief test still passes, and test_supported_layout_never_saturates checks the bounds. The accumulator's unit cases edges and saturate take spots at abs(z) of 8,191 and 8,192 and saturate sum W z z with 19 full-weight spots, the flag set and the node handed on. The bench's floor run (the floor, then the saturating layout from a reset) passes, and both parts fail on the RTL before the fix.
    * - C5
      - With ``CLUSTERS`` = 1 and frames back to back, 32 dots on pixel row 478 and 32 on pixel row 2, a layout that the rules allow. Node row 0 reuses the slot of the previous frame's row 30 and opened only after all 41 nodes of row 30 had been loaded, 2,435 cycles into the frame, and rows 1 to 5 open after it. The FIFO reached 22 entries and the sampler held ``flood_tready`` low, so the frame took 307,541 cycles against the limit of 307,264. With two clusters row 0 opened at cycle 1,475, not under 900 as the specification stated, but before the first spot, and the frame took 307,230 cycles.
      - medium

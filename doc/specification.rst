@@ -507,7 +507,7 @@ The block is one flat level, so there is no timing across a hierarchy to run.
 Verification
 ------------
 
-The reference model in the model folder is bit-exact with the RTL and generates the testbench's cases. The top-level testbench has thirteen runs, all checked against the model's outputs or counters.
+The reference model in the model folder is bit-exact with the RTL and generates the testbench's cases. The top-level testbench has twelve runs, all checked against the model's outputs or counters.
 
 .. list-table::
    :header-rows: 1
@@ -529,9 +529,7 @@ The reference model in the model folder is bit-exact with the RTL and generates 
    * - rmw
      - spot-depth writes against DOT_HI writes at every core-cycle offset, and correction-store writes meeting solver writes
    * - floor
-     - 160 lines of a floor whose depth falls by 130 units a pixel row at the top and by 26 at the last line, under dotted rows 3 apart. The counters, ``SPOTS_OUT_OF_RANGE`` among them, and the coefficients of node rows 0 to 7 are checked
-   * - saturate
-     - rows of 32 adjacent dots 2 rows apart around one node of that floor, which saturate sum W z z in three nodes. Each keeps its preloaded coefficients and ``NODES_SATURATED`` is checked
+     - 160 lines of a floor whose depth falls by 130 units a pixel row at the top and by 26 at the last line, under dotted rows 3 apart. The counters, ``SPOTS_OUT_OF_RANGE`` among them, and the coefficients of node rows 0 to 7 are checked. Then, from a reset, rows of 32 adjacent dots 2 rows apart around one node of that floor saturate sum W z z in three nodes, each of which keeps its preloaded coefficients, and ``NODES_SATURATED`` is checked
    * - malformed
      - a frame start without ``tuser``, a short line, two early frame starts, spot words beyond entry 1,023, and preloaded coefficients read back
    * - noise
@@ -541,7 +539,7 @@ The reference model in the model folder is bit-exact with the RTL and generates 
 
 Unit testbenches cover the FP units, the solver cluster, the sampler, the accumulator, the apply lane and the register port on their own cases. The mutant check of the sign-off command passes its bars. Two control-logic mutants survive, and neither can be seen at the ports. One sticks the apply lane's end-of-frame prefetch of the next frame's first line at the wrong row, which every frame start then discards, because the lane refetches its first nodes there. The other issues the add-compare unit in a slot without an addition, whose result is never written back because the write is qualified separately.
 
-The sign-off command measures line and branch coverage of the thirteen runs against a bar of 90%, and also judges the netlists, crossings, timing, power, IR drop and the layout. The project's own checks cover what it does not measure.
+The sign-off command measures line and branch coverage of the twelve runs against a bar of 90%, and also judges the netlists, crossings, timing, power, IR drop and the layout. The project's own checks cover what it does not measure.
 
 .. list-table::
    :header-rows: 1

@@ -900,8 +900,10 @@ module vyatka_dfu_tb;
       "backpressure": run_backpressure();
       "dense": run_dense();
       "sparse": run_model_case("sparse");
-      "floor": run_model_case("floor");
-      "saturate": run_model_case("saturate");
+      "floor": begin
+        run_model_case("floor");
+        run_model_case("saturate");
+      end
       "rmw": run_rmw();
       "malformed": run_malformed();
       "noise": run_noise();
