@@ -10,6 +10,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 
 # global placement
+# OpenROAD's global placer counts the notch's placement blockage into the fixed
+# area of each fence, which leaves the fences no room and the placement diverged.
+# The blockage is lifted while the placer runs (no cell went into the notch
+# without it) and put back before legalization.
+set block [ord::get_db_block]
+set notch_boxes {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend notch_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+}
 global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
 
 # scan chains
@@ -20,6 +31,7 @@ stitch_scan_chains $::env(OUT_DIR)/chains.txt
 estimate_parasitics -placement
 repair_design
 global_placement -incremental -timing_driven -density 0.62 -pad_left 1 -pad_right 1
+foreach box $notch_boxes { odb::dbBlockage_create $block {*}$box }
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
