@@ -449,7 +449,9 @@ Pins are placed by query on the west edge (``flood_`` and ``spot_`` in the upper
 Power grid
 ----------
 
-Signals use M1 to M7, and M8 and M9 carry only power. The grid has followpin rails on M1 and M2, straps of 0.12 um on M5 at a 5.4 um pitch with extra M5 straps over every SRAM to reach its M4 supply pins, straps of 0.288 um on M6 every 10.8 um and of 0.544 um on M7 every 10 um, and a mesh of 1.5 um straps on M8 and M9 at a 5 um pitch per net, so that the two rails alternate every 2.5 um. Each layer meets the next through via arrays. The M6 and M7 straps keep every landing pad within the deck's 0.64 um width on those layers, the via arrays from M6 up use a cut pitch of 0.08 um (0.114 um between M8 and M9) to keep the cuts' spacing, and the M8/M9 straps stay under the deck's 2 um width at the 1 um spacing that long wires need. The first grid, with 1.6 um straps at a 10 um pitch per net and M5 joined straight to M8, dropped 5.5% on VSS in the southwest corner and broke both rules (run full1). The subsystem feeds the block from bumps on M9, one of each rail every 50 um with the VSS bumps offset by 25 um in both directions, and sign-off's feed points are the M9 straps under each 16 um bump pad that lies wholly over the L. Static drop must stay within 3% of the supply on each rail, with 3 mW for each SRAM macro.
+Signals use M1 to M7, and M8 and M9 carry only power. The grid has followpin rails on M1 and M2, straps of 0.12 um on M5 at a 5.4 um pitch and, over every SRAM, at a 1.8 um pitch to reach its M4 supply pins, straps of 0.288 um on M6 every 10.8 um and of 0.544 um on M7 every 10 um, and a mesh of 1.5 um straps on M8 and M9 at a 5 um pitch per net, so that the two rails alternate every 2.5 um. Each layer meets the next through via arrays. The M6 and M7 straps keep every landing pad within the deck's 0.64 um width on those layers, the via arrays from M6 up use a cut pitch of 0.08 um (0.114 um between M8 and M9) to keep the cuts' spacing, and the M8/M9 straps stay under the deck's 2 um width at the 1 um spacing that long wires need. The first grid, with 1.6 um straps at a 10 um pitch per net and M5 joined straight to M8, dropped 5.5% on VSS in the southwest corner and broke both rules (run full1). The subsystem feeds the block from bumps on M9, one of each rail every 50 um, VDD at (25 + 50 i, 25 + 50 j) um and VSS offset by 25 um in both directions, at (50 + 50 i, 50 + 50 j) um. Sign-off's feed points are the M9 straps under each 16 um bump pad that lies wholly over the L, 48 points on VDD and 64 on VSS, written into the sign-off configuration by scripts/power_sources.py from the floorplan and checked against it by ``make check-power-sources``. Static drop must stay within 3% of the nominal 0.7 V supply on each rail (21 mV), at the typical corner at which sign-off takes the workload's power, with 3 mW for each SRAM macro. The slow corner's 0.63 V supply is not the basis; 21 mV is 3.3% of it.
+
+Until the second design review the feed points stood 12.5 um from VDD's (design review, second round, C6), and the drop on VSS read 2.49%. On the stated map the same layout drops 26.5 mV (3.78%) at the southwest SRAM of the correction store (sign-off drop check on the layout of run final6), which lies 49 um from the nearest VSS bump. Standard cells 10 um from that SRAM drop 18.6 mV, so about a third of the drop lies in the SRAM's own M5 straps, which is why the macro grid's M5 straps stand three times as dense as the core's.
 
 Clock trees
 -----------

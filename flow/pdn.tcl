@@ -30,9 +30,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro grid
 # The SRAMs' supply pins run along M4, so M5 straps cross every macro and meet
-# the core grid's M6 straps above it.
+# the core grid's M6 straps above it. They stand three times as dense as the
+# core's, because each SRAM draws its 3 mW through them and at the core's pitch
+# they set a third of the drop at the SRAM farthest from a VSS bump.
 define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram_256x64} -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
