@@ -68,7 +68,7 @@ The plan was reviewed against the requirements before design work, by working co
      - Row 0 opens when the loads of row 30 begin, and a node of row 0 takes spots once the node of row 30 in its column has been loaded. The band manager counts the loaded nodes, and the accumulator compares the count with the node's column. The exclusion of pixel row 1 for one cluster is dropped (specification, Supported dot layout and Band manager).
      - Bench wrap run, ``make bench-wrap`` and ``make bench-wrap-one-cluster``: 307,230 cycles for the second frame and at most 17 FIFO entries at two clusters and at one. The one-cluster run failed before the fix. The accumulator's ``unit-accum-wrap`` checks every node word across frames with dots on pixel row 478 and then on row 2 or row 1, at one and two clusters, and each frame runs at one pixel a cycle. With one cluster slower than the spots it checks the gate by column, and it failed with the gate forced open. The wrap run is not yet among the runs that the sign-off command runs.
    * - L1
-     - The register block read its event counters with the registered low address nibble as the index into the ten counters, so indices 10 to 15 read past the array and gave x in the RTL, which the RTL equivalence check took as don't-care.
+     - Reads past the end of small arrays gave x in the RTL, which the RTL equivalence check took as don't-care, so it proved less. The register block indexed its ten event counters with a 4-bit address nibble (10 to 15 past the end), the accumulator read its six band slots with the 3-bit walk slot (codes 6 and 7), and the band manager read its slot table at the open and final pointers and its round robin's eligibility vector past their ends.
      - low
-     - The read cannot be reached, because the group decode registered in the same cycle selects the counters only for indices 0 to 9. The counter word is now picked by a loop over the ten counters, as the burst word already was, and reads 0 for any other index, so no defined behaviour changed.
-     - The register unit bench passes, with every counter, control register and unmapped address read. No other index in the register block leaves its array.
+     - None of these reads can be reached: the group decode selects the counters only for indices 0 to 9, the walk's slot table gives only 0 to 5, both slot pointers wrap from 5 to 0, and the round robin's turn stays below CLUSTERS. Each index now stays in range (a loop over the ten counters that reads 0 otherwise, a case that maps codes 6 and 7 to slot 5, an eight-entry view of the slot table, and a round robin over the clusters alone), so no defined behaviour changed.
+     - The RTL equivalence check now takes an x of the RTL as a free value: the synthesized netlist was proved equal in 44 s, while on the RTL before these changes the same job found no proof (exit 2 after 513 s). The register, accumulator and band unit benches pass, and the band manager's new round robin gave the same pick as the old one in every reachable case for one to three clusters.
