@@ -361,7 +361,7 @@ Full scan uses 16 chains of equal length (within one flop), stitched by placemen
 Size
 ----
 
-The first synthesis of the whole RTL at ``CLUSTERS`` = 2 gave 81,273 cells. After the accumulator's datapath was narrowed to 11-bit z and r, the count is 76,457 cells with 16,226 flops, of which 12.4% are SLVT (run place4 and the synthesis that followed it). One more cluster would add about 22,300 cells, and the placed design grows by repair buffers, so ``CLUSTERS`` = 2 stays nearest the planned 88,000 placed cells. The planned size in the specification's limits is a ceiling of twice that figure, so no limit needs correcting. At RTL freeze (commit cf83e69) synthesis gives 76,212 cells, and the routed layout holds about 92,000 cells without fillers and taps (run final6), 9.8% of them SLVT.
+The first synthesis of the whole RTL at ``CLUSTERS`` = 2 gave 81,273 cells. After the accumulator's datapath was narrowed to 11-bit z and r, the count is 76,457 cells with 16,226 flops, of which 12.4% are SLVT (run place4 and the synthesis that followed it). One more cluster would add about 22,300 cells, and the placed design grows by repair buffers, so ``CLUSTERS`` = 2 stays nearest the planned 88,000 placed cells. The planned size in the specification's limits is a ceiling of twice that figure, so no limit needs correcting. At the first RTL freeze (commit cf83e69) synthesis gave 76,212 cells, and the routed layout held about 92,000 cells without fillers and taps (run final6), 9.8% of them SLVT. The fixes of the second design review (C3 to C5 and L1) changed the RTL after that freeze, and the RTL is frozen again at commit d74d8b6, where synthesis gives 76,934 cells with 16,491 registers. A later RTL change needs a reason from a report, a review or a failing test.
 
 .. list-table::
    :header-rows: 1
