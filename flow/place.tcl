@@ -34,6 +34,21 @@ global_placement -incremental -timing_driven -density 0.62 -pad_left 1 -pad_righ
 foreach box $notch_boxes { odb::dbBlockage_create $block {*}$box }
 estimate_parasitics -placement
 repair_timing -setup
+
+# OpenROAD's repair puts its buffers into no group, so the legalizer carried
+# every buffer that stood in a fence out of it, one long search at a time. A
+# cell outside every group joins the fence that it stands in.
+foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                [$block findGroup [$region getName]] addInst $inst
+            }
+        }
+    }
+}
 detailed_placement
 improve_placement
 check_placement
