@@ -500,6 +500,36 @@ def wrap():
     return case
 
 
+WRAP_CUT_LINES = 1
+WRAP_HELD_LINES = 40
+
+
+def wrap_held():
+    """One line of a frame, then 40 lines of the next with dots on pixel rows 2 to 29, from a reset."""
+    case = Case("wrap")
+    scene = workload_scene()
+    dots = scenes.grid(32, 10, 1, 16, 2, 3)
+    case.program_dots([(x, y) for x, y, _ in dots])
+    case.save_commands("setup_held.hex", "register writes before the spot stream {op, address, data}")
+    case.spots("spots_held.hex", scene.spot_words(dots))
+
+    # The early frame start aborts the first frame, whose 1,271 nodes all pass the clusters before row 30
+    # frees its slot, so the first spot of pixel row 2 waits at node row 0 for the loads of row 30.
+    cut, cut_users, cut_lasts = partial(scene.flood_frame(0), WRAP_CUT_LINES)
+    held, held_users, held_lasts = partial(scene.flood_frame(1), WRAP_HELD_LINES)
+    words = np.concatenate([cut, held])
+    out = case.flood(words, np.concatenate([cut_users, held_users]), np.concatenate([cut_lasts, held_lasts]),
+                     "flood_held.hex")
+    assert np.array_equal(out, words)
+    case.settle_and_check_counters()
+    case.read_back(nodes_of_rows([0]))
+    case.save_commands("check_held.hex", "register checks after the lines {op, address, data}")
+    assert case.block.counters["NODES_ABORTED"] == dfu.NODE_COUNT
+    assert 0 in case.block.frame.retired and case.block.counters["NODES_STORED"] > 30
+    case.name = "wrap held"
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", help="runs to write, all by default")
@@ -515,10 +545,11 @@ def main():
         if wanted("rmw"):
             summary.append(rmw(case))
     for name, build in (("reset", reset_traffic), ("backpressure", backpressure), ("dense", dense),
-                        ("sparse", sparse), ("floor", floor), ("saturate", saturate), ("malformed", malformed),
-                        ("wrap", wrap)):
+                        ("sparse", sparse), ("floor", floor), ("saturate", saturate), ("malformed", malformed)):
         if wanted(name):
             summary.append(build())
+    if wanted("wrap"):
+        summary += [wrap(), wrap_held()]
     if wanted("noise"):
         summary += noise()
     for case in summary:
