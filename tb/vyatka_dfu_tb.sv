@@ -406,21 +406,22 @@ module vyatka_dfu_tb;
   endtask
 
   // streams words first .. first + count - 1 of flood_mem and waits for their outputs
-  task automatic stream(input int first, input int count, input int mode, input int expect_base = 1);
+  task automatic stream(input int first, input int count, input int mode, input int expect_base = 1,
+                        input int idle_limit = 50);
     int outputs_before = out_index;
     out_mode = mode;
     out_base = mode == 1 ? expect_base - out_index : first - out_index;
     out_end = out_index + count;
     flood_mark = first;
     offer_flood(first, first + count);
-    wait_outputs(outputs_before);
+    wait_outputs(outputs_before, idle_limit);
   endtask
 
-  // gives up after 50,000 cycles without an output word
-  task automatic wait_outputs(input int outputs_before);
+  // gives up after idle_limit thousand cycles without an output word
+  task automatic wait_outputs(input int outputs_before, input int idle_limit = 50);
     int progress;
     int idle = 0;
-    while (out_index < out_end && idle < 50) begin
+    while (out_index < out_end && idle < idle_limit) begin
       progress = out_index;
       core_cycles(1000);
       idle = out_index == progress ? idle + 1 : 0;
@@ -879,6 +880,23 @@ module vyatka_dfu_tb;
     end
   endtask
 
+  // From a reset, one line of a frame and then 40 lines of the next, with dots on pixel rows 2 to 29. The
+  // clusters take the cut frame's nodes first, so the first spot of row 2 waits for the loads of row 30.
+  task automatic run_wrap_held();
+    int count;
+    load_file("wrap/flood_held.hex", count, "flood");
+    start_up();
+    run_commands("wrap/setup_held.hex");
+    send_spot_file("wrap/spots_held.hex");
+    out_index = 0;
+    flood_ready_low = 0;
+
+    // the flood stops for about 25,000 cycles at two clusters and 51,000 at one
+    stream(1, count, 2, 1, 100);
+    run_commands("wrap/check_held.hex");
+    $display("wrap held: %0d pixels, flood_tready low in %0d", count, flood_ready_low);
+  endtask
+
   // watchdog
   initial begin
     #20ms;
@@ -907,7 +925,10 @@ module vyatka_dfu_tb;
       "rmw": run_rmw();
       "malformed": run_malformed();
       "noise": run_noise();
-      "wrap": run_wrap();
+      "wrap": begin
+        run_wrap();
+        run_wrap_held();
+      end
       default: mismatch($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
