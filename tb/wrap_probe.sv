@@ -16,6 +16,13 @@ module vyatka_dfu_wrap_probe;
   wire       row_open = (bench.dut.u_spot_accumulator.u_band.slot_state[0] == 2'd1) &
                         (bench.dut.u_spot_accumulator.u_band.slot_row_number[0] == 5'd0);
 
+  // a walk of node row 0 held by the column compare while row 30 loads
+  wire       gate_hold = bench.dut.u_spot_accumulator.walk_valid & bench.dut.u_spot_accumulator.walk_active &
+                         (bench.dut.u_spot_accumulator.walk_row == 5'd0) &
+                         (bench.dut.u_spot_accumulator.walk_parity == bench.dut.u_spot_accumulator.wrap_parity) &
+                         row_wrap &
+                         (bench.dut.u_spot_accumulator.walk_address[5:0] >= bench.dut.u_spot_accumulator.wrap_columns);
+
   int     frame = 0;
   longint start = 0;
   longint now = 0;
@@ -26,6 +33,8 @@ module vyatka_dfu_wrap_probe;
   longint early_open = -1;
   longint first_stall = -1;
   int     stalls = 0;
+  longint first_hold = -1;
+  int     holds = 0;
 
   // the bench stops on a failed run before any final block, so the last frame is reported at its last output word
   bit reported = 0;
@@ -33,8 +42,8 @@ module vyatka_dfu_wrap_probe;
   task automatic report();
     if (frame > 0 && !reported) begin
       reported = 1;
-      $display("WRAP frame %0d: row 0 open behind the loads at %0d, whole at %0d, first row 0 update at %0d, FIFO peak %0d at %0d, %0d stall cycles from %0d",
-               frame, early_open, whole_open, first_issue, peak, peak_cycle, stalls, first_stall);
+      $display("WRAP frame %0d: row 0 open behind the loads at %0d, whole at %0d, first row 0 update at %0d, FIFO peak %0d at %0d, %0d stall cycles from %0d, row 0 held by the column compare in %0d cycles from %0d",
+               frame, early_open, whole_open, first_issue, peak, peak_cycle, stalls, first_stall, holds, first_hold);
     end
   endtask
 
@@ -51,6 +60,8 @@ module vyatka_dfu_wrap_probe;
       early_open = -1;
       first_stall = -1;
       stalls = 0;
+      first_hold = -1;
+      holds = 0;
     end
     if (frame > 0) begin
       if (FIFO_DEPTH - int'(fifo_free) > peak) begin
@@ -65,6 +76,12 @@ module vyatka_dfu_wrap_probe;
       end
       if (row_open && whole_open < 0) begin
         whole_open = now - start;
+      end
+      if (gate_hold) begin
+        holds = holds + 1;
+        if (first_hold < 0) begin
+          first_hold = now - start;
+        end
       end
       if (bench.flood_tvalid && !bench.flood_tready) begin
         stalls = stalls + 1;

@@ -74,12 +74,12 @@ unit-reg:
 	$(UNIT_VERILATOR) --top-module reg_port_tb -Mdir $(UNIT_DIR)/reg $(REG_UNIT_RTL) tb/unit/reg_port_tb.sv > $(UNIT_DIR)/reg.build.log 2>&1
 	$(UNIT_DIR)/reg/Vreg_port_tb +seed=1
 
-# the top-level testbench's wrap run, with a watch on the band and the spot FIFO for its figures
+# the top-level testbench's wrap run, with a watch on the band, the spot FIFO and the column compare of node row 0
 BENCH_DIR = $(BUILD)/bench
 BENCH_TIMEOUT ?= 120
 BENCH_FILES = $(SIM_MODELS) $(filter-out rtl/vyatka_dfu.v,$(RTL_FILES)) tb/vyatka_dfu_tb.sv tb/wrap_probe.sv
 
-# $(call bench_wrap,NAME,TOP FILE): a failed build, a time-out or a missing verdict fails the target
+# $(call bench_wrap,NAME,TOP FILE): a failed build, a time-out, a missing verdict or a compare that never held fails the target
 define bench_wrap
 	@mkdir -p $(BENCH_DIR)/$(1)
 	@$(UNIT_VERILATOR) --top-module vyatka_dfu_wrap_probe -Mdir $(BENCH_DIR)/$(1) $(2) $(BENCH_FILES) \
@@ -87,10 +87,12 @@ define bench_wrap
 	@status=0; timeout $(BENCH_TIMEOUT) $(BENCH_DIR)/$(1)/Vvyatka_dfu_wrap_probe +test=wrap +period_ns=0.833 \
 		> $(BENCH_DIR)/$(1).log 2>&1 || status=$$?; \
 	grep -E '^(WRAP|second frame|MISMATCH|BENCH)' $(BENCH_DIR)/$(1).log; \
-	if [ $$status -eq 0 ] && [ "$$(grep '^BENCH' $(BENCH_DIR)/$(1).log | tail -1)" = "BENCH PASS" ]; then \
-		echo "$@: the second frame is within 307,264 cycles"; \
-	else \
+	if [ $$status -ne 0 ] || [ "$$(grep '^BENCH' $(BENCH_DIR)/$(1).log | tail -1)" != "BENCH PASS" ]; then \
 		echo "$@: FAILED, the run ended with status $$status and without BENCH PASS"; exit 1; \
+	elif ! grep -Eq '^WRAP .*held by the column compare in [1-9]' $(BENCH_DIR)/$(1).log; then \
+		echo "$@: FAILED, no walk of node row 0 waited at the column compare"; exit 1; \
+	else \
+		echo "$@: the second frame is within 307,264 cycles, and a spot waited at the column compare"; \
 	fi
 endef
 
