@@ -537,7 +537,7 @@ The reference model in the model folder is bit-exact with the RTL and generates 
    * - noise
      - partial frames of the noisy walls at 0.3, 1, 2 and 4 m (to node row 10, which holds node (10, 10)) and of the tilted plane with SLOPE_LAMBDA at 256.0, each from a reset, then a 4 m wall with LAMBDA at 0, whose saturated nodes are kept and counted. Node rows are read back and compared with the model
    * - wrap
-     - two frames back to back with 32 dots on pixel row 478 and 32 on pixel row 2, so that row 0 of the second frame opens behind the loads of row 30. Every output word and the counters are checked, and the run fails if the second frame takes more than 307,264 cycles
+     - two frames back to back with 32 dots on pixel row 478 and 32 on pixel row 2, so that row 0 of the second frame opens behind the loads of row 30. Every output word and the counters are checked, and the run fails if the second frame takes more than 307,264 cycles. A second part starts from a reset with a frame cut after one line, whose 1,271 aborted nodes keep both clusters busy until the loads of row 30 begin at cycle 25,520 of the next frame, so the first spot of pixel row 2 waits 54 cycles at the column compare (``make bench-wrap``), and 40 lines of that frame, the counters and the coefficients of node row 0 are checked against the model
 
 Unit testbenches cover the FP units, the solver cluster, the sampler, the accumulator, the apply lane and the register port on their own cases. The mutant check of the sign-off command passes its bars. Two control-logic mutants survive, and neither can be seen at the ports. One sticks the apply lane's end-of-frame prefetch of the next frame's first line at the wrong row, which every frame start then discards, because the lane refetches its first nodes there. The other issues the add-compare unit in a slot without an addition, whose result is never written back because the write is qualified separately.
 
