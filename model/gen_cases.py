@@ -513,8 +513,8 @@ def wrap_held():
     case.save_commands("setup_held.hex", "register writes before the spot stream {op, address, data}")
     case.spots("spots_held.hex", scene.spot_words(dots))
 
-    # The early frame start aborts the first frame, whose 1,271 nodes all pass the clusters before row 30
-    # frees its slot, so the first spot of pixel row 2 waits at node row 0 for the loads of row 30.
+    # The early frame start aborts the first frame, and the clusters take its nodes of rows 0 to 29 before
+    # those of row 30, so the first spot of pixel row 2 waits at node row 0 for the loads of row 30.
     cut, cut_users, cut_lasts = partial(scene.flood_frame(0), WRAP_CUT_LINES)
     held, held_users, held_lasts = partial(scene.flood_frame(1), WRAP_HELD_LINES)
     words = np.concatenate([cut, held])
