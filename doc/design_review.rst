@@ -66,7 +66,7 @@ The plan was reviewed against the requirements before design work, by working co
      - With ``CLUSTERS`` = 1 and frames back to back, 32 dots on pixel row 478 and 32 on pixel row 2, a layout that the rules allow. Node row 0 reuses the slot of the previous frame's row 30 and opened only after all 41 nodes of row 30 had been loaded, 2,435 cycles into the frame, and rows 1 to 5 open after it. The FIFO reached 22 entries and the sampler held ``flood_tready`` low, so the frame took 307,541 cycles against the limit of 307,264. With two clusters row 0 opened at cycle 1,475, not under 900 as the specification stated, but before the first spot, and the frame took 307,230 cycles.
      - medium
      - Row 0 opens when the loads of row 30 begin, and a node of row 0 takes spots once the node of row 30 in its column has been loaded. The band manager counts the loaded nodes, and the accumulator compares the count with the node's column. The exclusion of pixel row 1 for one cluster is dropped (specification, Supported dot layout and Band manager).
-     - Bench wrap run, ``make bench-wrap`` and ``make bench-wrap-one-cluster``: 307,230 cycles for the second frame and at most 17 FIFO entries at two clusters and at one. The one-cluster run failed before the fix. The wrap run's second part, a frame cut after one line and then 40 lines of the next, holds the first spot of pixel row 2 at the column compare for 54 cycles at two clusters (460 at one), and it fails on 2 of the 41 coefficient words of node row 0 when the band manager updates its count of loaded nodes of row 30 in the cycles without a load, a change that the first part alone passed. The accumulator's ``unit-accum-wrap`` checks every node word across frames with dots on pixel row 478 and then on row 2 or row 1, at one and two clusters, and each frame runs at one pixel a cycle. With one cluster slower than the spots it checks the gate by column, and it failed with the gate forced open. The wrap run is not yet among the runs that the sign-off command runs.
+     - Bench wrap run, ``make bench-wrap`` and ``make bench-wrap-one-cluster``: 307,230 cycles for the second frame and at most 17 FIFO entries at two clusters and at one. The one-cluster run failed before the fix. The wrap run's second part, a frame cut after one line and then 40 lines of the next, holds the first spot of pixel row 2 at the column compare for 54 cycles at two clusters (460 at one), and it fails on 2 of the 41 coefficient words of node row 0 when the band manager updates its count of loaded nodes of row 30 in the cycles without a load, a change that the first part alone passed. The accumulator's ``unit-accum-wrap`` checks every node word across frames with dots on pixel row 478 and then on row 2 or row 1, at one and two clusters, and each frame runs at one pixel a cycle. With one cluster slower than the spots it checks the gate by column, and it failed with the gate forced open. The wrap run is among the runs that the sign-off command runs.
    * - L1
      - Reads past the end of small arrays gave x in the RTL, which the RTL equivalence check took as don't-care, so it proved less. The register block indexed its ten event counters with a 4-bit address nibble (10 to 15 past the end), the accumulator read its six band slots with the 3-bit walk slot (codes 6 and 7), and the band manager read its slot table at the open and final pointers and its round robin's eligibility vector past their ends.
      - low
