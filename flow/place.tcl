@@ -32,6 +32,25 @@ estimate_parasitics -placement
 repair_design
 global_placement -incremental -timing_driven -density 0.62 -pad_left 1 -pad_right 1
 foreach box $notch_boxes { odb::dbBlockage_create $block {*}$box }
+
+# The incremental placement left a few cells in the notch, farther from a row
+# than the legalizer searches. Each is moved to the notch's nearer edge.
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set bbox [$inst getBBox]
+    foreach box $notch_boxes {
+        lassign $box notch_x0 notch_y0
+        set left [expr {[$bbox xMax] - $notch_x0}]
+        set down [expr {[$bbox yMax] - $notch_y0}]
+        if {$left <= 0 || $down <= 0} continue
+        lassign [$inst getLocation] x y
+        if {$left < $down} {
+            $inst setLocation [expr {$x - $left}] $y
+        } else {
+            $inst setLocation $x [expr {$y - $down}]
+        }
+    }
+}
 estimate_parasitics -placement
 repair_timing -setup
 
