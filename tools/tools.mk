@@ -2,6 +2,10 @@ SYNTH_TOOL := gatesyn
 # The layout scripts keep to OpenROAD's commands, so OpenROAD stands in for
 # laypnr on a machine that lacks it (tools/README.rst, Layout).
 PNR_TOOL := $(if $(shell command -v laypnr 2> /dev/null),laypnr,openroad)
+
+# laypnr takes the layout to GDS in CI's time (22 minutes for all of CI), while
+# OpenROAD's placement stage alone took 37 minutes at 6 threads on this design
+LAYOUT_IN_CI := $(if $(filter laypnr,$(PNR_TOOL)),full,placement)
 SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
 
