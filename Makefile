@@ -329,9 +329,10 @@ signoff-front:
 signoff-full: $(FINAL_GDS)
 	signoff run signoff/$(TOP).toml -j 8 --record --out $(BUILD)/signoff/full
 
-# Everything to GDS from the committed files, the whole sign-off run and the
-# project's own checks; each step runs even when an earlier one fails.
-SIGNOFF_STEPS := signoff-full check-flow check-targets check-floorplan check-power-sources hold-classes check-scan check-reset-rtl check-reset-gates equiv-final
+# Everything to GDS from the committed files, the hand-off views (which sign-off
+# holds the committed ones to), the whole sign-off run and the project's own
+# checks; each step runs even when an earlier one fails.
+SIGNOFF_STEPS := views signoff-full check-flow check-targets check-floorplan check-power-sources hold-classes check-top check-scan check-reset-rtl check-reset-gates equiv-final
 
 signoff: $(FINAL_GDS)
 	@status=0; \
@@ -343,9 +344,18 @@ signoff: $(FINAL_GDS)
 # CI runs the tests and the front sign-off beside the layout, each lane in its
 # own log. Every step runs even when an earlier one fails, and the target fails
 # if any did.
+# The router that stands in for the layout tool where the machine lacks it
+# (tools/README.rst) takes the layout to GDS in far more than CI's time. With it
+# CI takes the layout through placement and its early sign-off, proves the
+# synthesized netlist, and leaves the routed layout's checks to make signoff.
 CI_FRONT := test-model test-generated test-units signoff-front
+ifeq ($(LAYOUT_IN_CI),full)
 CI_LAYOUT := final check-flow early check-floorplan check-power-sources hold-classes check-targets check-scan check-reset-gates equiv-final
 CI_BAD := check-floorplan-bad check-flow-bad check-power-sources-bad hold-classes-bad check-targets-bad check-scan-bad check-reset-rtl check-reset-bad equiv-bad
+else
+CI_LAYOUT := place early check-floorplan check-power-sources equiv-synth
+CI_BAD := check-floorplan-bad check-flow-bad check-power-sources-bad hold-classes-bad check-targets-bad check-reset-rtl check-reset-bad
+endif
 
 define ci_lane
 	for step in $(2); do \
@@ -356,6 +366,7 @@ endef
 
 ci:
 	@mkdir -p $(BUILD)/ci
+	@echo "ci: layout lane to $(if $(filter full,$(LAYOUT_IN_CI)),GDS with every check of the routed layout,placement; the routed layout's checks run in make signoff alone)"
 	@{ $(call ci_lane,front,$(CI_FRONT)); } & \
 	{ $(call ci_lane,layout,$(CI_LAYOUT) $(CI_BAD)); }; \
 	wait; \
