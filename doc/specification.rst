@@ -565,7 +565,16 @@ The sign-off command measures line and branch coverage of the twelve runs agains
      - ``check-floorplan``
      - the placed layout against the outline, notch, pins, macros, fences and chains
    * - Equivalence
-     - ``equiv-final``
-     - the final netlist against the RTL with ``scan_en`` held at 0
+     - ``equiv-synth``, ``equiv-final``
+     - the synthesized netlist against the RTL, with an x of the RTL taken as a free value, and the final netlist against the synthesized one, with ``scan_en`` held at 0
+   * - Feed points
+     - ``check-power-sources``
+     - sign-off's supply feed points against the bump map over the floorplan's M9 straps
+   * - Hold buffers
+     - ``hold-classes``
+     - the hold buffers of the final netlist counted by endpoint class (SRAM inputs, scan inputs, crossings, other) and stage; fails on a chain that reaches no endpoint
+   * - Top
+     - ``check-top``
+     - a small top reads the LEF abstract and each Liberty model, times every port group at SS and FF on the port budgets, and fails on an overlap with the notch's stand-in or an arc that differs from the block's own timing by more than 5 ps
 
 Each check fails on a bad input that its ``-bad`` target builds or keeps under tests/cases.
