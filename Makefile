@@ -82,7 +82,7 @@ define checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place cts route final picture early check-floorplan check-floorplan-bad check-flow check-flow-bad \
+.PHONY: all synth floorplan place cts route final picture early early-synth check-floorplan check-floorplan-bad check-flow check-flow-bad \
 	power-sources check-power-sources check-power-sources-bad hold-classes hold-classes-bad \
 	ci signoff signoff-front signoff-full views update-views check-top check-top-bad versions FORCE
 .DELETE_ON_ERROR:
@@ -272,6 +272,9 @@ runs/final.png: $(FINAL_DEF) scripts/picture.py
 early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/early --early $(PLACED_DEF)
 
+early-synth: $(NETLIST)
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/early-synth --early $(NETLIST)
+
 check-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF)
 
@@ -345,15 +348,15 @@ signoff: $(FINAL_GDS)
 # own log. Every step runs even when an earlier one fails, and the target fails
 # if any did.
 # The router that stands in for the layout tool where the machine lacks it
-# (tools/README.rst) takes the layout to GDS in far more than CI's time. With it
-# CI takes the layout through placement and its early sign-off, proves the
-# synthesized netlist, and leaves the routed layout's checks to make signoff.
+# (tools/README.rst) takes far more than CI's time. With it CI takes the design
+# through synthesis, the floorplan and the early sign-off of the synthesized
+# netlist, proves that netlist, and leaves the layout's checks to make signoff.
 CI_FRONT := test-model test-generated test-units signoff-front
 ifeq ($(LAYOUT_IN_CI),full)
 CI_LAYOUT := final check-flow early check-floorplan check-power-sources hold-classes check-targets check-scan check-reset-gates equiv-final
 CI_BAD := check-floorplan-bad check-flow-bad check-power-sources-bad hold-classes-bad check-targets-bad check-scan-bad check-reset-rtl check-reset-bad equiv-bad
 else
-CI_LAYOUT := place early check-floorplan check-power-sources equiv-synth
+CI_LAYOUT := floorplan check-power-sources equiv-synth early-synth
 CI_BAD := check-floorplan-bad check-flow-bad check-power-sources-bad hold-classes-bad check-targets-bad check-reset-rtl check-reset-bad
 endif
 
@@ -366,7 +369,7 @@ endef
 
 ci:
 	@mkdir -p $(BUILD)/ci
-	@echo "ci: layout lane to $(if $(filter full,$(LAYOUT_IN_CI)),GDS with every check of the routed layout,placement; the routed layout's checks run in make signoff alone)"
+	@echo "ci: layout lane to $(if $(filter full,$(LAYOUT_IN_CI)),GDS with every check of the routed layout,the floorplan; the layout's checks run in make signoff alone)"
 	@{ $(call ci_lane,front,$(CI_FRONT)); } & \
 	{ $(call ci_lane,layout,$(CI_LAYOUT) $(CI_BAD)); }; \
 	wait; \

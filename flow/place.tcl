@@ -70,7 +70,8 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 improve_placement
-check_placement
+write_db $::env(OUT_DIR)/legalized.odb
+check_placement -verbose
 
 # reports
 estimate_parasitics -placement
