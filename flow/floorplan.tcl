@@ -100,7 +100,8 @@ set fence0_width [expr {$notch_x - $fence0_x0}]
 set fence0_y0 [expr {$row_height * round(($core_y1 - $fence0_area / $fence0_width) / $row_height)}]
 set fence0 [list $fence0_x0 $fence0_y0 $notch_x $core_y1]
 
-set fence1_x1 [expr {$core_x1 - $register_strip_width}]
+# on the site grid, or cells at the fence's edge stand 20 nm past it
+set fence1_x1 [expr {$site_width * floor(($core_x1 - $register_strip_width) / $site_width)}]
 set fence1_height [expr {$notch_y - $core_y0}]
 set fence1_x0 [expr {$site_width * round(($fence1_x1 - $fence1_area / $fence1_height) / $site_width)}]
 set fence1 [list $fence1_x0 $core_y0 $fence1_x1 $notch_y]
