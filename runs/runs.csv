@@ -30,3 +30,8 @@ route7,global route,RTL freeze cf83e69,76212,10.4,0.0,10.0,none (21 edges over t
 final6,final,RTL freeze cf83e69,76212,6.4,0.0,8.5,none,0,29134,extracted; flow checks met in all four scenes; targets 7 of 7; scan and reset checks pass; SLVT 9.8%
 grid6,sign-off,RTL freeze cf83e69,76212,,,,none,0 (124 of 616 windows),29134,drc power ir grid on final6: IR drop VDD 2.23% and VSS 2.49%; 108.6 mW at TT
 signoff1,sign-off,RTL freeze cf83e69,76197,10.9,0.0,8.4,none,0 (124 of 616 windows),29134,make signoff from a clean checkout of 7849351: SIGNOFF PASS; own checks pass; see runs/signoff1.rst
+bumps1,sign-off,RTL freeze cf83e69,76197,,,,none,,29134,ir alone on final6 with the feed points on the stated bump map: VSS 3.78% (26.5 mV) fails; see runs/bumps1.rst
+hold1,final,RTL freeze cf83e69,76212,,,,,,,hold buffers of final6 by endpoint class: 4802 scan inputs, 75 SRAM inputs, 52 crossings, 1354 other; see runs/hold1.rst
+drcdraws1,sign-off,RTL freeze cf83e69,76197,,,,,0 in each of four draws of 124 windows,29134,drc alone with --seed 1 to 4 on final6; see runs/drcdraws1.rst
+front3,front,RTL freeze d74d8b6,76934,,,,,,,lock design bench mutants coverage pass with twelve runs; lines 98.0% branches 96.6%; see runs/front3.rst
+place9,place,RTL freeze d74d8b6,76934,,,,,,,OpenROAD standing in: five tries; no legal placement yet; see runs/place9.rst
