@@ -67,6 +67,11 @@ The plan was reviewed against the requirements before design work, by working co
      - medium
      - Row 0 opens when the loads of row 30 begin, and a node of row 0 takes spots once the node of row 30 in its column has been loaded. The band manager counts the loaded nodes, and the accumulator compares the count with the node's column. The exclusion of pixel row 1 for one cluster is dropped (specification, Supported dot layout and Band manager).
      - Bench wrap run, ``make bench-wrap`` and ``make bench-wrap-one-cluster``: 307,230 cycles for the second frame and at most 17 FIFO entries at two clusters and at one. The one-cluster run failed before the fix. The wrap run's second part, a frame cut after one line and then 40 lines of the next, holds the first spot of pixel row 2 at the column compare for 54 cycles at two clusters (460 at one), and it fails on 2 of the 41 coefficient words of node row 0 when the band manager updates its count of loaded nodes of row 30 in the cycles without a load, a change that the first part alone passed. The accumulator's ``unit-accum-wrap`` checks every node word across frames with dots on pixel row 478 and then on row 2 or row 1, at one and two clusters, and each frame runs at one pixel a cycle. With one cluster slower than the spots it checks the gate by column, and it failed with the gate forced open. The wrap run is among the runs that the sign-off command runs.
+   * - C6
+     - The IR feed points were not the specification's bump map: the script and the sign-off configuration put the VSS bumps 12.5 um from VDD's, while the specification puts them 25 um away in both directions, which moves the southwest corner's nearest VSS bump from 32 um to 49 um away.
+     - medium
+     - The feed points follow the stated map, the generated table carries its generator's name, and ``make check-power-sources`` holds the configuration to the map. The specification takes the 3% of the 0.7 V supply at the typical corner. On the stated map the layout of the first freeze drops 3.78% on VSS, so the macro grid's M5 straps over the SRAMs, which carried about a third of that drop, are three times as dense.
+     - Sign-off drop check on the stated map: 3.78% (26.5 mV) on the layout of run final6, which fails and stands in signoff/pending (run bumps1). The denser macro grid has not yet been through a routed layout and the drop check.
    * - L1
      - Reads past the end of small arrays gave x in the RTL, which the RTL equivalence check took as don't-care, so it proved less. The register block indexed its ten event counters with a 4-bit address nibble (10 to 15 past the end), the accumulator read its six band slots with the 3-bit walk slot (codes 6 and 7), and the band manager read its slot table at the open and final pointers and its round robin's eligibility vector past their ends.
      - low
