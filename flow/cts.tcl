@@ -170,8 +170,9 @@ report_clock_latency -digits 1 >> $report
 # repair at both corners
 # Case analysis holds scan_en in the functional constraints, which hides its tree
 # from repair, and in shift mode its far ends saw 440 ps of slew at SS. The tree
-# is repaired with the constant lifted. Hold repair keeps 10 ps in hand for the
-# routed wires and the SRAM inputs.
+# is repaired with the constant lifted. Hold repair keeps 10 ps beyond the
+# uncertainty: the layout tool's estimate read 1.6 ps above sign-off's (run
+# hold1), and the stand-in router's gap has not been measured yet.
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
