@@ -43,3 +43,17 @@ the layout tool, most of it in the timing-driven global placer and setup
 repair. The whole flow to GDS with the stand-in has not run, so CI now stops
 the layout lane at the floorplan when the stand-in is in use (README, Building
 and testing).
+
+The sixth try placed legally in 98 minutes at 6 threads (with the stage's
+legalization and improvement), with -54.3 ps of worst setup slack and -9,876.5 ps
+of total at SS before the clock tree, on ideal clocks, and -1.2 ps of hold. The
+clock tree stage then stopped at once: OpenROAD raised the unknown
+``-max_skew`` keyword in a way that the script's ``catch`` did not take, so the
+tree stage's fallback is still to be mended.
+
+.. code-block:: text
+
+   worst slack max -54.3
+   tns max -9876.5
+   worst slack min -1.2
+   [ERROR STA-0562] clock_tree_synthesis -max_skew is not a known keyword or flag.

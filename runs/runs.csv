@@ -34,4 +34,4 @@ bumps1,sign-off,RTL freeze cf83e69,76197,,,,none,,29134,ir alone on final6 with 
 hold1,final,RTL freeze cf83e69,76212,,,,,,,hold buffers of final6 by endpoint class: 4802 scan inputs, 75 SRAM inputs, 52 crossings, 1354 other; see runs/hold1.rst
 drcdraws1,sign-off,RTL freeze cf83e69,76197,,,,,0 in each of four draws of 124 windows,29134,drc alone with --seed 1 to 4 on final6; see runs/drcdraws1.rst
 front3,front,RTL freeze d74d8b6,76934,,,,,,,lock design bench mutants coverage pass with twelve runs; lines 98.0% branches 96.6%; see runs/front3.rst
-place9,place,RTL freeze d74d8b6,76934,,,,,,,OpenROAD standing in: five tries; no legal placement yet; see runs/place9.rst
+place9,place,RTL freeze d74d8b6,76934,-54.3,-9876.5,-1.2,,not routed,,OpenROAD standing in: legal on the sixth try; the clock tree stage stopped on -max_skew; see runs/place9.rst

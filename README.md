@@ -6,7 +6,7 @@ Vyatka-DFU is the flood-and-spot depth fusion unit of a time-of-flight camera pa
 
 The routed layout of run final6 (first RTL freeze), drawn by `make picture`: cluster 0 dark blue, cluster 1 light blue, accumulator and band manager orange, sampler green, stream front yellow, apply lane and correction store purple, register port red, repair and clock buffers grey, SRAM macros dark grey, pins as marks on the edges in the colour of their unit, and the notch dark.
 
-**Sign-off:** the RTL is frozen at commit d74d8b6, after the fixes of the second design review (gain-term regularization, a z range of 8,191, the frame wrap, and array indices that stay in range), and the outline at 270.864 x 217.080 um. The front sign-off of that RTL passes (`signoff run --only lock,design,bench,mutants,coverage`, run front3), and so do the early sign-off of its synthesized netlist and the equivalence of that netlist with the RTL. Its layout has not been signed off. The layout tool is missing from this machine since 2026-12-23, OpenROAD stands in for it (see `tools/README.rst`), and the stand-in flow had not produced a legal placement when this was written (run place9). The last SIGNOFF PASS is `make signoff` from a clean checkout of commit 7849351 (run signoff1), on the layout of the first RTL freeze (commit cf83e69); its layout figures below are for that RTL. That verdict rests on typical-only SRAM views, on SRAMs that are black boxes with their LEF pins in the GDS, DRC and LVS, and on DRC draws of 124 of the die's 616 windows, four more of which found nothing (run drcdraws1). On the specification's bump map that layout drops 3.78% on VSS (run bumps1), above the 3% limit, so the macro grid over the SRAMs was made denser for the next layout.
+**Sign-off:** the RTL is frozen at commit d74d8b6, after the fixes of the second design review (gain-term regularization, a z range of 8,191, the frame wrap, and array indices that stay in range), and the outline at 270.864 x 217.080 um. The front sign-off of that RTL passes (`signoff run --only lock,design,bench,mutants,coverage`, run front3), and so do the early sign-off of its synthesized netlist and the equivalence of that netlist with the RTL. Its layout has not been signed off. The layout tool is missing from this machine since 2026-12-23, OpenROAD stands in for it (see `tools/README.rst`), and the stand-in flow reached a legal placement (-54.3 ps of setup slack before the clock tree) and then stopped at the clock tree stage (run place9). The last SIGNOFF PASS is `make signoff` from a clean checkout of commit 7849351 (run signoff1), on the layout of the first RTL freeze (commit cf83e69); its layout figures below are for that RTL. That verdict rests on typical-only SRAM views, on SRAMs that are black boxes with their LEF pins in the GDS, DRC and LVS, and on DRC draws of 124 of the die's 616 windows, four more of which found nothing (run drcdraws1). On the specification's bump map that layout drops 3.78% on VSS (run bumps1), above the 3% limit, so the macro grid over the SRAMs was made denser for the next layout.
 
 ## Targets
 
