@@ -36,6 +36,8 @@ EQUIV_LAYOUT = $(EQUIV_RUN) --job tools/equiv_layout.yaml --golden-netlist $(EQU
 
 # The synthesized netlist ties the scan outputs low, as the RTL does, so they are compared.
 equiv-synth: $(EQUIV_SYNTH_NETLIST)
+	@$(REQUIRE_EQUIV)
+	@$(REQUIRE_SYNTH)
 	$(EQUIV_RUN) --job tools/equiv_rtl.yaml --rtl "$(RTL_FILES)" --reference-command "$(SYNTH_TOOL) ref" \
 	--stages $(EQUIV_STAGES) --netlist $(EQUIV_SYNTH_NETLIST) --work $(EQUIV_DIR)/synth
 
@@ -43,6 +45,7 @@ equiv-synth: $(EQUIV_SYNTH_NETLIST)
 # which with equiv-synth makes it equal to the RTL. The checker's search for
 # registers straight from the RTL found no answer on some routed netlists.
 equiv-final: equiv-synth $(EQUIV_FINAL_NETLIST)
+	@$(REQUIRE_EQUIV)
 	$(EQUIV_LAYOUT) --work $(EQUIV_DIR)/final
 
 # One XOR2 of the routed netlist becomes an XNOR2, and the copy must not be proved equal.

@@ -172,7 +172,11 @@ def main():
 
     # The checker refuses a path through a symbolic link and inputs in its own
     # folder, so it runs in the real path of the work folder, with inputs in in/.
+    # The work folder is emptied first, so it must lie in the build folder or /tmp.
     work = os.path.realpath(args.work)
+    allowed = [os.path.realpath("build"), "/tmp"]
+    if not any(work.startswith(root + os.sep) for root in allowed):
+        fail(f"the work folder {work} lies outside the build folder and /tmp")
     if os.path.isdir(work):
         shutil.rmtree(work)
     inputs = os.path.join(work, "in")

@@ -1,11 +1,5 @@
 SYNTH_TOOL := gatesyn
-# The layout scripts keep to OpenROAD's commands, so OpenROAD stands in for
-# laypnr on a machine that lacks it (tools/README.rst, Layout).
-PNR_TOOL := $(if $(shell command -v laypnr 2> /dev/null),laypnr,openroad)
-
-# laypnr takes the layout to GDS in CI's time (22 minutes for all of CI), while
-# OpenROAD's placement stage alone took 37 minutes at 6 threads on this design
-LAYOUT_IN_CI := $(if $(filter laypnr,$(PNR_TOOL)),full,placement)
+PNR_TOOL := laypnr
 SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
 
@@ -26,8 +20,16 @@ EQUIV = $(EQUIV_TOOL) --config
 
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
 
-# laypnr's own congestion estimate at the end of placement, and its wiring check
-# on the routed design, counted with the final stage's flow checks; OpenROAD has
-# neither, and the flow check then fails on the missing wiring figure
-PLACE_HOOK = $(if $(filter laypnr,$(PNR_TOOL)),tools/congestion.tcl)
-FINAL_HOOK = $(if $(filter laypnr,$(PNR_TOOL)),tools/wiring.tcl)
+# A step whose tool is missing stops at once and names the tool. No other tool
+# takes its place.
+require_tool = command -v $(1) > /dev/null 2>&1 || { echo "stop: $(1) ($(2)) is not installed on this machine, so the $(2) step cannot run"; exit 127; }
+REQUIRE_SYNTH = $(call require_tool,$(SYNTH_TOOL),synthesis)
+REQUIRE_PNR = $(call require_tool,$(PNR_TOOL),layout)
+REQUIRE_SIM = $(call require_tool,$(SIM_TOOL),simulation)
+REQUIRE_EQUIV = $(call require_tool,$(EQUIV_TOOL),equivalence)
+
+# laypnr's own congestion estimate at the end of placement
+PLACE_HOOK = tools/congestion.tcl
+
+# laypnr's own wiring check on the routed design, counted with the final stage's flow checks
+FINAL_HOOK = tools/wiring.tcl
