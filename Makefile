@@ -82,7 +82,7 @@ define checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place cts route final picture early early-synth check-floorplan check-floorplan-bad check-flow check-flow-bad \
+.PHONY: check-layout-tool-bad all synth floorplan place cts route final picture early early-synth check-floorplan check-floorplan-bad check-flow check-flow-bad \
 	power-sources check-power-sources check-power-sources-bad hold-classes hold-classes-bad \
 	ci signoff signoff-front signoff-full views update-views check-top check-top-bad versions FORCE
 .DELETE_ON_ERROR:
@@ -96,6 +96,7 @@ $(SYNTH_DIR)/inputs.sha: FORCE
 	$(call checksum,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(TOP) $(DONT_USE) $(SS_LIBS) $(MACRO_LIBS) $(SYNTH_EFFORT))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
+	@$(REQUIRE_SYNTH)
 	@$(FLOW_ENV) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_OUT=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" SYNTH_LIBS="$(SS_LIBS) $(MACRO_LIBS)" \
 	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DONT_USE="$(DONT_USE)" \
 	SYNTH_SDC=$(FUNC_SDC) SDC_DIR=$(SIGNOFF_SDC_DIR) \
@@ -111,6 +112,7 @@ $(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) FORCE
 	$(call checksum,$(NETLIST) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS),$(LEFS))
 
 $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha
+	@$(REQUIRE_PNR)
 	@$(FLOW_ENV) NETLIST=$(NETLIST) OUT_DIR=$(FLOORPLAN_DIR) $(PNR) $(PNR_LOG) $(FLOORPLAN_DIR)/floorplan.log flow/floorplan.tcl \
 	> /dev/null 2>&1 || { tail -30 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
 
@@ -123,6 +125,7 @@ $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DB) FORCE
 	$(call checksum,$(FLOORPLAN_DB) $(FUNC_SDC) $(PLACE_SCRIPTS),)
 
 $(PLACED_DEF): $(PLACE_DIR)/inputs.sha
+	@$(REQUIRE_PNR)
 	@$(FLOW_ENV) FLOORPLAN_DB=$(FLOORPLAN_DB) OUT_DIR=$(PLACE_DIR) PLACE_HOOK=$(PLACE_HOOK) $(PNR) $(PNR_LOG) $(PLACE_DIR)/place.log flow/place.tcl \
 	> /dev/null 2>&1 || { tail -30 $(PLACE_DIR)/place.log; exit 1; }
 
@@ -133,6 +136,7 @@ $(CTS_DIR)/inputs.sha: $(PLACED_DEF) FORCE
 	$(call checksum,$(PLACED_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/cts.tcl,$(FAST_LIBS))
 
 $(CTS_DEF): $(CTS_DIR)/inputs.sha
+	@$(REQUIRE_PNR)
 	@$(FLOW_ENV) FAST_LIBS="$(FAST_LIBS)" PLACED_DB=$(PLACED_DB) OUT_DIR=$(CTS_DIR) $(PNR) $(PNR_LOG) $(CTS_DIR)/cts.log flow/cts.tcl \
 	> /dev/null 2>&1 || { tail -30 $(CTS_DIR)/cts.log; exit 1; }
 
@@ -143,6 +147,7 @@ $(ROUTE_DIR)/inputs.sha: $(CTS_DEF) FORCE
 	$(call checksum,$(CTS_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/route.tcl,$(FAST_LIBS))
 
 $(ROUTED_DEF): $(ROUTE_DIR)/inputs.sha
+	@$(REQUIRE_PNR)
 	@$(FLOW_ENV) FAST_LIBS="$(FAST_LIBS)" CTS_DB=$(CTS_DB) OUT_DIR=$(ROUTE_DIR) $(PNR) $(PNR_LOG) $(ROUTE_DIR)/route.log flow/route.tcl \
 	> /dev/null 2>&1 || { tail -30 $(ROUTE_DIR)/route.log; exit 1; }
 
@@ -154,6 +159,7 @@ $(FINAL_DIR)/inputs.sha: $(ROUTED_DEF) FORCE
 	$(call checksum,$(ROUTED_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/final.tcl $(FINAL_HOOK),$(FAST_LIBS))
 
 $(FINAL_DEF): $(FINAL_DIR)/inputs.sha
+	@$(REQUIRE_PNR)
 	@$(FLOW_ENV) FAST_LIBS="$(FAST_LIBS)" ROUTED_DB=$(ROUTED_DB) OUT_DIR=$(FINAL_DIR) FINAL_HOOK=$(FINAL_HOOK) $(PNR) $(PNR_LOG) $(FINAL_DIR)/final.log flow/final.tcl \
 	> /dev/null 2>&1 || { tail -30 $(FINAL_DIR)/final.log; exit 1; }
 
@@ -187,10 +193,12 @@ $(VIEWS_DIR)/views.sdc: $(FUNC_SDC)
 
 $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/ports_ss.tsv $(VIEWS_DIR)/abstract_raw.lef $(VIEWS_DIR)/outline.txt &: \
 		$(FINAL_GDS) $(VIEWS_DIR)/views.sdc flow/views.tcl flow/setup.tcl
+	@$(REQUIRE_PNR)
 	@$(VIEW_ENV) VIEW_SDC=$(VIEWS_DIR)/views.sdc VIEW_CORNER=ss \
 	$(PNR) $(PNR_LOG) $(VIEWS_DIR)/views_ss.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/views_ss.log; exit 1; }
 
 $(VIEWS_DIR)/$(TOP)_ff.lib $(VIEWS_DIR)/ports_ff.tsv &: $(FINAL_GDS) $(VIEWS_DIR)/views.sdc flow/views.tcl flow/setup.tcl
+	@$(REQUIRE_PNR)
 	@$(VIEW_ENV) LIBS="$(FAST_LIBS)" VIEW_SDC=$(VIEWS_DIR)/views.sdc VIEW_CORNER=ff \
 	$(PNR) $(PNR_LOG) $(VIEWS_DIR)/views_ff.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/views_ff.log; exit 1; }
 
@@ -201,6 +209,7 @@ $(VIEWS_DIR)/$(TOP)_pins.rst: $(VIEWS_DIR)/$(TOP).lef scripts/pin_table.py
 	$(PYTHON) scripts/pin_table.py --lef $< --out $@
 
 $(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(FINAL_GDS) flow/mode_sdc.tcl flow/setup.tcl
+	@$(REQUIRE_PNR)
 	@$(VIEW_ENV) MODE_SDC=$< OUT_SDC=$@ \
 	$(PNR) $(PNR_LOG) $(VIEWS_DIR)/sdc_$*.log flow/mode_sdc.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
 
@@ -234,6 +243,7 @@ $(TOP_DIR)/top.v: $(VIEWS_DIR)/ports_ss.tsv scripts/top_netlist.py
 	$(PYTHON) scripts/top_netlist.py --ports $< --block $(TOP) --out $@
 
 check-top: $(TOP_INPUTS)
+	@$(REQUIRE_PNR)
 	@status=0; \
 	for corner in ss ff; do \
 		$(call run_top,$$corner,$(VIEWS_DIR)/$(TOP).lef,$(VIEWS_DIR)/$(TOP)_$$corner.lib,$(TOP_DIR)) || status=1; \
@@ -247,6 +257,7 @@ check-top: $(TOP_INPUTS)
 TOP_BAD := $(TOP_DIR)/bad
 
 check-top-bad: $(TOP_INPUTS) tests/cases/top/bad_views.py
+	@$(REQUIRE_PNR)
 	@mkdir -p $(TOP_BAD)/notch $(TOP_BAD)/arc
 	@$(PYTHON) tests/cases/top/bad_views.py --lef $(VIEWS_DIR)/$(TOP).lef --lib $(VIEWS_DIR)/$(TOP)_ss.lib \
 		--outline $(VIEWS_DIR)/outline.txt --out $(TOP_BAD)
@@ -347,18 +358,25 @@ signoff: $(FINAL_GDS)
 # CI runs the tests and the front sign-off beside the layout, each lane in its
 # own log. Every step runs even when an earlier one fails, and the target fails
 # if any did.
-# The router that stands in for the layout tool where the machine lacks it
-# (tools/README.rst) takes far more than CI's time. With it CI takes the design
-# through synthesis, the floorplan and the early sign-off of the synthesized
-# netlist, proves that netlist, and leaves the layout's checks to make signoff.
 CI_FRONT := test-model test-generated test-units signoff-front
-ifeq ($(LAYOUT_IN_CI),full)
 CI_LAYOUT := final check-flow early check-floorplan check-power-sources hold-classes check-targets check-scan check-reset-gates equiv-final
-CI_BAD := check-floorplan-bad check-flow-bad check-power-sources-bad hold-classes-bad check-targets-bad check-scan-bad check-reset-rtl check-reset-bad equiv-bad
-else
-CI_LAYOUT := floorplan check-power-sources equiv-synth early-synth
-CI_BAD := check-floorplan-bad check-flow-bad check-power-sources-bad hold-classes-bad check-targets-bad check-reset-rtl check-reset-bad
-endif
+CI_BAD := check-floorplan-bad check-flow-bad check-power-sources-bad hold-classes-bad check-targets-bad check-scan-bad check-reset-rtl \
+	check-reset-bad equiv-bad check-layout-tool-bad
+
+# a layout step on a machine without the layout tool: the floorplan, in a folder
+# of its own, must stop before it writes anything and name the tool
+NO_TOOL_DIR := $(BUILD)/tests/no-layout-tool
+
+check-layout-tool-bad: $(NETLIST)
+	@rm -rf $(NO_TOOL_DIR) && mkdir -p $(dir $(NO_TOOL_DIR))
+	@if $(MAKE) --no-print-directory $(NO_TOOL_DIR)/floorplan.odb FLOORPLAN_DIR=$(NO_TOOL_DIR) FLOORPLAN_DB=$(NO_TOOL_DIR)/floorplan.odb \
+		PNR_TOOL=$(NO_TOOL_DIR)/missing/$(notdir $(PNR_TOOL)) > $(NO_TOOL_DIR).log 2>&1; then \
+		echo "FAIL: the floorplan ran without the layout tool"; exit 1; fi
+	@grep -F "stop: $(NO_TOOL_DIR)/missing/$(notdir $(PNR_TOOL))" $(NO_TOOL_DIR).log || \
+		{ cat $(NO_TOOL_DIR).log; echo "FAIL: the stop does not name the missing layout tool"; exit 1; }
+	@if [ -e $(NO_TOOL_DIR)/floorplan.odb ] || [ -e $(NO_TOOL_DIR)/floorplan.log ]; then \
+		echo "FAIL: a layout step ran without the layout tool"; exit 1; fi
+	@echo "check-layout-tool-bad: the floorplan stopped and named the missing tool"
 
 define ci_lane
 	for step in $(2); do \
@@ -369,7 +387,6 @@ endef
 
 ci:
 	@mkdir -p $(BUILD)/ci
-	@echo "ci: layout lane to $(if $(filter full,$(LAYOUT_IN_CI)),GDS with every check of the routed layout,the floorplan; the layout's checks run in make signoff alone)"
 	@{ $(call ci_lane,front,$(CI_FRONT)); } & \
 	{ $(call ci_lane,layout,$(CI_LAYOUT) $(CI_BAD)); }; \
 	wait; \

@@ -40,14 +40,9 @@ foreach inst [$block getInsts] {
 # the core period, holds the tree's own skew and the builder's reserve for routing
 # together. A sink slew of 50 ps at SS leaves the typical corner well under the
 # 60 ps that clock pins are allowed.
-# OpenROAD's tree builder takes neither bound, so where it stands in for the
-# layout tool the tree is built without them and its skew is read afterwards.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-if {[catch {clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
-        -max_skew 60 -max_slew 50 -max_sink_slew 60} message]} {
-    if {![string match "*max_skew*" $message]} { error $message }
-    clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers
-}
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
+    -max_skew 60 -max_slew 50 -max_sink_slew 60
 
 # timing with the tree
 # Port budgets count from the mean register arrival once the tree stands, so the
@@ -172,7 +167,7 @@ report_clock_latency -digits 1 >> $report
 # from repair, and in shift mode its far ends saw 440 ps of slew at SS. The tree
 # is repaired with the constant lifted. Hold repair keeps 10 ps beyond the
 # uncertainty: the layout tool's estimate read 1.6 ps above sign-off's (run
-# hold1), and the stand-in router's gap has not been measured yet.
+# hold1).
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
@@ -188,7 +183,7 @@ report_worst_slack -max -digits 1 > $report
 report_tns -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 foreach corner {slow fast shift_slow shift_fast} {
-    report_checks -path_delay min_max -scenes $corner -format end -group_path_count 1 -digits 1 >> $report
+    report_checks -path_delay min_max -scene $corner -format end -group_path_count 1 -digits 1 >> $report
 }
 report_clock_skew -digits 1 >> $report
 report_clock_skew -hold -digits 1 >> $report

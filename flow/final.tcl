@@ -27,7 +27,7 @@ report_worst_slack -max -digits 1 > $report
 report_tns -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 foreach corner {slow fast shift_slow shift_fast} {
-    report_checks -path_delay min_max -scenes $corner -format end -group_path_count 1 -digits 1 >> $report
+    report_checks -path_delay min_max -scene $corner -format end -group_path_count 1 -digits 1 >> $report
 }
 report_clock_skew -digits 1 >> $report
 report_clock_skew -hold -digits 1 >> $report
@@ -45,9 +45,9 @@ foreach corner {slow fast} {
     set file [open $report a]
     puts $file "scene $corner"
     close $file
-    report_clock_skew -scenes $corner -digits 1 >> $report
-    report_clock_skew -hold -scenes $corner -digits 1 >> $report
-    report_clock_latency -scenes $corner -digits 1 >> $report
+    report_clock_skew -scene $corner -digits 1 >> $report
+    report_clock_skew -hold -scene $corner -digits 1 >> $report
+    report_clock_latency -scene $corner -digits 1 >> $report
 }
 
 # tree figures
@@ -91,7 +91,7 @@ foreach mode {func shift} {
     set_mode $mode
     check_setup -verbose -unconstrained_endpoints -no_clock -loops > $::env(OUT_DIR)/check_setup_$mode.rpt
 }
-if {[catch {set_scene slow}]} { sta::set_cmd_scene [sta::find_scene slow] }
+set_scene slow
 
 set unsupplied 0
 foreach inst [$block getInsts] {

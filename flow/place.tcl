@@ -10,17 +10,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 
 # global placement
-# OpenROAD's global placer counts the notch's placement blockage into the fixed
-# area of each fence, which leaves the fences no room and the placement diverged.
-# The blockage is lifted while the placer runs (no cell went into the notch
-# without it) and put back before legalization.
-set block [ord::get_db_block]
-set notch_boxes {}
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    lappend notch_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    odb::dbBlockage_destroy $blockage
-}
 global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
 
 # scan chains
@@ -31,32 +20,13 @@ stitch_scan_chains $::env(OUT_DIR)/chains.txt
 estimate_parasitics -placement
 repair_design
 global_placement -incremental -timing_driven -density 0.62 -pad_left 1 -pad_right 1
-foreach box $notch_boxes { odb::dbBlockage_create $block {*}$box }
-
-# The incremental placement left a few cells in the notch, farther from a row
-# than the legalizer searches. Each is moved to the notch's nearer edge.
-foreach inst [$block getInsts] {
-    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
-    set bbox [$inst getBBox]
-    foreach box $notch_boxes {
-        lassign $box notch_x0 notch_y0
-        set left [expr {[$bbox xMax] - $notch_x0}]
-        set down [expr {[$bbox yMax] - $notch_y0}]
-        if {$left <= 0 || $down <= 0} continue
-        lassign [$inst getLocation] x y
-        if {$left < $down} {
-            $inst setLocation [expr {$x - $left}] $y
-        } else {
-            $inst setLocation $x [expr {$y - $down}]
-        }
-    }
-}
 estimate_parasitics -placement
 repair_timing -setup
 
-# OpenROAD's repair puts its buffers into no group, so the legalizer carried
-# every buffer that stood in a fence out of it, one long search at a time. A
-# cell outside every group joins the fence that it stands in.
+# Repair buffers belong to no group, so the legalizer carries each one that
+# stands in a fence out of it, up to 87 um away. A cell outside every group
+# joins the fence that it stands in.
+set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
     lassign [$inst getLocation] x y

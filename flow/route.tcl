@@ -37,7 +37,7 @@ report_worst_slack -max -digits 1 >> $report
 report_tns -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 foreach corner {slow fast shift_slow shift_fast} {
-    report_checks -path_delay min_max -scenes $corner -format end -group_path_count 1 -digits 1 >> $report
+    report_checks -path_delay min_max -scene $corner -format end -group_path_count 1 -digits 1 >> $report
 }
 report_checks -path_delay max -sort_by_slack -group_path_count 20 -format end -digits 1 >> $report
 report_checks -path_delay min -sort_by_slack -group_path_count 20 -format end -digits 1 >> $report

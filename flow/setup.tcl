@@ -24,9 +24,7 @@ proc read_constraints {} {
         define_scene shift_fast -mode shift -liberty $::env(FAST_LIBS)
         set ::shift_scenes {shift_slow shift_fast}
     }
-    # OpenROAD 26Q2's set_scene calls a command that the build lacks, so the
-    # scene is set through the timer's own command there.
-    if {[catch {set_scene slow}]} { sta::set_cmd_scene [sta::find_scene slow] }
+    set_scene slow
 }
 
 # cells

@@ -81,11 +81,7 @@ def main():
         faults.append(f"{args.checks}:{number}: unparsed line: {line.strip()}")
     for name in COUNTS:
         if name not in seen_counts:
-            # the wiring check is the router's own, which a stand-in router lacks
-            if name == "wiring_faults":
-                judge(COUNTS[name], f"{args.checks}: no figure for {name}")
-            else:
-                faults.append(f"{args.checks}: no figure for {name}")
+            faults.append(f"{args.checks}: no figure for {name}")
     for kind in ("setup", "hold"):
         for scene in SCENES:
             if (kind, scene) not in seen_slacks:

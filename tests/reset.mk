@@ -31,6 +31,7 @@ endef
 check-reset: check-reset-rtl check-reset-gates check-reset-bad
 
 check-reset-rtl: $(RESET_TB) $(RESET_MODELS) $(RESET_RTL)
+	@$(REQUIRE_SIM)
 	@mkdir -p $(RESET_DIR)
 	@status=0; $(RESET_SIM) $(SIM_DEFINE) RESET_TB_RTL $(RESET_MODELS) $(RESET_RTL) $(RESET_TB) \
 		> $(RESET_DIR)/rtl.log 2>&1 || status=$$?; \
@@ -39,6 +40,7 @@ check-reset-rtl: $(RESET_TB) $(RESET_MODELS) $(RESET_RTL)
 # The kit has RVT models alone, so the netlist's LVT and SLVT cells are renamed to RVT in a copy.
 # The kit's ICGx1 is taken out of its models because tb/models holds the one for this simulator.
 check-reset-gates: $(RESET_TB) $(RESET_MODELS) $(GATE_NETLIST)
+	@$(REQUIRE_SIM)
 	@mkdir -p $(RESET_DIR)
 	@cell_models="$(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)"; \
 	if [ -z "$$cell_models" ]; then echo "RESET CHECK FAIL: no cell models in $(CELL_MODEL_DIR)"; exit 1; fi; \
@@ -51,6 +53,7 @@ check-reset-gates: $(RESET_TB) $(RESET_MODELS) $(GATE_NETLIST)
 
 # resets never asserted: the check must fail, and name every output in unknown.txt
 check-reset-bad: $(RESET_TB) $(RESET_MODELS) $(RESET_RTL) $(RESET_BAD_CASE)/plusargs.f $(RESET_BAD_CASE)/unknown.txt
+	@$(REQUIRE_SIM)
 	@mkdir -p $(RESET_DIR)
 	@status=0; $(RESET_SIM) $(SIM_DEFINE) RESET_TB_RTL $(SIM_OPTION_FILE) $(RESET_BAD_CASE)/plusargs.f \
 		$(RESET_MODELS) $(RESET_RTL) $(RESET_TB) > $(RESET_DIR)/bad.log 2>&1 || status=$$?; \

@@ -22,6 +22,7 @@ check-scan check-scan-bad: NETLIST = build/final/vyatka_dfu.v
 
 # $(call scan_setup,DIR): cell models and chain expectations for $(NETLIST)
 define scan_setup
+	@$(REQUIRE_SIM)
 	@mkdir -p $(1)
 	@rm -f $(1)/cells.v $(1)/expect.txt $(1)/shift.log $(1)/shift.status
 	$(PYTHON) scripts/gate_models.py --netlist $(NETLIST) --kit $(CELL_MODEL_DIR) --models $(SCAN_MODELS) --out $(1)/cells.v
