@@ -133,7 +133,7 @@ $(PLACED_DEF): $(PLACE_DIR)/inputs.sha
 cts: $(CTS_DEF)
 
 $(CTS_DIR)/inputs.sha: $(PLACED_DEF) FORCE
-	$(call checksum,$(PLACED_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/cts.tcl,$(FAST_LIBS))
+	$(call checksum,$(PLACED_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/cts.tcl flow/scan.tcl,$(FAST_LIBS))
 
 $(CTS_DEF): $(CTS_DIR)/inputs.sha
 	@$(REQUIRE_PNR)

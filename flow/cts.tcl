@@ -154,6 +154,13 @@ foreach pin $sram_clock_pins {
 }
 global_connect
 
+# scan chains by leaf clock net
+# Chains stitched by location alone passed between leaf nets at 9,462 of their
+# 16,476 links, and each such link carries the tree's skew into a shift hold
+# check. Stitched again leaf by leaf, they cross the tree only between leaves.
+source flow/scan.tcl
+restitch_scan_chains $::env(OUT_DIR)/chains.txt
+
 # tree as built
 detailed_placement
 estimate_parasitics -placement
@@ -165,14 +172,14 @@ report_clock_latency -digits 1 >> $report
 # repair at both corners
 # Case analysis holds scan_en in the functional constraints, which hides its tree
 # from repair, and in shift mode its far ends saw 440 ps of slew at SS. The tree
-# is repaired with the constant lifted. Hold repair keeps 10 ps beyond the
-# uncertainty: the layout tool's estimate read 1.6 ps above sign-off's (run
-# hold1).
+# is repaired with the constant lifted. Hold repair keeps 3 ps beyond the
+# uncertainty, because the routed layout's own hold figures read 0.7 ps (FF) and
+# 0.9 ps (SS) above sign-off's extracted ones (run final7).
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 3
 detailed_placement
 check_placement
 

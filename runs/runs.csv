@@ -35,3 +35,6 @@ hold1,final,RTL freeze cf83e69,76212,,,,,,,hold buffers of final6 by endpoint cl
 drcdraws1,sign-off,RTL freeze cf83e69,76197,,,,,0 in each of four draws of 124 windows,29134,drc alone with --seed 1 to 4 on final6; see runs/drcdraws1.rst
 front3,front,RTL freeze d74d8b6,76934,,,,,,,lock design bench mutants coverage pass with twelve runs; lines 98.0% branches 96.6%; see runs/front3.rst
 place9,place,RTL freeze d74d8b6,76934,-54.3,-9876.5,-1.2,,not routed,,OpenROAD standing in: legal on the sixth try; the clock tree stage stopped on -max_skew; see runs/place9.rst
+place10,place,RTL freeze d74d8b6,76934,16.0,0.0,3.7,routable (tightest 120%),not routed,,layout tool again; repair buffers joined to their fence (-63.5 ps without); see runs/place10.rst
+final7,final,RTL freeze d74d8b6,76934,15.1,0.0,7.6,none,0,,sign-off timing passes (+15.1 setup SS; +7.6 hold FF); 6229 hold buffers (4694 scan); VSS drop 3.33% fails; see runs/final7.rst
+final8,final,RTL freeze d74d8b6,76934,20.1,0.0,2.8,none,0,,chains stitched by leaf clock net after the tree; hold margin 3 ps; 2361 hold buffers (356 scan); see runs/final8.rst

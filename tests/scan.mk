@@ -6,7 +6,7 @@ include tools/sim.mk
 PYTHON ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 CELL_MODEL_DIR ?= $(PLATFORM_DIR)/verilog/stdcell
-CHAINS ?= build/place/chains.txt
+CHAINS ?= build/cts/chains.txt
 SCAN_DIR ?= build/scan
 SCAN_BREAKS ?= tests/cases/scan/breaks.txt
 SCAN_SEED ?= 1
