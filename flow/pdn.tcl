@@ -7,18 +7,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core grid
 # Rails on M1 and M2 follow the rows and M5 straps take them up. M6 and M7
 # straps carry them on to the M8/M9 mesh, so that no via stack leaves a landing
-# pad on M6 or M7 wider than the deck's 0.64 um. M8 and M9 straps of the two
-# rails alternate every 2.5 um at the 1 um spacing that long wires need there,
-# because the lateral resistance of these thin layers set the drop far from
-# the feed points.
+# pad on M6 or M7 wider than the deck's 0.64 um. M8 and M9 straps stand 1 um
+# apart, the spacing that long wires need there. VSS has two straps for each
+# of VDD's, because the VSS bumps lie 49 um from the southwest SRAMs and the
+# VDD bumps 20 um, and with one strap each the mesh carried about 17 of the
+# 23 mV that VSS dropped there (run grid7).
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.0 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -nets {VSS VDD VSS} -width 1.5 -spacing 1.0 -pitch 7.5 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -nets {VSS VDD VSS} -width 1.5 -spacing 1.0 -pitch 7.5 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

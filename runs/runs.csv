@@ -38,3 +38,4 @@ place9,place,RTL freeze d74d8b6,76934,-54.3,-9876.5,-1.2,,not routed,,OpenROAD s
 place10,place,RTL freeze d74d8b6,76934,16.0,0.0,3.7,routable (tightest 120%),not routed,,layout tool again; repair buffers joined to their fence (-63.5 ps without); see runs/place10.rst
 final7,final,RTL freeze d74d8b6,76934,15.1,0.0,7.6,none,0,,sign-off timing passes (+15.1 setup SS; +7.6 hold FF); 6229 hold buffers (4694 scan); VSS drop 3.33% fails; see runs/final7.rst
 final8,final,RTL freeze d74d8b6,76934,20.1,0.0,2.8,none,0,,chains stitched by leaf clock net after the tree; hold margin 3 ps; 2361 hold buffers (356 scan); see runs/final8.rst
+grid7,sign-off,RTL freeze d74d8b6,76934,,,,none,,,VSS drop split by layer on final7 (mesh 16.7 of 23.3 mV); mesh in sets VSS VDD VSS: VSS 2.76% VDD 2.37% pass; see runs/grid7.rst
