@@ -253,12 +253,13 @@ check-top: $(TOP_INPUTS)
 	exit $$status
 
 # bad inputs: a copy of the abstract with an obstruction in the notch, and a
-# copy of the SS model with one setup arc 20 ps later
+# copy of the SS model with one setup arc 20 ps later. Each must add its own
+# fault, and no other, to those of the good views.
 TOP_BAD := $(TOP_DIR)/bad
 
 check-top-bad: $(TOP_INPUTS) tests/cases/top/bad_views.py
 	@$(REQUIRE_PNR)
-	@mkdir -p $(TOP_BAD)/notch $(TOP_BAD)/arc
+	@mkdir -p $(TOP_BAD)/notch $(TOP_BAD)/arc $(TOP_BAD)/good
 	@$(PYTHON) tests/cases/top/bad_views.py --lef $(VIEWS_DIR)/$(TOP).lef --lib $(VIEWS_DIR)/$(TOP)_ss.lib \
 		--outline $(VIEWS_DIR)/outline.txt --out $(TOP_BAD)
 	@if $(call run_top,ss,$(TOP_BAD)/$(TOP).lef,$(VIEWS_DIR)/$(TOP)_ss.lib,$(TOP_BAD)/notch); then \
@@ -269,8 +270,13 @@ check-top-bad: $(TOP_INPUTS) tests/cases/top/bad_views.py
 		echo "FAIL: the top check passed an edited arc"; exit 1; fi
 	@grep -q '^fault: arc: late required time of flood_tdata\[31\]' $(TOP_BAD)/arc/top_ss.rpt || \
 		{ echo "FAIL: the top check missed the edited arc"; exit 1; }
-	@! grep '^fault' $(TOP_BAD)/notch/top_ss.rpt | grep -v overlap || { echo "FAIL: other faults with the notch obstruction"; exit 1; }
-	@! grep '^fault' $(TOP_BAD)/arc/top_ss.rpt | grep -v 'arc: .* flood_tdata\[31\]' || { echo "FAIL: other faults with the edited arc"; exit 1; }
+	@$(call run_top,ss,$(VIEWS_DIR)/$(TOP).lef,$(VIEWS_DIR)/$(TOP)_ss.lib,$(TOP_BAD)/good) || true
+	@test -f $(TOP_BAD)/good/top_ss.rpt || { echo "FAIL: the top check on the good views wrote no report"; exit 1; }
+	@grep '^fault' $(TOP_BAD)/good/top_ss.rpt > $(TOP_BAD)/good/faults.txt || true
+	@! grep '^fault' $(TOP_BAD)/notch/top_ss.rpt | grep -vxF -f $(TOP_BAD)/good/faults.txt | grep -v overlap || \
+		{ echo "FAIL: other faults with the notch obstruction"; exit 1; }
+	@! grep '^fault' $(TOP_BAD)/arc/top_ss.rpt | grep -vxF -f $(TOP_BAD)/good/faults.txt | grep -v 'arc: .* flood_tdata\[31\]' || \
+		{ echo "FAIL: other faults with the edited arc"; exit 1; }
 	@echo "top check caught both bad views: $$(grep -h '^fault' $(TOP_BAD)/notch/top_ss.rpt $(TOP_BAD)/arc/top_ss.rpt | wc -l) faults"
 
 # picture of the final block: cells coloured by unit, macros and pins

@@ -449,9 +449,9 @@ Pins are placed by query on the west edge (``flood_`` and ``spot_`` in the upper
 Power grid
 ----------
 
-Signals use M1 to M7, and M8 and M9 carry only power. The grid has followpin rails on M1 and M2, straps of 0.12 um on M5 at a 5.4 um pitch and, over every SRAM, at a 1.8 um pitch to reach its M4 supply pins, straps of 0.288 um on M6 every 10.8 um and of 0.544 um on M7 every 10 um, and a mesh of 1.5 um straps on M8 and M9 at a 5 um pitch per net, so that the two rails alternate every 2.5 um. Each layer meets the next through via arrays. The M6 and M7 straps keep every landing pad within the deck's 0.64 um width on those layers, the via arrays from M6 up use a cut pitch of 0.08 um (0.114 um between M8 and M9) to keep the cuts' spacing, and the M8/M9 straps stay under the deck's 2 um width at the 1 um spacing that long wires need. The first grid, with 1.6 um straps at a 10 um pitch per net and M5 joined straight to M8, dropped 5.5% on VSS in the southwest corner and broke both rules (run full1). The subsystem feeds the block from bumps on M9, one of each rail every 50 um, VDD at (25 + 50 i, 25 + 50 j) um and VSS offset by 25 um in both directions, at (50 + 50 i, 50 + 50 j) um. Sign-off's feed points are the M9 straps under each 16 um bump pad that lies wholly over the L, 48 points on VDD and 64 on VSS, written into the sign-off configuration by scripts/power_sources.py from the floorplan and checked against it by ``make check-power-sources``. Static drop must stay within 3% of the nominal 0.7 V supply on each rail (21 mV), at the typical corner at which sign-off takes the workload's power, with 3 mW for each SRAM macro. The slow corner's 0.63 V supply is not the basis; 21 mV is 3.3% of it.
+Signals use M1 to M7, and M8 and M9 carry only power. The grid has followpin rails on M1 and M2, straps of 0.12 um on M5 at a 5.4 um pitch and, over every SRAM, at a 1.8 um pitch to reach its M4 supply pins, straps of 0.288 um on M6 every 10.8 um and of 0.544 um on M7 every 10 um, and a mesh of 1.5 um straps on M8 and M9 in sets of VSS, VDD and VSS every 7.5 um, so that VSS has two straps for each of VDD's. Each layer meets the next through via arrays. The M6 and M7 straps keep every landing pad within the deck's 0.64 um width on those layers, the via arrays from M6 up use a cut pitch of 0.08 um (0.114 um between M8 and M9) to keep the cuts' spacing, and the M8/M9 straps stay under the deck's 2 um width at the 1 um spacing that long wires need. The first grid, with 1.6 um straps at a 10 um pitch per net and M5 joined straight to M8, dropped 5.5% on VSS in the southwest corner and broke both rules (run full1). The subsystem feeds the block from bumps on M9, one of each rail every 50 um, VDD at (25 + 50 i, 25 + 50 j) um and VSS offset by 25 um in both directions, at (50 + 50 i, 50 + 50 j) um. Sign-off's feed points are the M9 straps under each 16 um bump pad that lies wholly over the L, 48 points on VDD and 64 on VSS, written into the sign-off configuration by scripts/power_sources.py from the floorplan and checked against it by ``make check-power-sources``. Static drop must stay within 3% of the nominal 0.7 V supply on each rail (21 mV), at the typical corner at which sign-off takes the workload's power, with 3 mW for each SRAM macro. The slow corner's 0.63 V supply is not the basis; 21 mV is 3.3% of it.
 
-Until the second design review the feed points stood 12.5 um from VDD's (design review, second round, C6), and the drop on VSS read 2.49%. On the stated map the same layout drops 26.5 mV (3.78%) at the southwest SRAM of the correction store (sign-off drop check on the layout of run final6), which lies 49 um from the nearest VSS bump. Standard cells 10 um from that SRAM drop 18.6 mV, so about a third of the drop lies in the SRAM's own M5 straps, which is why the macro grid's M5 straps stand three times as dense as the core's.
+Until the second design review the feed points stood 12.5 um from VDD's (design review, second round, C6), and the drop on VSS read 2.49%. On the stated map the same layout drops 26.5 mV (3.78%) at the southwest SRAM of the correction store (sign-off drop check on the layout of run final6), which lies 49 um from the nearest VSS bump. Standard cells 10 um from that SRAM drop 18.6 mV, so about a third of the drop lies in the SRAM's own M5 straps, which is why the macro grid's M5 straps stand three times as dense as the core's. With those straps the VSS drop there fell to 23.3 mV (3.33%, run final7). Of that, the M8/M9 mesh carried about 17 mV, because the VSS bumps lie 49 um from the corner and the VDD bumps only 20 um, while both rails had the same share of the mesh. The mesh now gives VSS two thirds of its straps (run grid7).
 
 Clock trees
 -----------
@@ -539,7 +539,23 @@ The reference model in the model folder is bit-exact with the RTL and generates 
    * - wrap
      - two frames back to back with 32 dots on pixel row 478 and 32 on pixel row 2, so that row 0 of the second frame opens behind the loads of row 30. Every output word and the counters are checked, and the run fails if the second frame takes more than 307,264 cycles. A second part starts from a reset with a frame cut after one line, whose 1,271 aborted nodes keep both clusters busy until the loads of row 30 begin at cycle 25,520 of the next frame, so the first spot of pixel row 2 waits 54 cycles at the column compare (``make bench-wrap``), and 40 lines of that frame, the counters and the coefficients of node row 0 are checked against the model
 
-Unit testbenches cover the FP units, the solver cluster, the sampler, the accumulator, the apply lane and the register port on their own cases. The mutant check of the sign-off command passes its bars. Two control-logic mutants survive, and neither can be seen at the ports. One sticks the apply lane's end-of-frame prefetch of the next frame's first line at the wrong row, which every frame start then discards, because the lane refetches its first nodes there. The other issues the add-compare unit in a slot without an addition, whose result is never written back because the write is qualified separately.
+Unit testbenches cover the FP units, the solver cluster, the sampler, the accumulator, the apply lane and the register port on their own cases. The mutant check of the sign-off command passes its bars. Two control-logic mutants survive, and no legal input sequence is known that shows either of them at the ports. Mutant 97 holds the apply lane's last-line compare for the next row base at 0, so the prefetch that follows pixel row 479 reads nodes 1,230 and 1,271 instead of nodes 0 and 41. The pixel after (639, 479) is always at (0, 0), and that pixel restarts the lane, which drops the prefetch under a new tag before any pixel uses it. Mutant 106 issues the add-compare unit in every cycle in which the cluster advances. Its register-file write and the compare flag are qualified separately, and both stages are clocked in the two cycles after every real issue in either design, so every value that is used stays the same. Neither mutant is proved equal to the design at the top. Each was compared with the design on the units around it with every input of those units left free. The macros and the arithmetic that the difference passes through were replaced by models that give both copies the same result for the same operands, and the property search was stopped before it finished.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Units compared
+     - Outputs proved equal
+     - Left open
+   * - 97
+     - pixel front, apply lane, correction store, register bridge
+     - 2 of 65 in 30 minutes
+     - the others, among them the corrected pixel terms and the register read data
+   * - 106
+     - sequencer, register file, add-compare unit
+     - 25 of 27 in 40 minutes
+     - ``retire_pivot`` and the multiply-add operands
 
 The sign-off command measures line and branch coverage of the twelve runs against a bar of 90%, and also judges the netlists, crossings, timing, power, IR drop and the layout. The project's own checks cover what it does not measure.
 

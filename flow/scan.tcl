@@ -312,10 +312,23 @@ proc restitch_scan_chains {report} {
     lset chains $last $tail
 
     # links
+    # A chain is turned round where its serpentine ends farther from its
+    # scan_out pin than it starts, to keep the last link to the port's buffer
+    # short. The last chain keeps its reg_clk tail at the end.
     set file [open $report w]
     set crossings 0
     for {set index 0} {$index < $scan_chains} {incr index} {
         set chain [lindex $chains $index]
+        if {$index != $last} {
+            set pin_box [[lindex [[$block findBTerm "scan_out\[$index\]"] getBPins] 0] getBBox]
+            set pin_x [$pin_box xMin]
+            set pin_y [$pin_box yMin]
+            lassign [[lindex $chain 0] getLocation] first_x first_y
+            lassign [[lindex $chain end] getLocation] last_x last_y
+            if {abs($first_x - $pin_x) + abs($first_y - $pin_y) < abs($last_x - $pin_x) + abs($last_y - $pin_y)} {
+                set chain [lreverse $chain]
+            }
+        }
         set end [expr {[llength $chain] - 1}]
         while {$end > 0 && [string match $sync_first_stage_pattern [[lindex $chain $end] getName]]} { incr end -1 }
         if {$end < [llength $chain] - 1} {
