@@ -19,7 +19,8 @@ NET = re.compile(r"\\\S+|[^\s{},]+")
 HOLD = re.compile(r"^hold\d+$")
 OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L"}
 CLOCKS = ("core_clk", "reg_clk")
-CLASSES = ("SRAM inputs", "scan inputs in shift", "crossings", "other")
+CLASSES = ("SRAM inputs", "scan inputs in shift", "output ports", "crossings", "other")
+OUTPUT = re.compile(r"^\s*output\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", re.M)
 
 
 def read_netlist(path):
@@ -40,7 +41,13 @@ def read_netlist(path):
                     loads[net].append((name, pin))
     if not cells:
         sys.exit(f"hold_classes: no instance read from {path}")
-    return cells, loads, drivers
+    ports = set()
+    for high, low, name in OUTPUT.findall(text):
+        if high:
+            ports.update(f"{name}[{bit}]" for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1))
+        else:
+            ports.add(name)
+    return cells, loads, drivers, ports
 
 
 def is_flop(cell):
@@ -86,10 +93,12 @@ def source_clocks(net, cells, drivers, depth=12):
     return found
 
 
-def endpoints(net, cells, loads):
+def endpoints(net, cells, loads, ports):
     ends, frontier = [], [net]
     while frontier:
         current = frontier.pop()
+        if current in ports:
+            ends.append((current, "port"))
         for name, pin in loads.get(current, []):
             if HOLD.match(name):
                 frontier.append(cells[name][1]["Y"])
@@ -101,10 +110,12 @@ def endpoints(net, cells, loads):
 def classify(start_net, ends, cells, drivers):
     if not ends:
         return None
-    if any(cells[name][0].startswith("fakeram") for name, _ in ends):
+    if any(pin != "port" and cells[name][0].startswith("fakeram") for name, pin in ends):
         return "SRAM inputs"
     if any(pin == "SI" for _, pin in ends):
         return "scan inputs in shift"
+    if any(pin == "port" for _, pin in ends):
+        return "output ports"
     sources = source_clocks(start_net, cells, drivers)
     for name, pin in ends:
         cell = cells[name][0]
@@ -128,7 +139,7 @@ def main():
     parser.add_argument("--last-stage", default="route")
     args = parser.parse_args()
 
-    cells, loads, drivers = read_netlist(args.netlist)
+    cells, loads, drivers, ports = read_netlist(args.netlist)
     stages = []
     for entry in args.earlier:
         stage, path = entry.split("=", 1)
@@ -151,7 +162,7 @@ def main():
             current = frontier.pop()
             members.append(current)
             frontier.extend(n for n, p in loads.get(cells[current][1]["Y"], []) if HOLD.match(n))
-        ends = endpoints(cells[name][1]["Y"], cells, loads)
+        ends = endpoints(cells[name][1]["Y"], cells, loads, ports)
         kind = classify(pins["A"], ends, cells, drivers)
         if kind is None:
             sys.exit(f"hold_classes: chain from {name} reaches no endpoint")
