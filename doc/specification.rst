@@ -356,12 +356,12 @@ A dot frame's spot depths arrive on the spot stream and are written into the dot
 Test and clock gating
 ---------------------
 
-Full scan uses 16 chains of equal length (within one flop), stitched by placement. The scan flop is ``SDFHx*``, whose inverted output the chains allow for. ``reg_clk`` flops sit at the end of their chains behind a lockup latch, and no chain ends on a synchronizer's first stage. Clock gates are ``ICGx*`` cells behind the ``clock_gate`` wrapper with their test enable on ``scan_en``. They gate the register-file entries, the execution pipelines, the accumulator pipeline and the sampler window. SRAMs, clock gates and synchronizers are instantiated only through wrappers.
+Full scan uses 16 chains of equal length (within one flop), stitched by placement after global placement and again by leaf clock net once the clock tree stands, so that a chain passes from one leaf net to the next only about 1,100 times and carries the tree's skew into a shift hold check only there (run final8). The scan flop is ``SDFHx*``, whose inverted output the chains allow for. ``reg_clk`` flops sit at the end of their chains behind a lockup latch, and no chain ends on a synchronizer's first stage. Clock gates are ``ICGx*`` cells behind the ``clock_gate`` wrapper with their test enable on ``scan_en``. They gate the register-file entries, the execution pipelines, the accumulator pipeline and the sampler window. SRAMs, clock gates and synchronizers are instantiated only through wrappers.
 
 Size
 ----
 
-The first synthesis of the whole RTL at ``CLUSTERS`` = 2 gave 81,273 cells. After the accumulator's datapath was narrowed to 11-bit z and r, the count is 76,457 cells with 16,226 flops, of which 12.4% are SLVT (run place4 and the synthesis that followed it). One more cluster would add about 22,300 cells, and the placed design grows by repair buffers, so ``CLUSTERS`` = 2 stays nearest the planned 88,000 placed cells. The planned size in the specification's limits is a ceiling of twice that figure, so no limit needs correcting. At the first RTL freeze (commit cf83e69) synthesis gave 76,212 cells, and the routed layout held about 92,000 cells without fillers and taps (run final6), 9.8% of them SLVT. The fixes of the second design review (C3 to C5 and L1) changed the RTL after that freeze, and the RTL is frozen again at commit d74d8b6, where synthesis gives 76,934 cells with 16,491 registers. A later RTL change needs a reason from a report, a review or a failing test.
+The first synthesis of the whole RTL at ``CLUSTERS`` = 2 gave 81,273 cells. After the accumulator's datapath was narrowed to 11-bit z and r, the count is 76,457 cells with 16,226 flops, of which 12.4% are SLVT (run place4 and the synthesis that followed it). One more cluster would add about 22,300 cells, and the placed design grows by repair buffers, so ``CLUSTERS`` = 2 stays nearest the planned 88,000 placed cells. The planned size in the specification's limits is a ceiling of twice that figure, so no limit needs correcting. At the first RTL freeze (commit cf83e69) synthesis gave 76,212 cells, and the routed layout held about 92,000 cells without fillers and taps (run final6), 9.8% of them SLVT. The fixes of the second design review (C3 to C5 and L1) changed the RTL after that freeze, and the RTL is frozen again at commit d74d8b6, where synthesis gives 76,934 cells with 16,491 registers. Its routed layout holds 88,990 cells without fillers and taps, 11.1% of them SLVT (run final9). A later RTL change needs a reason from a report, a review or a failing test.
 
 .. list-table::
    :header-rows: 1
@@ -456,7 +456,7 @@ Until the second design review the feed points stood 12.5 um from VDD's (design 
 Clock trees
 -----------
 
-``core_clk`` enters on the west edge and ``reg_clk`` in the register-port strip on the east edge. Both trees use LVT buffers of strength 4 to 12 with a BUFx16f root, wires estimated on M5 (19 ohm/um, against the platform's default of 51), a skew bound of 60 ps and a sink slew bound of 60 ps. The cluster fences are lifted before the tree is built, because the tree builder's buffers join no fence and were left up to 60 um from their flops. The SRAM clock pins are taken off the tree while it is built, and each SRAM then gets its own buffer on the register tree, moved up the branch until the SRAM is clocked no later than the mean flop arrival at SS. A lead for the SRAMs was tried and cost their write setup 50 ps, so they get none. Eight buffers ahead of the ``reg_clk`` tree bring its mean arrival to that of ``core_clk`` (350.5 ps against 353.1 ps at SS), which the shift mode needs because both clocks are in phase there. After the tree the constraints are read again, so the port delays follow the mean arrival, and setup and hold are repaired at SS and FF in both modes: the stages after placement read the shift constraints into a mode of their own, with a slow and a fast scene, so that hold repair also sees the paths between the two clocks that run in phase in shift. ``scan_en`` has its own buffer tree, repaired with its case analysis lifted.
+``core_clk`` enters on the west edge and ``reg_clk`` in the register-port strip on the east edge. Both trees use LVT buffers of strength 4 to 12 with a BUFx16f root, wires estimated on M5 (19 ohm/um, against the platform's default of 51), a skew bound of 60 ps and a sink slew bound of 60 ps. The cluster fences are lifted before the tree is built, because the tree builder's buffers join no fence and were left up to 60 um from their flops. The SRAM clock pins are taken off the tree while it is built, and each SRAM then gets its own buffer on the register tree, moved up the branch until the SRAM is clocked no later than the mean flop arrival at SS. A lead for the SRAMs was tried and cost their write setup 50 ps, so they get none. Eight buffers ahead of the ``reg_clk`` tree bring its mean arrival to that of ``core_clk`` (350.5 ps against 353.1 ps at SS), which the shift mode needs because both clocks are in phase there. After the tree the constraints are read again, so the port delays follow the mean arrival, and setup and hold are repaired at SS and FF in both modes: the stages after placement read the shift constraints into a mode of their own, with a slow and a fast scene, so that hold repair also sees the paths between the two clocks that run in phase in shift. ``scan_en`` has its own buffer tree, repaired with its case analysis lifted. Hold repair keeps 3 ps beyond the 10 ps uncertainty, because the flow's own hold figures read within 0.9 ps of sign-off's extracted ones (run final7).
 
 The flops of each tree must see their clock within 60 ps of each other at SS and at FF, and no later than 450 ps after the clock port at SS. Clock gates are left out of that spread, because they are clocked ahead of the flops they gate. The SRAM clock pins are reported beside it.
 
