@@ -39,3 +39,6 @@ place10,place,RTL freeze d74d8b6,76934,16.0,0.0,3.7,routable (tightest 120%),not
 final7,final,RTL freeze d74d8b6,76934,15.1,0.0,7.6,none,0,,sign-off timing passes (+15.1 setup SS; +7.6 hold FF); 6229 hold buffers (4694 scan); VSS drop 3.33% fails; see runs/final7.rst
 final8,final,RTL freeze d74d8b6,76934,20.1,0.0,2.8,none,0,,chains stitched by leaf clock net after the tree; hold margin 3 ps; 2361 hold buffers (356 scan); see runs/final8.rst
 grid7,sign-off,RTL freeze d74d8b6,76934,,,,none,,,VSS drop split by layer on final7 (mesh 16.7 of 23.3 mV); mesh in sets VSS VDD VSS: VSS 2.76% VDD 2.37% pass; see runs/grid7.rst
+final9,final,RTL freeze d74d8b6,76934,18.6,0.0,5.0,none,0,28927,mesh VSS VDD VSS; chains turned to end near their pins; 2005 hold buffers (288 scan); top check misses scan_out[2] at SS by 0.8 ps; see runs/final9.rst
+signoff2,sign-off,RTL freeze d74d8b6,76919,18.6,0.0,5.0,none,0 (124 of 616 windows),28927,make signoff from a clean checkout of 3bc36b5: SIGNOFF PASS; IR VDD 2.36% VSS 2.76%; own checks pass but the top check; see runs/signoff2.rst
+ci3,ci,RTL freeze d74d8b6,76934,,,,none,0,,.ci/run from a clean clone of a749ec9 with an empty HOME: every step passed in 13 minutes; layout lane to GDS again

@@ -1,16 +1,16 @@
 name,figure,value
 vyatka_dfu,bench_frame_cycles,307230
 vyatka_dfu,bench_node_cycles,48
-vyatka_dfu,cell_area_um2,14165.5
+vyatka_dfu,cell_area_um2,13958.6
 vyatka_dfu,core_area_um2,57749.9
 vyatka_dfu,die_area_um2,58799.2
 vyatka_dfu,excepted_endpoints,170
 vyatka_dfu,exceptions,10
-vyatka_dfu,hold_slack_ns,0.008425
+vyatka_dfu,hold_slack_ns,0.004956
 vyatka_dfu,max_delays_ns,0.833
 vyatka_dfu,period_ns,0.833
-vyatka_dfu,power_mw,108.637
-vyatka_dfu,setup_slack_ns,0.010914
-vyatka_dfu,synth_cells,76197
-vyatka_dfu,timed_endpoints,68174
-vyatka_dfu,wire_length_um,910830
+vyatka_dfu,power_mw,108.98
+vyatka_dfu,setup_slack_ns,0.018596
+vyatka_dfu,synth_cells,76919
+vyatka_dfu,timed_endpoints,69250
+vyatka_dfu,wire_length_um,895434
