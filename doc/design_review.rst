@@ -70,8 +70,8 @@ The plan was reviewed against the requirements before design work, by working co
    * - C6
      - The IR feed points were not the specification's bump map: the script and the sign-off configuration put the VSS bumps 12.5 um from VDD's, while the specification puts them 25 um away in both directions, which moves the southwest corner's nearest VSS bump from 32 um to 49 um away.
      - medium
-     - The feed points follow the stated map, the generated table carries its generator's name, and ``make check-power-sources`` holds the configuration to the map. The specification takes the 3% of the 0.7 V supply at the typical corner. On the stated map the layout of the first freeze drops 3.78% on VSS, so the macro grid's M5 straps over the SRAMs, which carried about a third of that drop, are three times as dense.
-     - Sign-off drop check on the stated map: 3.78% (26.5 mV) on the layout of run final6, which fails and stands in signoff/pending (run bumps1). The denser macro grid has not yet been through a routed layout and the drop check.
+     - The feed points follow the stated map, the generated table carries its generator's name, and ``make check-power-sources`` holds the configuration to the map. The specification takes the 3% of the 0.7 V supply at the typical corner. On the stated map the layout of the first freeze drops 3.78% on VSS, so the macro grid's M5 straps over the SRAMs, which carried about a third of that drop, are three times as dense. With them the layout of the second freeze still dropped 3.33%, about 17 mV of it in the M8/M9 mesh, so the mesh now gives VSS two of every three straps.
+     - Sign-off drop check on the stated map: 3.78% on run final6 (run bumps1), 3.33% on run final7, and 2.76% on VSS and 2.36% on VDD on run final9, which passes (runs grid7 and signoff2).
    * - L1
      - Reads past the end of small arrays gave x in the RTL, which the RTL equivalence check took as don't-care, so it proved less. The register block indexed its ten event counters with a 4-bit address nibble (10 to 15 past the end), the accumulator read its six band slots with the 3-bit walk slot (codes 6 and 7), and the band manager read its slot table at the open and final pointers and its round robin's eligibility vector past their ends.
      - low
