@@ -292,10 +292,12 @@ early: $(PLACED_DEF)
 early-synth: $(NETLIST)
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/early-synth --early $(NETLIST)
 
-check-floorplan: $(PLACED_DEF)
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF)
+# the floorplan and first stitch on the placed layout, and the chains again on
+# the final layout, after the restitch by leaf clock net and repair
+check-floorplan: $(PLACED_DEF) $(FINAL_DEF)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --final-def $(FINAL_DEF)
 
-check-floorplan-bad:
+check-floorplan-bad: $(FINAL_DEF)
 	@$(MAKE) --no-print-directory -C tests/cases/floorplan
 
 # constraint gaps, supplies, wiring, router DRC and slack of the routed layout

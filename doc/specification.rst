@@ -579,7 +579,7 @@ The sign-off command measures line and branch coverage of the twelve runs agains
      - utilization over the L, SLVT share, the clusters' bounding boxes on the placed layout, pin sides, macro orientation, routing layers and the clock trees' spread and insertion delay
    * - Floorplan and scan
      - ``check-floorplan``
-     - the placed layout against the outline, notch, pins, macros, fences and chains
+     - the placed layout against the outline, notch, pins, macros and fences, and the scan chains on both the placed and the final layout
    * - Equivalence
      - ``equiv-synth``, ``equiv-final``
      - the synthesized netlist against the RTL, with an x of the RTL taken as a free value, and the final netlist against the synthesized one, with ``scan_en`` held at 0

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Holds a placed DEF and the flow's settings to the floorplan and scan targets.
+"""Holds a placed DEF and the flow's settings to the floorplan and scan targets,
+and the final DEF's restitched chains to the same scan rules.
 
 Exit status 1 and one line per fault when a target is missed.
 """
@@ -149,14 +150,7 @@ def read_settings(path):
     return settings
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", default="flow/setup.tcl")
-    parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
-    parser.add_argument("--margin", type=float, default=None)
-    args = parser.parse_args()
-
+def check_floorplan(args):
     settings = read_settings(args.settings)
     for key, target in (("aspect_ratio", ASPECT), ("notch_width_share", NOTCH_WIDTH), ("notch_height_share", NOTCH_HEIGHT), ("start_utilization", START_UTILIZATION)):
         if abs(float(settings.get(key, "nan")) - target) > 1e-9:
@@ -314,7 +308,10 @@ def main():
             if a < b and overlaps(fences[a], fences[b]):
                 fault(f"fences: {a} overlaps {b}")
 
-    # scan chains
+    return design
+
+
+def check_chains(design, label):
     drivers = {}
     loads = collections.defaultdict(list)
     for net, conns in design["nets"].items():
@@ -363,45 +360,70 @@ def main():
     flops = {n for n, (cell, *_) in design["components"].items() if cell.startswith("SDFH")}
     stray = {n for n, (cell, *_) in design["components"].items() if cell.startswith(("DFFH", "DFFL"))}
     if stray:
-        fault(f"chains: {len(stray)} flops have no scan twin, such as {sorted(stray)[0]}")
-    chained = set()
+        fault(f"{label}: {len(stray)} flops have no scan twin, such as {sorted(stray)[0]}")
+    chained = {}
     lengths = []
     for index in range(CHAINS):
         net = net_of.get(("PIN", f"scan_in[{index}]"))
         chain = []
         while net is not None:
             nets = reach(net)
-            conns = [c for n in nets for c in loads.get(n, [])]
+            conns = [c for n in sorted(nets) for c in loads.get(n, [])]
             nexts = [(i, p) for i, p in conns if p == "SI" or (i != "PIN" and design["components"].get(i, ("",))[0].startswith("DLL") and p == "D")]
             ends = [p for i, p in conns if i == "PIN" and p == f"scan_out[{index}]"]
             if ends or not nexts:
                 break
+            targets = {i for i, p in nexts}
+            if len(targets) > 1:
+                where = chain[-1] if chain else f"scan_in[{index}]"
+                fault(f"{label}: chain {index} forks into {len(targets)} scan inputs after {where}")
             inst = nexts[0][0]
             if inst in chain:
-                fault(f"chains: chain {index} loops at {inst}")
+                fault(f"{label}: chain {index} loops at {inst}")
                 break
             chain.append(inst)
             net = net_of.get((inst, "QN")) or net_of.get((inst, "Q"))
         if not chain or net is None or net_of.get(("PIN", f"scan_out[{index}]")) not in reach(net):
-            fault(f"chains: chain {index} does not run from scan_in[{index}] to scan_out[{index}]")
+            fault(f"{label}: chain {index} does not run from scan_in[{index}] to scan_out[{index}]")
         members = [i for i in chain if i in flops]
-        chained.update(members)
+        for inst in members:
+            if inst in chained:
+                fault(f"{label}: chain {index} passes {inst}, which chain {chained[inst]} holds as well")
+            chained.setdefault(inst, index)
         lengths.append(len(members))
         clocks = [clock_of(i) for i in members]
         if "reg_clk" in clocks:
             first = clocks.index("reg_clk")
             if any(c != "reg_clk" for c in clocks[first:]):
-                fault(f"chains: chain {index} returns from reg_clk to core_clk flops")
+                fault(f"{label}: chain {index} returns from reg_clk to core_clk flops")
             before = chain[chain.index(members[first]) - 1] if chain.index(members[first]) > 0 else None
             if first > 0 and (before is None or not design["components"][before][0].startswith("DLL")):
-                fault(f"chains: chain {index} passes from core_clk to reg_clk without a lockup latch")
+                fault(f"{label}: chain {index} passes from core_clk to reg_clk without a lockup latch")
         if chain and re.search(r"stage1", chain[-1]):
-            fault(f"chains: chain {index} ends on a synchronizer's first stage {chain[-1]}")
+            fault(f"{label}: chain {index} ends on a synchronizer's first stage {chain[-1]}")
     if lengths and max(lengths) - min(lengths) > 1:
-        fault(f"chains: lengths from {min(lengths)} to {max(lengths)}, not equal within one flop")
-    if flops - chained:
-        fault(f"chains: {len(flops - chained)} scan flops are in no chain, such as {sorted(flops - chained)[0]}")
-    print(f"chains: {len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, {len(chained)} of {len(flops)} scan flops")
+        fault(f"{label}: lengths from {min(lengths)} to {max(lengths)}, not equal within one flop")
+    missing = flops - chained.keys()
+    if missing:
+        fault(f"{label}: {len(missing)} scan flops are in no chain, such as {sorted(missing)[0]}")
+    print(f"{label}: {len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, {len(chained)} of {len(flops)} scan flops")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", help="placed DEF, for the floorplan and its first stitch")
+    parser.add_argument("--final-def", help="final DEF, for the chains as restitched and repaired")
+    parser.add_argument("--settings", default="flow/setup.tcl")
+    parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
+    parser.add_argument("--margin", type=float, default=None)
+    args = parser.parse_args()
+    if not args.def_file and not args.final_def:
+        parser.error("give --def, --final-def or both")
+
+    if args.def_file:
+        check_chains(check_floorplan(args), "chains")
+    if args.final_def:
+        check_chains(read_def(args.final_def), "final chains")
 
     for text in faults:
         print(f"FAIL {text}")
