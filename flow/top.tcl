@@ -126,6 +126,33 @@ proc arrival_at {path pin} {
     return ""
 }
 
+# model arcs over both transitions
+# The worst-slack path at a port can take the transition that is not the latest
+# or earliest, because the top flop's setup and hold times differ between a
+# rising and a falling D by more than the model's rise and fall arcs do. At SS,
+# scan_out[2]'s setup path took the rising arc (470.9 ps) while the falling one
+# reached 477.5 ps, and the block's own timing takes the latest of the two. The
+# arcs are therefore compared at their latest (setup) and earliest (hold) value.
+proc output_arc {delay pin} {
+    set values {}
+    foreach transition {rise fall} {
+        set path [worst_path $delay -${transition}_through [get_pins $pin]]
+        if {$path ne ""} { lappend values [arrival_at $path $pin] }
+    }
+    if {[llength $values] != 2 || "" in $values} { return "" }
+    return [tcl::mathfunc::[expr {$delay eq "max" ? "max" : "min"}] {*}$values]
+}
+
+proc input_arc {delay pin} {
+    set values {}
+    foreach transition {rise fall} {
+        set path [worst_path $delay -${transition}_to [get_pins $pin]]
+        if {$path ne ""} { lappend values [get_property $path required] }
+    }
+    if {[llength $values] != 2} { return "" }
+    return [tcl::mathfunc::[expr {$delay eq "max" ? "min" : "max"}] {*}$values]
+}
+
 # model conditions
 # The models were written for inputs without a driving cell and 10 fF on every
 # output, so the block's inputs get no slew and its outputs 10 fF with the
@@ -153,8 +180,9 @@ dict for {port figures} $ports {
         set setup [worst_path max -to [get_pins $pin]]
         set hold [worst_path min -to [get_pins $pin]]
         if {$setup eq "" || $hold eq ""} { fault "no check at $pin"; continue }
-        set model_max [get_property $setup required]
-        set model_min [get_property $hold required]
+        set model_max [input_arc max $pin]
+        set model_min [input_arc min $pin]
+        if {$model_max eq "" || $model_min eq ""} { fault "no check of both transitions at $pin"; continue }
         set_clock_latency -max [expr {[dict get $figures arrival_max] - [get_property $setup arrival]}] $flop_clock
         set_clock_latency -min [expr {[dict get $figures arrival_min] - [get_property $hold arrival]}] $flop_clock
         set own_max [dict get $figures required_max]
@@ -163,11 +191,12 @@ dict for {port figures} $ports {
         set setup [worst_path max -through [get_pins $pin]]
         set hold [worst_path min -through [get_pins $pin]]
         if {$setup eq "" || $hold eq ""} { fault "no path from $pin"; continue }
-        set model_max [arrival_at $setup $pin]
-        set model_min [arrival_at $hold $pin]
         # Setup captures on the early latency and hold on the late one.
-        set_clock_latency -min [expr {[dict get $figures required_max] - $model_max - [get_property $setup slack]}] $flop_clock
-        set_clock_latency -max [expr {[get_property $hold slack] - $model_min + [dict get $figures required_min]}] $flop_clock
+        set_clock_latency -min [expr {[dict get $figures required_max] - [arrival_at $setup $pin] - [get_property $setup slack]}] $flop_clock
+        set_clock_latency -max [expr {[get_property $hold slack] - [arrival_at $hold $pin] + [dict get $figures required_min]}] $flop_clock
+        set model_max [output_arc max $pin]
+        set model_min [output_arc min $pin]
+        if {$model_max eq "" || $model_min eq ""} { fault "no path of both transitions from $pin"; continue }
         set own_max [dict get $figures arrival_max]
         set own_min [dict get $figures arrival_min]
     }
@@ -214,6 +243,12 @@ foreach group [lsort [dict keys $groups]] {
     if {$setup_slack eq ""} continue
     note [format "%-6s %-10s %-8s %6d  %11.1f  %10.1f  %+8.1f %s" {*}$group [llength $members] \
         $setup_slack $hold_slack $worst_arc $worst_port]
+}
+
+# every arc, for the record
+puts $report "\nport              late    early  (model less own, ps)"
+foreach port [lsort -dictionary [dict keys $arcs]] {
+    puts $report [format "%-16s %+6.1f  %+6.1f" $port {*}[dict get $arcs $port]]
 }
 
 # arcs against the block's own timing

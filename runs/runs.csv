@@ -43,3 +43,4 @@ final9,final,RTL freeze d74d8b6,76934,18.6,0.0,5.0,none,0,28927,mesh VSS VDD VSS
 signoff2,sign-off,RTL freeze d74d8b6,76919,18.6,0.0,5.0,none,0 (124 of 616 windows),28927,make signoff from a clean checkout of 3bc36b5: SIGNOFF PASS; IR VDD 2.36% VSS 2.76%; own checks pass but the top check; see runs/signoff2.rst
 ci3,ci,RTL freeze d74d8b6,76934,,,,none,0,,.ci/run from a clean clone of a749ec9 with an empty HOME: every step passed in 13 minutes; layout lane to GDS again
 drcdraws2,sign-off,RTL freeze d74d8b6,76919,,,,,0 in each of four draws of 124 windows,28927,drc alone with --seed 1 to 4 on final9; see runs/drcdraws2.rst
+top1,top check,RTL freeze d74d8b6,76934,,,,,,,views of final9 rebuilt: scan_out[2] SS arc miss traced to the top flop's rise/fall setup asymmetry picking the other transition; arcs compared over both transitions: worst 1.0 ps SS / 0.5 ps FF; see runs/top1.rst
