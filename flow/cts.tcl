@@ -179,7 +179,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
-repair_timing -hold -hold_margin 3
+repair_hold_behind_port_buffers 3
 detailed_placement
 check_placement
 

@@ -63,6 +63,18 @@ set depth_pin_span 24.0
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# hold repair behind the port buffers
+# Left free, hold repair put a delay buffer between a port buffer and its output
+# port (scan_out[1], run signoff2), and the hand-off models then named a delay cell
+# as that port's driver. The port nets are held while it runs, so that its delay
+# goes in ahead of the port buffer.
+proc repair_hold_behind_port_buffers {margin} {
+    set port_nets [get_nets -of_objects [all_outputs]]
+    set_dont_touch $port_nets
+    repair_timing -hold -hold_margin $margin
+    unset_dont_touch $port_nets
+}
+
 # Instance names keep the netlist's escapes before brackets, which patterns leave out.
 proc plain_name {inst} { return [string map {\\ {}} [$inst getName]] }
 
