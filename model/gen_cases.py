@@ -155,6 +155,9 @@ def workload_scene():
     return scenes.Scene(truth, seed=11)
 
 
+WORKLOAD_NEXT_LINES = 17
+
+
 def workload():
     case = Case("workload")
     scene = workload_scene()
@@ -170,8 +173,19 @@ def workload():
     counters_after_frame(case)
     case.save_commands("check1.hex", "register checks after frame 1 {op, address, data}")
 
+    # The first lines of a third frame follow the second back to back, so that the frame's end runs into the next
+    # frame's start with the correction store filled by the solves of frames 1 and 2. expect2.hex holds the
+    # corrected words of both.
     case.block.solves.clear()
-    case.flood(scene.flood_frame(1), users, lasts, "flood2.hex", "expect2.hex")
+    out = case.flood(scene.flood_frame(1), users, lasts, "flood2.hex")
+    third, third_users, third_lasts = partial(scene.flood_frame(2), WORKLOAD_NEXT_LINES)
+    out_third = case.flood(third, third_users, third_lasts, "flood3.hex")
+    assert not np.array_equal(out_third, third)
+    write_hex(case.folder / "expect2.hex",
+              stream_words(np.concatenate([out, out_third]), np.concatenate([users, third_users]),
+                           np.concatenate([lasts, third_lasts])),
+              STREAM_DIGITS, f"expected depth stream words of frame 2 and of frame 3's first {WORKLOAD_NEXT_LINES} "
+              "lines {tlast, tuser, tdata}")
     counters_after_frame(case)
 
     # overwrite the last stored words once the clusters are idle, when no cluster may write them again
@@ -478,6 +492,7 @@ def malformed():
 
 
 WRAP_FRAMES = 2
+WRAP_PRELOAD_ROWS = (0, 30)
 
 
 def wrap():
@@ -485,15 +500,25 @@ def wrap():
     case = Case("wrap")
     scene = workload_scene()
     dots = scenes.grid(32, 1, 1, 16, 2, 1) + scenes.grid(32, 1, 142, 16, 478, 1)
+    case.preload(random_words(nodes_of_rows(WRAP_PRELOAD_ROWS), 18))
     case.program_dots([(x, y) for x, y, _ in dots])
-    case.save_commands("setup.hex", "register writes before the spot stream {op, address, data}")
+    case.save_commands("setup.hex", "correction words of node rows 0 and 30, then register writes before the spot "
+                       "stream {op, address, data}")
     case.spots("spots.hex", scene.spot_words(dots))
 
-    # every node has at most four spots, so no coefficient is stored and both frames pass through
+    # Every node has at most four spots, so no coefficient is stored, and the preloaded rows correct the first and
+    # last 16 lines of both frames, across the frames' meeting. expect.hex holds the corrected words of both.
     users, lasts = dfu.frame_flags()
+    outputs = []
     for frame in range(WRAP_FRAMES):
         words = scene.flood_frame(frame)
-        assert np.array_equal(case.flood(words, users, lasts), words)
+        out = case.flood(words, users, lasts)
+        corrected = np.flatnonzero(out != words) // dfu.WIDTH
+        assert len(corrected) and set(corrected) <= set(range(16)) | set(range(dfu.HEIGHT - 16, dfu.HEIGHT))
+        outputs.append(out)
+    write_hex(case.folder / "expect.hex",
+              stream_words(np.concatenate(outputs), np.tile(users, WRAP_FRAMES), np.tile(lasts, WRAP_FRAMES)),
+              STREAM_DIGITS, "expected depth stream words of both frames {tlast, tuser, tdata}")
     case.settle_and_check_counters()
     case.save_commands("check.hex", "register checks after the frames {op, address, data}")
     assert case.block.counters["NODES_SPARSE"] == WRAP_FRAMES * dfu.NODE_COUNT

@@ -9,8 +9,10 @@ module vyatka_dfu_tb;
   localparam int NODE_ROWS = 31;
   localparam int CLUSTERS = 2;
   localparam int NODE_INTERVAL = 48;
-  localparam int FLOOD_WORDS = 2 * FRAME_PIXELS + 2;
-  localparam int EXPECT_WORDS = FRAME_PIXELS + 1;
+  // the workload's third frame: its first lines follow the second frame back to back
+  localparam int NEXT_LINES = 17;
+  localparam int FLOOD_WORDS = 2 * FRAME_PIXELS + 2 + NEXT_LINES * LINE_PIXELS;
+  localparam int EXPECT_WORDS = 2 * FRAME_PIXELS + 1;
   localparam int COMMAND_WORDS = 4096;
   localparam int SPOT_WORDS = 1100;
   localparam int COEF_WORDS = 1280;
@@ -151,6 +153,8 @@ module vyatka_dfu_tb;
   endfunction
 
   task automatic finish_run();
+    $display("depth stream: a word held under back-pressure in %0d cycles, %0d of them met by a core reset",
+             axis_held_cycles, axis_reset_words);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -252,10 +256,37 @@ module vyatka_dfu_tb;
   int rise_stalls = 0;
   logic [33:0] out_word;
   logic [33:0] out_expected;
+  int out_mark = -1;
+  longint out_mark_cycle = 0;
+  bit stall_hold = 0;
+
+  // AXI4-Stream rules on the output stream (Vyatka-DFU interface, Streams), in every run: a word offered and not taken
+  // stays offered, with tdata, tuser and tlast unchanged, until its handshake. Only a core reset may withdraw
+  // it, and the watch rests from the cycle in which core_rst_n is seen low until it has been high for four.
+  int axis_quiet = 0;
+  bit axis_offered = 0;
+  logic [33:0] axis_word;
+  int axis_held_cycles = 0;
+  int axis_reset_words = 0;
 
   always @(negedge core_clk) begin
+    axis_quiet = core_rst_n ? axis_quiet + (axis_quiet < 4) : 0;
+    if (axis_offered) begin
+      if (axis_quiet < 4) begin
+        axis_reset_words++;
+      end else if (depth_tvalid !== 1'b1) begin
+        mismatch($sformatf("depth_tvalid fell without a handshake, with word %h offered", axis_word));
+      end else if ({depth_tlast, depth_tuser, depth_tdata} !== axis_word) begin
+        mismatch($sformatf("depth word changed from %h to %h before its handshake", axis_word,
+                           {depth_tlast, depth_tuser, depth_tdata}));
+      end
+    end
+
     depth_tready = 1'b1;
     if (stall_percent > 0 && $urandom_range(99) < stall_percent) begin
+      depth_tready = 1'b0;
+    end
+    if (stall_hold) begin
       depth_tready = 1'b0;
     end
     if (stall_next) begin
@@ -269,6 +300,10 @@ module vyatka_dfu_tb;
     end
     flood_ready_before = flood_tready;
 
+    axis_offered = axis_quiet == 4 && depth_tvalid === 1'b1 && !depth_tready;
+    axis_word = {depth_tlast, depth_tuser, depth_tdata};
+    axis_held_cycles += axis_offered;
+
     if (depth_tvalid && depth_tready) begin
       out_word = {depth_tlast, depth_tuser, depth_tdata};
       if (out_mode != 0) begin
@@ -280,6 +315,9 @@ module vyatka_dfu_tb;
             mismatch($sformatf("output %0d is %h, expected %h", out_index, out_word, out_expected), 1);
           end
         end
+      end
+      if (out_index == out_mark) begin
+        out_mark_cycle = core_cycle + 1;
       end
       out_index++;
       out_last_cycle = core_cycle + 1;
@@ -520,8 +558,10 @@ module vyatka_dfu_tb;
     longint first_frame;
     longint second_frame;
 
-    load_file("workload/flood1.hex", count, "flood", 0);
+    // the third frame's lines are read first, so that the second frame's last word overwrites their count
+    load_file("workload/flood3.hex", count, "flood", 2 * FRAME_PIXELS + 1);
     load_file("workload/flood2.hex", count2, "flood", FRAME_PIXELS + 1);
+    load_file("workload/flood1.hex", count, "flood", 0);
     load_file("workload/expect2.hex", count, "expect");
     start_up();
     run_commands("workload/setup.hex");
@@ -531,8 +571,11 @@ module vyatka_dfu_tb;
     first_frame = frame_cycles();
     run_commands("workload/check1.hex");
 
-    stream(FRAME_PIXELS + 2, FRAME_PIXELS, 1);
-    second_frame = frame_cycles();
+    // the second frame runs into the first lines of the third, which the store filled by both frames corrects
+    out_mark = out_index + FRAME_PIXELS - 1;
+    stream(FRAME_PIXELS + 2, FRAME_PIXELS + NEXT_LINES * LINE_PIXELS, 1);
+    second_frame = out_mark_cycle - flood_mark_cycle + 1;
+    out_mark = -1;
     run_commands("workload/check2.hex");
     check_bursts(2);
 
@@ -629,10 +672,13 @@ module vyatka_dfu_tb;
     offer_flood(1, count + 1);
     wait (flood_accepted >= 10 * LINE_PIXELS);
 
-    @(negedge core_clk);
+    // the reset meets a word held under back-pressure, which it may withdraw
+    stall_hold = 1;
+    core_cycles(4);
     core_rst_n = 1'b0;
     core_cycles(CORE_RESET_CYCLES);
     core_rst_n = 1'b1;
+    stall_hold = 0;
 
     // offer a new frame and a register access in the first cycle after the reset
     fork
@@ -852,18 +898,20 @@ module vyatka_dfu_tb;
   endtask
 
   // two frames back to back with dots on pixel rows 478 and 2, so that the second frame's first
-  // spots meet the loads of the first frame's last rows
+  // spots meet the loads of the first frame's last rows; node rows 0 and 30 are preloaded, so that both
+  // frames' first and last lines are corrected, and every output word is compared with the model's
   task automatic run_wrap();
     int count;
     longint cycles;
     // the second frame is read first, so that the first frame's last word overwrites its count
     load_file("workload/flood2.hex", count, "flood", FRAME_PIXELS);
     load_file("workload/flood1.hex", count, "flood", 0);
+    load_file("wrap/expect.hex", count, "expect");
     start_up();
     run_commands("wrap/setup.hex");
     send_spot_file("wrap/spots.hex");
 
-    out_mode = 2;
+    out_mode = 1;
     out_base = 1;
     out_index = 0;
     out_end = 2 * FRAME_PIXELS;
