@@ -509,7 +509,7 @@ The block is one flat level, so there is no timing across a hierarchy to run.
 Verification
 ------------
 
-The reference model in the model folder is bit-exact with the RTL and generates the testbench's cases. The top-level testbench has twelve runs, all checked against the model's outputs or counters.
+The reference model in the model folder is bit-exact with the RTL and generates the testbench's cases. The top-level testbench has twelve runs, all checked against the model's outputs or counters. In every run a port monitor holds the output stream to the AXI4-Stream rules of the interface document: a word offered with ``depth_tvalid`` and not taken stays offered, with ``depth_tdata``, ``depth_tuser`` and ``depth_tlast`` unchanged, until its handshake, and only a core reset may withdraw it. The monitor judges where ``depth_tready`` falls, in the backpressure run and at the core reset of reset_core.
 
 .. list-table::
    :header-rows: 1
@@ -517,9 +517,9 @@ The reference model in the model folder is bit-exact with the RTL and generates 
    * - Run
      - Content
    * - workload
-     - two full frames with the densest supported dot layout, ``flood_tvalid`` and ``depth_tready`` held high. Every output word of the second frame, the counters, the interrupt for each STATUS bit and the burst counters are checked, and frame_cycles and node_cycles are printed
+     - two full frames with the densest supported dot layout and the first 17 lines of a third, ``flood_tvalid`` and ``depth_tready`` held high. The second frame runs into the third back to back, with the correction store filled by the solves of both frames (1,136 nodes stored by the first). Every output word of the second frame and of the third frame's lines, the counters, the interrupt for each STATUS bit and the burst counters are checked, and frame_cycles (of the second frame) and node_cycles are printed
    * - reset_core, reset_reg
-     - each reset alone in mid-traffic at its minimum length, with an access in the first cycle after it ends
+     - each reset alone in mid-traffic at its minimum length, with an access in the first cycle after it ends. The core reset meets an output word held under back-pressure
    * - reset_both
      - both resets together from a random start state and at every cycle offset of a register transfer
    * - backpressure
@@ -537,9 +537,13 @@ The reference model in the model folder is bit-exact with the RTL and generates 
    * - noise
      - partial frames of the noisy walls at 0.3, 1, 2 and 4 m (to node row 10, which holds node (10, 10)) and of the tilted plane with SLOPE_LAMBDA at 256.0, each from a reset, then a 4 m wall with LAMBDA at 0, whose saturated nodes are kept and counted. Node rows are read back and compared with the model
    * - wrap
-     - two frames back to back with 32 dots on pixel row 478 and 32 on pixel row 2, so that row 0 of the second frame opens behind the loads of row 30. Every output word and the counters are checked, and the run fails if the second frame takes more than 307,264 cycles. A second part starts from a reset with a frame cut after one line, whose 1,271 aborted nodes keep both clusters busy until the loads of row 30 begin at cycle 25,520 of the next frame, so the first spot of pixel row 2 waits 54 cycles at the column compare (``make bench-wrap``), and 40 lines of that frame, the counters and the coefficients of node row 0 are checked against the model
+     - two frames back to back with 32 dots on pixel row 478 and 32 on pixel row 2, so that row 0 of the second frame opens behind the loads of row 30. Node rows 0 and 30 are preloaded, so that the first and last 16 lines of both frames are corrected across the frames' meeting. Every output word is checked against the model, the counters are checked, and the run fails if the second frame takes more than 307,264 cycles. A second part starts from a reset with a frame cut after one line, whose 1,271 aborted nodes keep both clusters busy until the loads of row 30 begin at cycle 25,520 of the next frame, so the first spot of pixel row 2 waits 54 cycles at the column compare (``make bench-wrap``), and 40 lines of that frame, the counters and the coefficients of node row 0 are checked against the model
 
-Unit testbenches cover the FP units, the solver cluster, the sampler, the accumulator, the apply lane and the register port on their own cases. The mutant check of the sign-off command passes its bars. Two control-logic mutants survive, and no legal input sequence is known that shows either of them at the ports. Mutant 97 holds the apply lane's last-line compare for the next row base at 0, so the prefetch that follows pixel row 479 reads nodes 1,230 and 1,271 instead of nodes 0 and 41. The pixel after (639, 479) is always at (0, 0), and that pixel restarts the lane, which drops the prefetch under a new tag before any pixel uses it. Mutant 106 issues the add-compare unit in every cycle in which the cluster advances. Its register-file write and the compare flag are qualified separately, and both stages are clocked in the two cycles after every real issue in either design, so every value that is used stays the same. Neither mutant is proved equal to the design at the top. Each was compared with the design on the units around it with every input of those units left free. The macros and the arithmetic that the difference passes through were replaced by models that give both copies the same result for the same operands, and the property search was stopped before it finished.
+A mutant study found three gaps in the bench, closed since by checks of the main bench. The output stream was judged only at its handshakes (now the port monitor). The wrap run's first part carried no correction and was compared with its input (now its preloaded rows and the comparison with the model). No case ended a frame into the next frame's start with a filled correction store (now the workload's third frame). Each check fails on a broken copy of the RTL that its run passed before. A slice that withdraws a stalled word for one cycle fails the monitor in backpressure and reset_core. A lane that interpolates the last 16 pixel rows with fy = 0 fails wrap. A lane with mutant 97 that skips the restart when a frame's first pixel follows the last pixel of the frame before without a pause fails the workload in the third frame's first line and wrap at the second frame's first pixel, where every run of the bench before passed it.
+
+Unit testbenches cover the FP units, the solver cluster, the sampler, the accumulator, the apply lane and the register port on their own cases. The mutant check of the sign-off command passes its bars. Of its draw, 30 of 30 mutants and 18 of 20 in control logic are caught by the top-level testbench, and the state bench catches the other two. Neither of these two shows at the ports in any legal input sequence that is known. Mutant 97 holds the apply lane's last-line compare for the next row base at 0, so the prefetch that follows pixel row 479 reads nodes 1,230 and 1,271 instead of nodes 0 and 41. The pixel after (639, 479) is always at (0, 0), and that pixel restarts the lane, which drops the prefetch under a new tag before any pixel uses it. Mutant 106 issues the add-compare unit in every cycle in which the cluster advances. Its register-file write and the compare flag are qualified separately, and both stages are clocked in the two cycles after every real issue in either design, so every value that is used stays the same. Neither mutant is proved equal to the design at the top. Each was compared with the design on the units around it with every input of those units left free. The macros and the arithmetic that the difference passes through were replaced by models that give both copies the same result for the same operands, and the property search was stopped before it finished.
+
+The state bench is the top-level testbench with two checks bound to the kit's SRAM and clock-gate cells, whose instances and pins keep their names both in the RTL and in the flattened netlist that the mutant check simulates. It runs the workload, and the sign-off configuration lists it as an extra bench, which is not run on netlists and does not count at a release. The last bank of the correction store holds nodes 1,024 to 1,270, so no read of that bank may address past 246 (mutant 97 reads node 1,271 after pixel row 479). A node issues 2 additions and 4 comparisons on the add-compare unit, each of which opens its clock gate for two cycles, and a cluster takes a node at most every 48 cycles, so each cluster's gate may be open for at most 12 cycles of any 48 (mutant 106 opens it in every cycle). The bench also fails when it has not found the one bank and the two gates or has seen no traffic at them, so a changed instance path cannot make it pass unjudged.
 
 .. list-table::
    :header-rows: 1
@@ -548,14 +552,17 @@ Unit testbenches cover the FP units, the solver cluster, the sampler, the accumu
      - Units compared
      - Outputs proved equal
      - Left open
+     - Caught by
    * - 97
      - pixel front, apply lane, correction store, register bridge
      - 2 of 65 in 30 minutes
      - the others, among them the corrected pixel terms and the register read data
+     - the state bench's read check, workload run: a read of node 1,271 in the last bank, 324.7 us into the run
    * - 106
      - sequencer, register file, add-compare unit
      - 25 of 27 in 40 minutes
      - ``retire_pivot`` and the multiply-add operands
+     - the state bench's gate check, workload run: cluster 0's gate open 13 cycles of 48, 48 ns into the run
 
 The sign-off command measures line and branch coverage of the twelve runs against a bar of 90%, and also judges the netlists, crossings, timing, power, IR drop and the layout. The project's own checks cover what it does not measure.
 
