@@ -26,7 +26,7 @@ The plan was reviewed against the requirements before design work, by working co
      - With the stall path combinational, ``depth_tready`` (415 ps input, south edge) to ``flood_tready`` (415 ps output, west edge) leaves -22 ps before any wire.
      - medium
      - Every stream port is registered: skid buffers with a registered ``tready`` on the inputs and a register slice on the output. Back-pressure reaches ``flood_tready`` one cycle later.
-     - The bench's back-pressure run passes. Port timing at SS and FF waits for the routed layout; the early sign-off run passes the constraints.
+     - The bench's back-pressure run passes, and its stream monitor holds the output word under every stall. The stream ports meet their budgets at SS and FF in the sign-off run of the released layout, where the worst output path has 111.2 ps of setup slack at SS (run signoff3).
    * - R4
      - A legal dot layout overruns the accumulator: a 640-cycle line absorbs about 20 spots at 32 bank cycles each, while a 32 x 32 dot grid puts 32 spots on one line.
      - medium
@@ -71,7 +71,7 @@ The plan was reviewed against the requirements before design work, by working co
      - The IR feed points were not the specification's bump map: the script and the sign-off configuration put the VSS bumps 12.5 um from VDD's, while the specification puts them 25 um away in both directions, which moves the southwest corner's nearest VSS bump from 32 um to 49 um away.
      - medium
      - The feed points follow the stated map, the generated table carries its generator's name, and ``make check-power-sources`` holds the configuration to the map. The specification takes the 3% of the 0.7 V supply at the typical corner. On the stated map the layout of the first freeze drops 3.78% on VSS, so the macro grid's M5 straps over the SRAMs, which carried about a third of that drop, are three times as dense. With them the layout of the second freeze still dropped 3.33%, about 17 mV of it in the M8/M9 mesh, so the mesh now gives VSS two of every three straps.
-     - Sign-off drop check on the stated map: 3.78% on run final6 (run bumps1), 3.33% on run final7, and 2.76% on VSS and 2.36% on VDD on run final9, which passes (runs grid7 and signoff2).
+     - Sign-off drop check on the stated map: 3.78% on run final6 (run bumps1), 3.33% on run final7, and 2.76% on VSS and 2.36% on VDD on run final9, which passes (runs grid7 and signoff2). The released layout drops the same (run signoff3).
    * - L1
      - Reads past the end of small arrays gave x in the RTL, which the RTL equivalence check took as don't-care, so it proved less. The register block indexed its ten event counters with a 4-bit address nibble (10 to 15 past the end), the accumulator read its six band slots with the 3-bit walk slot (codes 6 and 7), and the band manager read its slot table at the open and final pointers and its round robin's eligibility vector past their ends.
      - low

@@ -44,3 +44,7 @@ signoff2,sign-off,RTL freeze d74d8b6,76919,18.6,0.0,5.0,none,0 (124 of 616 windo
 ci3,ci,RTL freeze d74d8b6,76934,,,,none,0,,.ci/run from a clean clone of a749ec9 with an empty HOME: every step passed in 13 minutes; layout lane to GDS again
 drcdraws2,sign-off,RTL freeze d74d8b6,76919,,,,,0 in each of four draws of 124 windows,28927,drc alone with --seed 1 to 4 on final9; see runs/drcdraws2.rst
 top1,top check,RTL freeze d74d8b6,76934,,,,,,,views of final9 rebuilt: scan_out[2] SS arc miss traced to the top flop's rise/fall setup asymmetry picking the other transition; arcs compared over both transitions: worst 1.0 ps SS / 0.5 ps FF; see runs/top1.rst
+final10,final,RTL freeze d74d8b6,76934,18.5,0.0,5.0,none,0,28927,output port nets held during hold repair: no delay cell drives an output (was scan_out[1]); 2005 hold buffers; sign-off slack electrical clocks pass; see runs/final10.rst
+front4,front,RTL freeze d74d8b6,76934,,,,,,,lock design bench coverage mutants pass with the gap checks and the state bench: mutants 30/30 and 20/20 control (18/20 by the main bench); lines 98.0% branches 96.6%
+ci4,ci,RTL freeze d74d8b6,76934,,,,none,0,,.ci/run from a clean clone of 5d61cfd with an empty HOME: every step passed in 15 minutes
+signoff3,sign-off,RTL freeze d74d8b6,76919,18.5,0.0,5.0,none,0 (124 of 616 windows),28927,make signoff from a clean checkout of 8315218: SIGNOFF PASS and every own check passes (top check 0 arcs beyond 5 ps); IR VDD 2.36% VSS 2.76%; see runs/signoff3.rst

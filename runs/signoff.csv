@@ -9,8 +9,8 @@ vyatka_dfu,exceptions,10
 vyatka_dfu,hold_slack_ns,0.004956
 vyatka_dfu,max_delays_ns,0.833
 vyatka_dfu,period_ns,0.833
-vyatka_dfu,power_mw,108.98
-vyatka_dfu,setup_slack_ns,0.018596
+vyatka_dfu,power_mw,108.995
+vyatka_dfu,setup_slack_ns,0.018508
 vyatka_dfu,synth_cells,76919
 vyatka_dfu,timed_endpoints,69250
-vyatka_dfu,wire_length_um,895434
+vyatka_dfu,wire_length_um,895459
