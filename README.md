@@ -4,35 +4,35 @@ Vyatka-DFU is the flood-and-spot depth fusion unit of a time-of-flight camera pa
 
 ![Routed layout](runs/final.png)
 
-The routed layout of run final9 (second RTL freeze), drawn by `make picture`: cluster 0 dark blue, cluster 1 light blue, accumulator and band manager orange, sampler green, stream front yellow, apply lane and correction store purple, register port red, repair and clock buffers grey, SRAM macros dark grey, pins as marks on the edges in the colour of their unit, and the notch dark.
+The routed layout of run final10 (release 1.0), drawn by `make picture`: cluster 0 dark blue, cluster 1 light blue, accumulator and band manager orange, sampler green, stream front yellow, apply lane and correction store purple, register port red, repair and clock buffers grey, SRAM macros dark grey, pins as marks on the edges in the colour of their unit, and the notch dark.
 
-**Sign-off:** the RTL is frozen at commit d74d8b6, after the fixes of the second design review, and the outline at 270.864 x 217.080 um. `make signoff` from a clean checkout of commit 3bc36b5 gave SIGNOFF PASS (run signoff2), and of the project's own checks all passed but two. The top check misses at SS on one port: the SS model's clock-to-output arcs of `scan_out[2]` lie 5.7 and 5.8 ps from the block's own timing, against a tolerance of 5.0 ps. That miss stands in `signoff/pending`, so the block is not released. The hold-buffer count of that run also stopped, on a hold buffer that drives an output port, which the script counts since commit bec66e6. The verdict rests on typical-only SRAM views, on SRAMs that are black boxes with their LEF pins in the GDS, DRC and LVS, and on DRC draws of windows of the die (five draws in all, none with a judged marker, run drcdraws2), not on a check of every window.
+**Sign-off:** the RTL is frozen at commit d74d8b6, after the fixes of the second design review, and the outline at 270.864 x 217.080 um. `make signoff` from a clean checkout of commit 8315218 gave SIGNOFF PASS (run signoff3), and every one of the project's own checks passed, the top check among them. That commit is release 1.0 (below). The verdict rests on typical-only SRAM views, on SRAMs that are black boxes with their LEF pins in the GDS, DRC and LVS, and on DRC draws of windows of the die (the sign-off draw of 124 of 616 windows, and four more on the layout before its last change, run drcdraws2), not on a check of every window.
 
 ## Targets
 
-Figures are those of the second freeze's layout (runs final9 and signoff2) and of its front sign-off (run front3).
+Figures are those of the released layout (runs final10 and signoff3) and of its front sign-off (run front4).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833 ps | setup slack +18.6 ps (sign-off timing, extracted); +158.6 ps at TT, +208.2 ps at FF | signoff2 |
-| Register-port clock | 5 ns | met in the same run | signoff2 |
-| Setup uncertainty | 25 ps core, 150 ps register port | in the constraints of both modes | signoff2 |
-| Hold at SS and FF, 10 ps uncertainty | met | +18.3 ps at SS, +10.7 ps at TT, +5.0 ps at FF, in both func and shift | signoff2 |
-| Port budgets | 330 ps in, 415 ps out, 2.25 ns register port | from the mean clock arrival, timed in the same run | signoff2 |
-| SLVT share | at most 35% of cells | 11.1% of 88,990 placed cells (`check-targets`) | final9 |
-| Static IR drop | at most 3% per rail, of the 0.7 V supply | 2.36% (16.5 mV) on VDD, 2.76% (19.3 mV) on VSS on the specification's bump map | signoff2 |
-| Cluster bounding box | within 1.5 x cell area / 58%, no overlap | 7,543 and 7,563 um2 against 9,472 and 9,462, no overlap (`check-targets`, placed layout) | final9 |
-| Utilization over the L | at most 72% after routing | 60.6% (`check-targets`) | final9 |
-| Routing | M1 to M7 for signal, M8 and M9 for power | no overflow, no router violation, signal wires up to M7 (`check-targets`); sign-off routing check passes | signoff2 |
-| DRC | no class of error beyond a stock block's | no judged marker in the sign-off draw or in four more draws; no wire of the database missing from the GDS | signoff2, drcdraws2 |
-| Clock trees | flops within 60 ps, insertion at most 450 ps at SS | core_clk 32.4 ps and 338.7 ps, reg_clk 2.1 ps and 331.9 ps at SS; 19.0 and 2.3 ps at FF | final9 |
-| Scan | 16 chains, equal within one flop | 1,030 and 1,031 flops, all 16 shift through (`check-scan`) | final9 |
-| Frame throughput | at most 307,264 cycles a frame | 307,230 (workload and the frame wrap of the wrap run) | front3 |
-| Node interval | at most 48 cycles | 48 | front3 |
-| Coverage | 90% of lines and branches | 98.0% of lines, 96.6% of branches; mutants 30 of 30 and 18 of 20 control | front3 |
-| Planned size | about 88,000 placed cells | 76,934 cells after synthesis at d74d8b6; 88,990 placed without fillers and taps | synthesis, final9 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833 ps | setup slack +18.5 ps (sign-off timing, extracted); +157.2 ps at TT, +207.4 ps at FF | signoff3 |
+| Register-port clock | 5 ns | met in the same run | signoff3 |
+| Setup uncertainty | 25 ps core, 150 ps register port | in the constraints of both modes | signoff3 |
+| Hold at SS and FF, 10 ps uncertainty | met | +18.3 ps at SS, +10.7 ps at TT, +5.0 ps at FF, in both func and shift | signoff3 |
+| Port budgets | 330 ps in, 415 ps out, 2.25 ns register port | from the mean clock arrival, timed in the same run; port-register skew 13.1 ps at SS | signoff3 |
+| SLVT share | at most 35% of cells | 11.1% of 88,990 placed cells (`check-targets`) | final10 |
+| Static IR drop | at most 3% per rail, of the 0.7 V supply | 2.36% (16.5 mV) on VDD, 2.76% (19.3 mV) on VSS on the specification's bump map | signoff3 |
+| Cluster bounding box | within 1.5 x cell area / 58%, no overlap | 7,543 and 7,563 um2 against 9,472 and 9,462, no overlap (`check-targets`, placed layout) | final10 |
+| Utilization over the L | at most 72% after routing | 60.6% (`check-targets`) | final10 |
+| Routing | M1 to M7 for signal, M8 and M9 for power | no overflow, no router violation, signal wires up to M7 (`check-targets`); sign-off routing check passes | signoff3 |
+| DRC | no class of error beyond a stock block's | no judged marker in the sign-off draw, nor in four more draws on the layout of run final9; no wire of the database missing from the GDS | signoff3, drcdraws2 |
+| Clock trees | flops within 60 ps, insertion at most 450 ps at SS | core_clk 33.1 ps and 339.0 ps, reg_clk 2.5 ps and 331.6 ps at SS; 19.4 and 2.3 ps at FF | final10 |
+| Scan | 16 chains, equal within one flop | 1,030 and 1,031 flops, all 16 shift through (`check-scan`) | signoff3 |
+| Frame throughput | at most 307,264 cycles a frame | 307,230 (workload and the frame wrap of the wrap run) | front4 |
+| Node interval | at most 48 cycles | 48 | front4 |
+| Coverage | 90% of lines and branches | 98.0% of lines, 96.6% of branches; mutants 30 of 30 and 20 of 20 control with the state bench, 18 of 20 by the main testbench alone | signoff3 |
+| Planned size | about 88,000 placed cells | 76,934 cells after synthesis at d74d8b6; 88,990 placed without fillers and taps | synthesis, final10 |
 
-Every run is in `runs/runs.csv`, with a short record of each run that decided something in `runs/`. The flow is deterministic at its fixed thread count: the clean checkout of run signoff2 rebuilt run final9's final DEF byte for byte.
+Every run is in `runs/runs.csv`, with a short record of each run that decided something in `runs/`. The flow is deterministic at its fixed thread count: the clean checkout of run signoff3 rebuilt run final10's final DEF byte for byte.
 
 ## Layout of the repository
 
@@ -57,7 +57,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs two lanes side by side. One runs the model's tests, the generator checks, the unit testbenches and `signoff run --only lock,design,bench,mutants,coverage`. The other takes the layout at full size to GDS and runs `signoff run --early` on the placed DEF, the flow check, the floorplan, feed-point, hold-buffer, target, scan-shift and four-state reset checks, the equivalence check of the routed netlist, and each check's bad input, the stop on a missing layout tool among them. From a clean clone of commit a749ec9 with an empty HOME, `.ci/run` passed every step in 13 minutes (run ci3 in `runs/runs.csv`). Each layout stage saves its database under `build/` and reruns only when the content of its inputs changes. A step whose tool is missing from the machine stops and names the tool, and no other tool runs it.
+It runs two lanes side by side. One runs the model's tests, the generator checks, the unit testbenches and `signoff run --only lock,design,bench,mutants,coverage`. The other takes the layout at full size to GDS and runs `signoff run --early` on the placed DEF, the flow check, the floorplan, feed-point, hold-buffer, target, scan-shift and four-state reset checks, the equivalence check of the routed netlist, and each check's bad input, the stop on a missing layout tool among them. From a clean clone of commit 5d61cfd with an empty HOME, `.ci/run` passed every step in 15 minutes (run ci4 in `runs/runs.csv`). Each layout stage saves its database under `build/` and reruns only when the content of its inputs changes. A step whose tool is missing from the machine stops and names the tool, and no other tool runs it.
 
     make signoff
 
@@ -66,3 +66,33 @@ rebuilds every stage, writes the hand-off views, runs the whole sign-off command
     make views
 
 writes the hand-off views from the final database: GDS, netlist and SPEF, a LEF abstract of the L with the notch left free, Liberty models at SS and FF (each from a session of its own corner), the SDC of both modes, a pin table and a manifest. The abstract, models and pin table are also committed in `views/`, and sign-off compares them with the rebuilt ones (`make update-views` refreshes them). `make check-top` reads the views into a small top and times every port group at SS and FF. The subsystem's reference is `doc/integration.rst`.
+
+## Release 1.0
+
+Release 1.0 is commit 8315218, tagged `v1.0`. `make signoff` from a clean checkout of that commit gave SIGNOFF PASS with `--record`, and every one of the project's own checks passed (run signoff3). The sign-off command's release run, `signoff run signoff/vyatka_dfu.toml --release`, on the same build gave SIGNOFF PASS with no release bar failed (run release1). At a release the mutant check counts the main testbench alone, which catches 18 of 20 control mutants against a bar of 14.
+
+The hand-off set is what `make views` writes into `build/views`, with `manifest.txt` giving each file's size and SHA-256 and the commit it was built from. The manifest of the release is in `runs/release1.rst`.
+
+| File | Content |
+|---|---|
+| `vyatka_dfu.gds` | the final GDS, SRAMs as black boxes with their LEF pins |
+| `vyatka_dfu.lef` | LEF abstract of the L, with the notch left free (also in `views/`) |
+| `vyatka_dfu.v` | final netlist, without fillers and taps |
+| `vyatka_dfu_ss.lib`, `vyatka_dfu_ff.lib` | timing models at SS and FF, functional mode (also in `views/`) |
+| `vyatka_dfu.spef` | extraction of the final layout, for both corners |
+| `vyatka_dfu_func.sdc`, `vyatka_dfu_shift.sdc` | constraints of both modes as the layout resolves them |
+| `vyatka_dfu_pins.rst` | pin table (also in `views/`, not in the manifest) |
+| `manifest.txt` | sizes and SHA-256 of the files above but the pin table |
+
+To rebuild the set, check out `v1.0` on a machine with the tools named under Building and testing, and run `make views` (about 10 minutes) or `make signoff` (about 55 minutes and up to 36 GB, with the sign-off run and the project's checks). The flow is deterministic at its default of 6 threads, so the rebuilt files equal the manifest's. `doc/integration.rst` describes how a top uses them.
+
+Known limits of the release:
+
+- The SRAM views are typical only. Paths through the SRAMs carry 10% derates and are estimates, as are the SRAMs' power and IR drop (3 mW a macro).
+- The SRAMs are black boxes with their LEF pins in the GDS, DRC and LVS.
+- DRC ran on windows of the die: 124 of 616 in the sign-off run, and four more draws of 124 on the layout of run final9 (run drcdraws2), none with a judged marker.
+- The models cover the functional mode at SS and FF. There is no model of the shift mode and none at TT.
+- The rtl check proves 15,922 of the 16,491 registers' next states and rests the other 569 compare points on 20,000 random cycles in 64 runs.
+- Mutants 97 and 106 are caught only by the state bench, which the mutant check counts but a release does not. By the main testbench alone the control mutants stand at 18 of 20, above the bar of 14.
+- The top check tests the abstract's shapes for overlap only. No router has connected a top to the block, and no DRC has been run on a top with it.
+- `signoff/pending` is empty: no item of the specification is open.
