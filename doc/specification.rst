@@ -506,6 +506,260 @@ Port delays count from the mean clock arrival at the registers. Every path betwe
 
 The block is one flat level, so there is no timing across a hierarchy to run.
 
+Power
+-----
+
+Sign-off takes the block's power at TT from the gate-level activity of the workload run on the final netlist, with 3 mW added for each SRAM macro as this specification states. Release 1.0 (commit 8315218) draws 109.0 mW there (run signoff3). Every figure in this section is split from the run's power per instance, its activity and the final netlist by scripts/power_split.py.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part, release 1.0 at TT on the workload (run signoff3)
+     - mW
+   * - SRAM macros, 3 mW each as stated
+     - 45.00
+   * - SRAM views, clock energy
+     - 48.38
+   * - SRAM views, other pins
+     - 0.08
+   * - SRAM views, leakage
+     - 1.93
+   * - Flops and the lockup latch
+     - 7.15
+   * - Clock tree (buffers, inverters and the 210 clock gates)
+     - 4.16
+   * - Other logic
+     - 2.14
+   * - Standard-cell leakage
+     - 0.16
+   * - Block
+     - 108.99
+
+The standard-cell rows leave out leakage, which has a row of its own. Sign-off's own groups (sequential 7.19 mW, clock 4.16 mW and combinational 2.25 mW) each hold their leakage, so they add up to the same 13.60 mW with no separate leakage term. Most of a flop's power is drawn by its clock pin. On the ungated clocks a flop whose output never changes draws 1.46 uW, against 1.45 uW for the average flop there.
+
+Each SRAM view has one internal-power group on its clock pin, with no condition and no related pin, which charges 1.345 pJ on every rising and every falling edge. The timer therefore charges each macro 3.23 mW of clock energy on the workload whether or not it is enabled, and the 15 macros 48.4 mW.
+
+Release 1.1 gates each macro's clock with the macro's chip enable (architecture, section "After release 1.0: power recovery by ECO (release 1.1)"), so that a macro sees clock edges only in the cycles in which it is enabled. On the workload the chip enable of every macro is logic of ``core_clk`` flops alone and changes only at rising edges, so the fraction of time that it is high equals the fraction of cycles in which the macro is enabled. The table gives that duty from the activity of each macro's ``ce_in`` pin, the mean length of an enabled burst, and the clock energy that the views charge once the clock is gated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros (run signoff3)
+     - Size
+     - Enable duty
+     - Mean burst, cycles
+     - Gated clock power, mW each
+   * - Correction store, banks 0 to 3
+     - 256x64
+     - 2.39%
+     - 1.8 to 1.9
+     - 0.077
+   * - Correction store, bank 4
+     - 256x64
+     - 2.12%
+     - 1.9
+     - 0.068
+   * - Moment banks 0 to 2
+     - 256x128
+     - 6.47%
+     - 2.6
+     - 0.209
+   * - Moment bank 3
+     - 256x128
+     - 6.47%
+     - 2.2
+     - 0.209
+   * - Line buffer, even rows
+     - 256x128
+     - 21.80%
+     - 1.5
+     - 0.703
+   * - Line buffer, odd rows
+     - 256x128
+     - 21.79%
+     - 1.5
+     - 0.703
+   * - Dot table, banks 0 to 3
+     - 256x64
+     - 0.18%
+     - 1.0
+     - 0.006
+
+Gated, the 15 macros draw 2.64 mW of clock energy instead of 48.38 mW. Each gate is an ``ICGx1`` cell, whose own power from the kit's TT Liberty at the clock rate and the macro's duty is 0.4 to 1.3 uW. The same evaluation gives 102.7 uW for the 210 clock gates already in the block, where sign-off gives 101.4 uW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power at TT on the workload (from run signoff3)
+     - mW
+   * - Release 1.0
+     - 108.99
+   * - SRAM clock energy saved by gating
+     - -45.74
+   * - 15 ``ICGx1`` clock gates
+     - +0.01
+   * - Predicted with gated SRAM clocks
+     - 63.26
+
+The prediction leaves out the macros' own clock buffers (15 cells, 0.26 mW with their output nets), which also switch only in enabled cycles when the gate stands ahead of them. The saving rests on SRAM views that charge clock energy on every edge. A compiled macro whose view conditions its clock energy on the chip enable would show a smaller saving, because its disabled cycles would already cost little.
+
+Release 1.1 must draw at most 75 mW at TT on the workload. scripts/power_split.py reads its sign-off run in the same way, where each gated macro's clock energy is held against the gated figure above.
+
+A flop is clocked without a change of value when its output changes at fewer than 1% of the rising edges that reach its clock pin on the workload. In release 1.0 that holds for 5,181 of the 16,491 flops, which draw 4.35 mW of the flops' 7.19 mW (each flop's own power with its leakage, without the clock tree that drives it), and 2,524 of them never change. The 2,775 on a free clock draw 3.84 mW. The 2,406 behind an existing clock gate draw 0.51 mW, because their gates are mostly closed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (run signoff3)
+     - Clock
+     - Flops
+     - Never change
+     - mW
+     - Q fed back
+     - Enable flop
+   * - ``u_spot_sampler``
+     - ``core_clk``, free
+     - 1,226
+     - 176
+     - 1.716
+     - 285
+     - 256
+   * - ``u_reg_core_registers``
+     - ``core_clk``, free
+     - 496
+     - 414
+     - 0.721
+     - 434
+     - 112
+   * - ``u_reg_bridge``
+     - ``core_clk``, free
+     - 240
+     - 18
+     - 0.345
+     - 234
+     - 235
+   * - ``u_spot_accumulator``
+     - ``core_clk``, free
+     - 228
+     - 10
+     - 0.328
+     - 188
+     - 179
+   * - ``u_spot_accumulator``
+     - ``core_clk``, gated
+     - 502
+     - 276
+     - 0.241
+     -
+     -
+   * - ``u_apply_lane``
+     - ``core_clk``, gated
+     - 202
+     - 79
+     - 0.184
+     -
+     -
+   * - ``g_cluster[0].u_solver_cluster``
+     - ``core_clk``, free
+     - 126
+     - 49
+     - 0.178
+     - 119
+     - 119
+   * - ``g_cluster[1].u_solver_cluster``
+     - ``core_clk``, free
+     - 126
+     - 49
+     - 0.176
+     - 119
+     - 119
+   * - ``u_apply_lane``
+     - ``core_clk``, free
+     - 55
+     - 4
+     - 0.075
+     - 44
+     - 34
+   * - ``u_spot_skid``
+     - ``core_clk``, free
+     - 49
+     - 11
+     - 0.070
+     - 47
+     - 46
+   * - ``u_depth_slice``
+     - ``core_clk``, free
+     - 48
+     - 37
+     - 0.069
+     - 47
+     - 47
+   * - ``u_pixel_front``
+     - ``core_clk``, free
+     - 47
+     - 6
+     - 0.065
+     - 40
+     - 39
+   * - ``u_spot_sampler``
+     - ``core_clk``, gated
+     - 63
+     - 51
+     - 0.044
+     -
+     -
+   * - ``u_flood_skid``
+     - ``core_clk``, free
+     - 29
+     - 6
+     - 0.040
+     - 28
+     - 26
+   * - ``u_correction_store``
+     - ``core_clk``, free
+     - 22
+     - 1
+     - 0.034
+     - 11
+     - 12
+   * - ``u_reg_port``
+     - ``reg_clk``, free
+     - 78
+     - 0
+     - 0.019
+     - 75
+     - 75
+   * - ``g_cluster[0].u_solver_cluster``
+     - ``core_clk``, gated
+     - 819
+     - 670
+     - 0.019
+     -
+     -
+   * - ``g_cluster[1].u_solver_cluster``
+     - ``core_clk``, gated
+     - 820
+     - 667
+     - 0.018
+     -
+     -
+   * - Reset synchronizers and the top's reset flop
+     - both, free
+     - 5
+     - 0
+     - 0.006
+     - 0
+     - 0
+   * - All
+     -
+     - 5,181
+     - 2,524
+     - 4.348
+     - 1,671
+     - 1,299
+
+A flop is gated when its clock net comes from a clock gate through buffers, and free when it comes from the clock port through buffers alone. For the free flops, Q fed back counts those whose own output reaches their D through at most three cells, buffers aside, which is how an existing load enable shows in the netlist (a hold multiplexer, with an inverter from QN and a reset gate ahead of it). It also counts other feedback, such as a counter's. Enable flop counts those that synthesis mapped from a flop with an enable. Most of the sampler's free flops in this table have neither within that depth, so they load at every edge a value that equals the old one, and gating them needs a new enable. Its largest groups are the weighted mean (424 flops, 0.58 mW), the dot table (341 flops, 0.50 mW) and the dot queue (253 flops, 0.35 mW).
+
 Verification
 ------------
 
