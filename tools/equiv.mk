@@ -51,3 +51,41 @@ equiv-final: equiv-synth $(EQUIV_FINAL_NETLIST)
 # One XOR2 of the routed netlist becomes an XNOR2, and the copy must not be proved equal.
 equiv-bad: equiv-final
 	$(EQUIV_LAYOUT) --work $(EQUIV_DIR)/bad --break-xor $(EQUIV_BAD_INSTANCE)
+
+# Release 1.1 adds a clock gate before each SRAM macro. The patched RTL is proved
+# equal to its synthesized netlist, and that netlist equal to release 1.0's RTL
+# at every point but the macros' clock pins, which must all differ. The checker
+# takes a netlist alone as the second design, so the two RTLs meet through the
+# patched netlist.
+EQUIV_ECO_RTL_FILES ?= $(patsubst rtl/%,$(BUILD)/eco/rtl/%,$(RTL_FILES))
+EQUIV_ECO_NETLIST ?= $(BUILD)/eco/synth/$(TOP).v
+EQUIV_ECO_STAGES ?= $(BUILD)/eco/synth/stages
+EQUIV_ECO_BUDGET ?= 900
+EQUIV_ECO_PINS ?= fakeram_256x128/clk fakeram_256x64/clk
+EQUIV_ECO_PIN_COUNT ?= 15
+EQUIV_ECO_BAD_PIN ?= u_spot_sampler.u_line_buffer.u_odd_rows.u_macro.ce_in=we_in
+
+EQUIV_ECO_RUN = $(PYTHON) tools/equiv.py --top $(TOP) --libraries "$(EQUIV_LIBS)" --check-command "$(EQUIV)" \
+	--threads $(EQUIV_THREADS) --budget $(EQUIV_ECO_BUDGET) --memory $(EQUIV_MEMORY) \
+	--reference-command "$(SYNTH_TOOL) ref" --stages $(EQUIV_ECO_STAGES) --netlist $(EQUIV_ECO_NETLIST)
+EQUIV_ECO_RELEASED = $(EQUIV_ECO_RUN) --job tools/equiv_eco.yaml --rtl "$(RTL_FILES)" \
+	$(foreach pin,$(EQUIV_ECO_PINS),--unmatched $(pin)) --unmatched-count $(EQUIV_ECO_PIN_COUNT)
+
+.PHONY: equiv-eco-rtl equiv-eco-rtl-bad
+
+equiv-eco-rtl: $(EQUIV_ECO_NETLIST)
+	@$(REQUIRE_EQUIV)
+	@$(REQUIRE_SYNTH)
+	$(EQUIV_ECO_RUN) --job tools/equiv_rtl.yaml --rtl "$(EQUIV_ECO_RTL_FILES)" --work $(EQUIV_DIR)/eco-rtl/patched
+	$(EQUIV_ECO_RELEASED) --work $(EQUIV_DIR)/eco-rtl/released
+	@echo "unmatched points:" && cat $(EQUIV_DIR)/eco-rtl/released/unmatched.txt
+
+# Two bad inputs, each of which must fail: the patched RTL with one gate opened
+# by another signal (eco-bad-rtl in tests/eco.mk) against the patched netlist,
+# and a copy of the netlist in which one macro's ce_in takes its we_in net.
+equiv-eco-rtl-bad: eco-bad-rtl $(EQUIV_ECO_NETLIST)
+	@$(REQUIRE_EQUIV)
+	@$(REQUIRE_SYNTH)
+	$(EQUIV_ECO_RUN) --job tools/equiv_rtl.yaml --rtl "$(ECO_BAD_RTL_FILES)" --expect-difference \
+	--work $(EQUIV_DIR)/eco-rtl-bad/patched
+	$(EQUIV_ECO_RELEASED) --break-pin $(EQUIV_ECO_BAD_PIN) --work $(EQUIV_DIR)/eco-rtl-bad/released
