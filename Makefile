@@ -354,7 +354,8 @@ signoff-full: $(FINAL_GDS)
 # Everything to GDS from the committed files, the hand-off views (which sign-off
 # holds the committed ones to), the whole sign-off run and the project's own
 # checks; each step runs even when an earlier one fails.
-SIGNOFF_STEPS := views signoff-full check-flow check-targets check-floorplan check-power-sources hold-classes check-top check-scan check-reset-rtl check-reset-gates equiv-final
+SIGNOFF_STEPS := views signoff-full check-flow check-targets check-floorplan check-power-sources hold-classes check-top check-scan check-reset-rtl check-reset-gates equiv-final \
+	eco eco-views eco-signoff-full eco-checks check-capture equiv-eco-rtl
 
 signoff: $(FINAL_GDS)
 	@status=0; \
@@ -366,10 +367,11 @@ signoff: $(FINAL_GDS)
 # CI runs the tests and the front sign-off beside the layout, each lane in its
 # own log. Every step runs even when an earlier one fails, and the target fails
 # if any did.
-CI_FRONT := test-model test-generated test-units signoff-front
-CI_LAYOUT := final check-flow early check-floorplan check-power-sources hold-classes check-targets check-scan check-reset-gates equiv-final
+CI_FRONT := test-model test-generated test-units signoff-front check-capture check-capture-bad equiv-eco-rtl equiv-eco-rtl-bad
+CI_LAYOUT := final check-flow early check-floorplan check-power-sources hold-classes check-targets check-scan check-reset-gates equiv-final \
+	eco eco-checks
 CI_BAD := check-floorplan-bad check-flow-bad check-power-sources-bad hold-classes-bad check-targets-bad check-scan-bad check-reset-rtl \
-	check-reset-bad equiv-bad check-layout-tool-bad
+	check-reset-bad equiv-bad check-layout-tool-bad check-eco-gates-bad
 
 # a layout step on a machine without the layout tool: the floorplan, in a folder
 # of its own, must stop before it writes anything and name the tool
@@ -406,3 +408,8 @@ versions:
 	@$(TOOL_VERSIONS)
 
 FORCE:
+
+# release 1.1
+include eco/eco.mk
+include tests/eco.mk
+include tests/capture.mk

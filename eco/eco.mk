@@ -45,7 +45,7 @@ ECO_VIEWS_DIR := $(ECO_DIR)/views
 ECO_START_DB := $(FINAL_DIR)/final.odb
 ECO_START_SPEF := $(FINAL_DIR)/$(TOP).spef
 
-.PHONY: eco-layout eco-views eco-update-views eco-checks eco-picture
+.PHONY: eco-layout eco-views eco-update-views eco-checks eco-picture eco-report eco-check-gates
 
 eco: eco-synth $(ECO_GDS)
 eco-layout: $(ECO_GDS)
@@ -86,7 +86,7 @@ eco-update-views: eco-views
 	@mkdir -p views/power
 	cp $(addprefix $(ECO_VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/power/
 
-ECO_CHECKS := eco-check-flow eco-check-targets eco-check-floorplan eco-hold-classes eco-check-top eco-check-scan eco-check-reset-gates eco-check-gates
+ECO_CHECKS := eco-check-flow eco-check-targets eco-check-floorplan eco-hold-classes eco-check-top eco-check-scan eco-check-reset-gates eco-check-gates eco-report
 .PHONY: $(ECO_CHECKS)
 
 eco-checks: $(ECO_GDS)
@@ -128,4 +128,20 @@ eco-signoff-full: eco
 	signoff run signoff/$(TOP)-power.toml -j 8 --record --out $(BUILD)/signoff/power
 
 eco-check-gates: $(ECO_GDS)
-	@$(MAKE) --no-print-directory check-eco-gates GATE_CHECK_NETLIST=$(ECO_LAYOUT_DIR)/$(TOP).v GATE_CHECK_DIR=$(ECO_DIR)/gates
+	@$(MAKE) --no-print-directory check-eco-gates GATE_CHECK_NETLIST=$(ECO_LAYOUT_DIR)/$(TOP).v GATE_CHECK_DIR=$(ECO_DIR)/gates-final
+
+equiv-eco-rtl: eco-synth
+
+# the macros' clock, enable and pin timing before and after the ECO
+eco-report: $(ECO_DIR)/macros_release.tsv $(ECO_DIR)/macros_eco.tsv
+	@column -t $^
+
+$(ECO_DIR)/macros_release.tsv: $(FINAL_GDS) flow/eco_report.tcl
+	@$(REQUIRE_PNR)
+	@$(FLOW_ENV) FAST_LIBS="$(FAST_LIBS)" FINAL_DB=$(FINAL_DIR)/final.odb FINAL_SPEF=$(FINAL_DIR)/$(TOP).spef OUT_FILE=$@ \
+	$(PNR) $(PNR_LOG) $(ECO_DIR)/report_release.log flow/eco_report.tcl > /dev/null 2>&1 || { tail -20 $(ECO_DIR)/report_release.log; exit 1; }
+
+$(ECO_DIR)/macros_eco.tsv: $(ECO_GDS) flow/eco_report.tcl
+	@$(REQUIRE_PNR)
+	@$(FLOW_ENV) FAST_LIBS="$(FAST_LIBS)" FINAL_DB=$(ECO_LAYOUT_DIR)/final.odb FINAL_SPEF=$(ECO_LAYOUT_DIR)/$(TOP).spef OUT_FILE=$@ \
+	$(PNR) $(PNR_LOG) $(ECO_DIR)/report_eco.log flow/eco_report.tcl > /dev/null 2>&1 || { tail -20 $(ECO_DIR)/report_eco.log; exit 1; }
