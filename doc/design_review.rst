@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. A test named here that has not landed, or that fails, says so in the last column.
+The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. A test named here that has not landed, or that fails, says so in the last column. Rows P1 to P4 were found when the plan's power ECO on release 1.0 was reviewed against that release's reports.
 
 .. list-table::
    :header-rows: 1
@@ -77,3 +77,23 @@ The plan was reviewed against the requirements before design work, by working co
      - low
      - None of these reads can be reached: the group decode selects the counters only for indices 0 to 9, the walk's slot table gives only 0 to 5, both slot pointers wrap from 5 to 0, and the round robin's turn stays below CLUSTERS. Each index now stays in range (a loop over the ten counters that reads 0 otherwise, a case that maps codes 6 and 7 to slot 5, an eight-entry view of the slot table, and a round robin over the clusters alone), so no defined behaviour changed.
      - The RTL equivalence check now takes an x of the RTL as a free value: the synthesized netlist was proved equal in 44 s, while on the RTL before these changes the same job found no proof (exit 2 after 513 s). The register, accumulator and band unit benches pass, and the band manager's new round robin gave the same pick as the old one in every reachable case for one to three clusters.
+   * - P1
+     - An ``ICGx1`` cannot drive an SRAM's 25 fF clock pin: at SS its transition would reach about 329 ps, past the view's and the library's limits, and at FF it would add about 70 ps to the macro clock, while 1,196 of the 1,446 macro input pins of release 1.0 had less than 70 ps of hold.
+     - high
+     - Each gate stands ahead of its macro's clock buffer, which keeps driving the pin (architecture, section "After release 1.0: power recovery by ECO"). The macro clock arrives 18 to 30 ps later at SS and 8 to 12 ps later at FF.
+     - Run eco1: sign-off's electrical check passes (13 of 13, slew and capacitance on every gated clock net), and hold at FF in both modes passes at every macro input (worst 2.9 ps at a macro input, 2.1 ps over the block). One hold buffer was added.
+   * - P2
+     - A rebalanced macro clock moves each gate's enable check earlier, and the gate's setup (55 to 85 ps at SS) exceeds the macro's 50 ps. The spot table's chip enable had 76 ps to the macro at SS in release 1.0, so a gate at the pin would fail by about 110 ps.
+     - high
+     - The macro clock is not rebalanced. The spot table's four gates are SLVT, and the paths to their enables were repaired with 30 ps of margin (7 cells resized, none moved), so no gate needed a registered superset of accesses.
+     - Run eco1: the enable setup of each of the 15 gates at SS, at least 34.7 ps (spot table bank 0) against the 25 ps asked, and every read path at least 336 ps of setup at SS (``make eco-report``, table in ``runs/eco1.rst``).
+   * - P3
+     - Equivalence cannot show unchanged behaviour at the ports, since the macros are black boxes, and a gated macro holds its last word where the bench's SRAM model drove X, so a late capture of read data would no longer show in the locked benches.
+     - high
+     - The two RTLs are compared with only the 15 macro clock pins unmatched, each gate is held to its macro's chip enable, and a new bench checks every capture of read data.
+     - ``make equiv-eco-rtl``: the patched RTL equals its netlist, and release 1.0's RTL differs from it at exactly the 15 ``clk`` pins and equals it everywhere else (87 outputs, 1,494 SRAM pins). ``make check-eco-gates`` on the synthesized and the ECO's netlist. ``make check-capture`` passes on both RTLs at 17 capture points and fails on a copy whose correction store captures a cycle late. That copy, and four other late copies that were tried, also failed the locked top-level testbench, so the escape that the finding describes was not shown on any case tried.
+   * - P4
+     - Gating a flop group by ECO moves its clock 23 to 38 ps later at FF, and shift hold, which the flow's shift scenes do not time through the gates, had less than 20 ps at 2,045 of 16,491 scan inputs.
+     - medium
+     - No flop group joins the ECO. The groups that the workload clocks without a change of value are reported by unit in the specification's Power section for the next RTL freeze, and the chains are unchanged.
+     - Run eco1: sign-off hold in shift at FF passes (+2.1 ps), the project's scan shift through every chain of the ECO's netlist passes, and the floorplan check finds the 16 chains unchanged.

@@ -356,7 +356,7 @@ A dot frame's spot depths arrive on the spot stream and are written into the dot
 Test and clock gating
 ---------------------
 
-Full scan uses 16 chains of equal length (within one flop), stitched by placement after global placement and again by leaf clock net once the clock tree stands, so that a chain passes from one leaf net to the next only about 1,100 times and carries the tree's skew into a shift hold check only there (run final8). The scan flop is ``SDFHx*``, whose inverted output the chains allow for. ``reg_clk`` flops sit at the end of their chains behind a lockup latch, and no chain ends on a synchronizer's first stage. Clock gates are ``ICGx*`` cells behind the ``clock_gate`` wrapper with their test enable on ``scan_en``. They gate the register-file entries, the execution pipelines, the accumulator pipeline and the sampler window. SRAMs, clock gates and synchronizers are instantiated only through wrappers.
+Full scan uses 16 chains of equal length (within one flop), stitched by placement after global placement and again by leaf clock net once the clock tree stands, so that a chain passes from one leaf net to the next only about 1,100 times and carries the tree's skew into a shift hold check only there (run final8). The scan flop is ``SDFHx*``, whose inverted output the chains allow for. ``reg_clk`` flops sit at the end of their chains behind a lockup latch, and no chain ends on a synchronizer's first stage. Clock gates are ``ICGx*`` cells behind the ``clock_gate`` wrapper with their test enable on ``scan_en``. They gate the register-file entries, the execution pipelines, the accumulator pipeline and the sampler window. In release 1.1 every SRAM wrapper also holds one, whose enable is the macro's chip enable (section Power). SRAMs, clock gates and synchronizers are instantiated only through wrappers.
 
 Size
 ----
@@ -604,6 +604,10 @@ Gated, the 15 macros draw 2.64 mW of clock energy instead of 48.38 mW. Each gate
 The prediction leaves out the macros' own clock buffers (15 cells, 0.26 mW with their output nets), which also switch only in enabled cycles when the gate stands ahead of them. The saving rests on SRAM views that charge clock energy on every edge. A compiled macro whose view conditions its clock energy on the chip enable would show a smaller saving, because its disabled cycles would already cost little.
 
 Release 1.1 must draw at most 75 mW at TT on the workload. scripts/power_split.py reads its sign-off run in the same way, where each gated macro's clock energy is held against the gated figure above.
+
+Release 1.1 draws 62.97 mW at TT on the workload, 2.64 mW of it SRAM clock energy, as the duties predict (run eco1). Each gate stands ahead of its macro's clock buffer, which keeps driving the 25 fF pin, so the macro clock arrives 18 to 30 ps later at SS and 8 to 12 ps later at FF than in release 1.0 and is not rebalanced. A gate's enable must keep at least 25 ps of setup at SS, the gate's own setup counted. The spot table's chip enables arrive late, so its four gates are SLVT cells and the paths to their enables are sized for 30 ps of margin. The other eleven gates are RVT.
+
+No flop group joins release 1.1. A group moved behind a new gate is clocked 23 to 38 ps later at FF, which breaks hold in shift on its chain links, and the flow's shift scenes do not time through the gates. The groups of the table below are for the next RTL freeze.
 
 A flop is clocked without a change of value when its output changes at fewer than 1% of the rising edges that reach its clock pin on the workload. In release 1.0 that holds for 5,181 of the 16,491 flops, which draw 4.35 mW of the flops' 7.19 mW (each flop's own power with its leakage, without the clock tree that drives it), and 2,524 of them never change. The 2,775 on a free clock draw 3.84 mW. The 2,406 behind an existing clock gate draw 0.51 mW, because their gates are mostly closed.
 
@@ -853,5 +857,17 @@ The sign-off command measures line and branch coverage of the twelve runs agains
    * - Top
      - ``check-top``
      - a small top reads the LEF abstract and each Liberty model, times every port group at SS and FF on the port budgets, and fails on an overlap with the notch's stand-in or an arc that differs from the block's own timing by more than 5 ps
+   * - Capture of SRAM read data
+     - ``check-capture``
+     - the top-level testbench's workload run on release 1.0's and on the patched RTL, with every register that takes a macro's read data (17 capture points) held to load in the cycle after a read of that macro, with that read's data. Fails if a point judges nothing
+   * - RTL equivalence of the ECO
+     - ``equiv-eco-rtl``
+     - the patched RTL equals its synthesized netlist, and release 1.0's RTL differs from that netlist at exactly the 15 SRAM ``clk`` pins and equals it at every other point
+   * - SRAM clock gates
+     - ``check-eco-gates``
+     - in a netlist, each of the 15 gates takes its enable from the source of its macro's ``ce_in`` and its test enable from ``scan_en``, and its gated clock reaches that macro's ``clk`` alone, through buffers
+   * - The ECO's layout
+     - ``eco-checks``
+     - the flow, target, floorplan, hold-buffer, top, scan-shift, four-state reset and gate checks above, on release 1.1's layout, netlist and views, and the macros' timing before and after the ECO (``eco-report``)
 
 Each check fails on a bad input that its ``-bad`` target builds or keeps under tests/cases.
