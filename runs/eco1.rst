@@ -78,6 +78,23 @@ Wire length                  895,459 um                  895,770 um
 Mutants, all / control       30/30, 20/20                30/30, 20/20
 ===========================  ==========================  ==========================
 
+The power split, from each run's power of every instance and its activity
+(``scripts/power_split.py``, in mW at TT on the workload):
+
+=================================  ======================  =============
+Part                               Release 1.0 (signoff3)  ECO (eco1)
+=================================  ======================  =============
+SRAM macros, 3 mW each as stated   45.000                  45.000
+SRAM views, clock energy           48.381                  2.640
+SRAM views, other pins             0.076                   0.048
+SRAM views, leakage                1.933                   1.933
+Flops and the lockup latch         7.152                   7.118
+Clock tree and clock gates         4.160 (1,583 cells)     3.940 (1,598)
+Other logic                        2.136                   2.135
+Standard-cell leakage              0.156                   0.156
+Block                              108.995                 62.970
+=================================  ======================  =============
+
 The measured SRAM clock energy, 2.640 mW, equals what the chip-enable duties of
 release 1.0's workload predict (specification, section Power). Like that
 prediction it rests on SRAM views that charge clock energy on every edge; a

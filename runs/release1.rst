@@ -3,7 +3,7 @@ Release run of release 1.0: run release1
 
 ``signoff run signoff/vyatka_dfu.toml --release -j 8`` ran with its own
 output folder on the build of run signoff3, from the clean clone of commit
-8315218 (tagged ``v1.0``), with the figures that run signoff3 recorded. It
+8315218, with the figures that run signoff3 recorded. It
 took 43 minutes and gave SIGNOFF PASS. No release bar failed, and
 signoff/pending was empty.
 

@@ -48,5 +48,6 @@ final10,final,RTL freeze d74d8b6,76934,18.5,0.0,5.0,none,0,28927,output port net
 front4,front,RTL freeze d74d8b6,76934,,,,,,,lock design bench coverage mutants pass with the gap checks and the state bench: mutants 30/30 and 20/20 control (18/20 by the main bench); lines 98.0% branches 96.6%
 ci4,ci,RTL freeze d74d8b6,76934,,,,none,0,,.ci/run from a clean clone of 5d61cfd with an empty HOME: every step passed in 15 minutes
 signoff3,sign-off,RTL freeze d74d8b6,76919,18.5,0.0,5.0,none,0 (124 of 616 windows),28927,make signoff from a clean checkout of 8315218: SIGNOFF PASS and every own check passes (top check 0 arcs beyond 5 ps); IR VDD 2.36% VSS 2.76%; see runs/signoff3.rst
-release1,release,RTL freeze d74d8b6,76919,18.5,0.0,5.0,none,0 (124 of 616 windows),28927,signoff run --release on the build of signoff3 (8315218 tagged v1.0): SIGNOFF PASS with no release bar failed; mutants 30/30 and 18/20 control by the main bench; record within 2%; see runs/release1.rst
+release1,release,RTL freeze d74d8b6,76919,18.5,0.0,5.0,none,0 (124 of 616 windows),28927,signoff run --release on the build of signoff3 (8315218; the tag v1.0 made then is not in the repository): SIGNOFF PASS with no release bar failed; mutants 30/30 and 18/20 control by the main bench; record within 2%; see runs/release1.rst
 eco1,eco,RTL freeze d74d8b6 + eco/clock_gates.patch,77385,18.0,0.0,2.1,none,0 (124 of 616 windows),,15 SRAM clock gates by ECO on release 1.0 (8315218): 62.97 mW against 108.99; gate enables at least 34.7 ps at SS (spot table SLVT gates); 18 cells added 7 resized 0 moved; 1 hold buffer; whole sign-off passes but rebuilt and record (views not yet committed); see runs/eco1.rst
+signoff4,sign-off,RTL freeze d74d8b6 + eco/clock_gates.patch,77385,18.0,0.0,2.1,none,0 (124 of 616 windows),,make signoff from a clean checkout of 9be1b4d: release 1.0 and the ECO each SIGNOFF PASS; power 108.99 and 62.97 mW; every own check passes on both layouts; DEFs byte for byte those of final10 and eco1; see runs/signoff4.rst

@@ -14,3 +14,18 @@ vyatka_dfu,setup_slack_ns,0.018508
 vyatka_dfu,synth_cells,76919
 vyatka_dfu,timed_endpoints,69250
 vyatka_dfu,wire_length_um,895459
+vyatka_dfu-power,bench_frame_cycles,307230
+vyatka_dfu-power,bench_node_cycles,48
+vyatka_dfu-power,cell_area_um2,13962.9
+vyatka_dfu-power,core_area_um2,57749.9
+vyatka_dfu-power,die_area_um2,58799.2
+vyatka_dfu-power,excepted_endpoints,170
+vyatka_dfu-power,exceptions,10
+vyatka_dfu-power,hold_slack_ns,0.002094
+vyatka_dfu-power,max_delays_ns,0.833
+vyatka_dfu-power,period_ns,0.833
+vyatka_dfu-power,power_mw,62.9697
+vyatka_dfu-power,setup_slack_ns,0.017981
+vyatka_dfu-power,synth_cells,77385
+vyatka_dfu-power,timed_endpoints,69280
+vyatka_dfu-power,wire_length_um,895768

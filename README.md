@@ -6,6 +6,8 @@ Vyatka-DFU is the flood-and-spot depth fusion unit of a time-of-flight camera pa
 
 The routed layout of run final10 (release 1.0), drawn by `make picture`: cluster 0 dark blue, cluster 1 light blue, accumulator and band manager orange, sampler green, stream front yellow, apply lane and correction store purple, register port red, repair and clock buffers grey, SRAM macros dark grey, pins as marks on the edges in the colour of their unit, and the notch dark.
 
+**Release 1.1** gates the SRAM clocks by an ECO on release 1.0 and draws 62.97 mW at TT on the workload against release 1.0's 108.99 mW. `make signoff` from a clean checkout of commit 9be1b4d gave SIGNOFF PASS for both configurations and every own check passed (run signoff4); see Release 1.1 below.
+
 **Sign-off:** the RTL is frozen at commit d74d8b6, after the fixes of the second design review, and the outline at 270.864 x 217.080 um. `make signoff` from a clean checkout of commit 8315218 gave SIGNOFF PASS (run signoff3), and every one of the project's own checks passed, the top check among them. That commit is release 1.0 (below). The verdict rests on typical-only SRAM views, on SRAMs that are black boxes with their LEF pins in the GDS, DRC and LVS, and on DRC draws of windows of the die (the sign-off draw of 124 of 616 windows, and four more on the layout before its last change, run drcdraws2), not on a check of every window.
 
 ## Targets
@@ -57,11 +59,11 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs two lanes side by side. One runs the model's tests, the generator checks, the unit testbenches and `signoff run --only lock,design,bench,mutants,coverage`. The other takes the layout at full size to GDS and runs `signoff run --early` on the placed DEF, the flow check, the floorplan, feed-point, hold-buffer, target, scan-shift and four-state reset checks, the equivalence check of the routed netlist, and each check's bad input, the stop on a missing layout tool among them. From a clean clone of commit 5d61cfd with an empty HOME, `.ci/run` passed every step in 15 minutes (run ci4 in `runs/runs.csv`). Each layout stage saves its database under `build/` and reruns only when the content of its inputs changes. A step whose tool is missing from the machine stops and names the tool, and no other tool runs it.
+It runs two lanes side by side. One runs the model's tests, the generator checks, the unit testbenches, `signoff run --only lock,design,bench,mutants,coverage`, the capture bench on both RTLs and the equivalence of release 1.0's and the patched RTL, each with its bad input. The other takes the layout at full size to GDS, runs `signoff run --early` on the placed DEF, the flow check, the floorplan, feed-point, hold-buffer, target, scan-shift and four-state reset checks and the equivalence check of the routed netlist, then the ECO stage of release 1.1 and the same checks on its layout, and each check's bad input, the stop on a missing layout tool among them. From a clean clone of commit 5d61cfd with an empty HOME, `.ci/run` passed every step in 15 minutes (run ci4 in `runs/runs.csv`). Each layout stage saves its database under `build/` and reruns only when the content of its inputs changes. A step whose tool is missing from the machine stops and names the tool, and no other tool runs it.
 
     make signoff
 
-rebuilds every stage, writes the hand-off views, runs the whole sign-off command with `--record` and then the project's own checks, the top check among them. The project's checks are listed in the specification's Verification section.
+rebuilds every stage, writes the hand-off views, runs the whole sign-off command with `--record` and then the project's own checks, the top check among them, first for release 1.0 and then for release 1.1's ECO (`signoff/vyatka_dfu-power.toml`). It takes about 2 hours and up to 36 GB. The project's checks are listed in the specification's Verification section.
 
     make views
 
@@ -69,7 +71,7 @@ writes the hand-off views from the final database: GDS, netlist and SPEF, a LEF 
 
 ## Release 1.0
 
-Release 1.0 is commit 8315218, tagged `v1.0`. `make signoff` from a clean checkout of that commit gave SIGNOFF PASS with `--record`, and every one of the project's own checks passed (run signoff3). The sign-off command's release run, `signoff run signoff/vyatka_dfu.toml --release`, on the same build gave SIGNOFF PASS with no release bar failed (run release1). At a release the mutant check counts the main testbench alone, which catches 18 of 20 control mutants against a bar of 14.
+Release 1.0 is commit 8315218. The repository carries no tag, so each release is named by its commit. `make signoff` from a clean checkout of that commit gave SIGNOFF PASS with `--record`, and every one of the project's own checks passed (run signoff3). The sign-off command's release run, `signoff run signoff/vyatka_dfu.toml --release`, on the same build gave SIGNOFF PASS with no release bar failed (run release1). At a release the mutant check counts the main testbench alone, which catches 18 of 20 control mutants against a bar of 14.
 
 The hand-off set is what `make views` writes into `build/views`, with `manifest.txt` giving each file's size and SHA-256 and the commit it was built from. The manifest of the release is in `runs/release1.rst`.
 
@@ -84,7 +86,7 @@ The hand-off set is what `make views` writes into `build/views`, with `manifest.
 | `vyatka_dfu_pins.rst` | pin table (also in `views/`, not in the manifest) |
 | `manifest.txt` | sizes and SHA-256 of the files above but the pin table |
 
-To rebuild the set, check out `v1.0` on a machine with the tools named under Building and testing, and run `make views` (about 10 minutes) or `make signoff` (about 55 minutes and up to 36 GB, with the sign-off run and the project's checks). The flow is deterministic at its default of 6 threads, so the rebuilt files equal the manifest's. `doc/integration.rst` describes how a top uses them.
+To rebuild the set, check out commit 8315218 on a machine with the tools named under Building and testing, and run `make views` (about 10 minutes) or `make signoff` (about 55 minutes and up to 36 GB, with the sign-off run and the project's checks). The flow is deterministic at its default of 6 threads, so the rebuilt files equal the manifest's. `doc/integration.rst` describes how a top uses them.
 
 Known limits of the release:
 
@@ -96,3 +98,21 @@ Known limits of the release:
 - Mutants 97 and 106 are caught only by the state bench, which the mutant check counts but a release does not. By the main testbench alone the control mutants stand at 18 of 20, above the bar of 14.
 - The top check tests the abstract's shapes for overlap only. No router has connected a top to the block, and no DRC has been run on a top with it.
 - `signoff/pending` is empty: no item of the specification is open.
+
+## Release 1.1
+
+Release 1.1 gates the clock of each SRAM macro with the macro's chip enable, as an ECO on release 1.0's routed database, and brings the block's power at TT on the workload from 108.99 mW to 62.97 mW against a goal of at most 75 mW. In release 1.0, 48.4 mW went into the SRAM views' clock energy, which the views charge on every clock edge whether or not the macro is enabled, while the macros are enabled in 0.2% to 22% of the cycles (specification, section Power). The saving rests on those views: a compiled macro whose view conditions its clock energy on the chip enable would show a smaller one.
+
+- RTL: `eco/clock_gates.patch` gives each SRAM wrapper a `clock_gate` on its chip enable, with `scan_en` as test enable. Make applies it to a copy of `rtl/` in `build/eco/rtl` (`make eco-rtl`) and synthesizes the copy. `rtl/` and release 1.0's scripts are unchanged, so make still rebuilds release 1.0's database.
+- Layout: `flow/eco.tcl` (`make eco`) puts the 15 gates ahead of the macros' clock buffers in release 1.0's final database, with every start cell held, repairs the spot table's gate enables and one slew and one hold miss, and routes the 51 changed nets again: 18 cells added, 7 resized, none moved (run eco1).
+- Sign-off: `signoff/vyatka_dfu-power.toml` is a variant of `vyatka_dfu` over the same locked limits, with release 1.0's final layout as its `[frozen]` start and `power_mw` at most 75 as its goal. Its views are committed in `views/power`.
+
+| Figure | Release 1.0 (signoff3) | Release 1.1 (eco1) |
+|---|---|---|
+| Power at TT on the workload | 108.99 mW | 62.97 mW |
+| SRAM views, clock energy | 48.38 mW | 2.64 mW |
+| Setup, worst, SS | +18.5 ps | +18.0 ps |
+| Hold, worst, FF | +5.0 ps | +2.1 ps |
+| Gate enable setup at SS, worst | | +34.7 ps (at least 25 asked) |
+| IR drop, VDD / VSS | 2.36% / 2.76% | 1.48% / 1.44% |
+| SLVT share | 11.1% | 11.1% |
