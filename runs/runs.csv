@@ -51,3 +51,4 @@ signoff3,sign-off,RTL freeze d74d8b6,76919,18.5,0.0,5.0,none,0 (124 of 616 windo
 release1,release,RTL freeze d74d8b6,76919,18.5,0.0,5.0,none,0 (124 of 616 windows),28927,signoff run --release on the build of signoff3 (8315218; the tag v1.0 made then is not in the repository): SIGNOFF PASS with no release bar failed; mutants 30/30 and 18/20 control by the main bench; record within 2%; see runs/release1.rst
 eco1,eco,RTL freeze d74d8b6 + eco/clock_gates.patch,77385,18.0,0.0,2.1,none,0 (124 of 616 windows),,15 SRAM clock gates by ECO on release 1.0 (8315218): 62.97 mW against 108.99; gate enables at least 34.7 ps at SS (spot table SLVT gates); 18 cells added 7 resized 0 moved; 1 hold buffer; whole sign-off passes but rebuilt and record (views not yet committed); see runs/eco1.rst
 signoff4,sign-off,RTL freeze d74d8b6 + eco/clock_gates.patch,77385,18.0,0.0,2.1,none,0 (124 of 616 windows),,make signoff from a clean checkout of 9be1b4d: release 1.0 and the ECO each SIGNOFF PASS; power 108.99 and 62.97 mW; every own check passes on both layouts; DEFs byte for byte those of final10 and eco1; see runs/signoff4.rst
+release2,release,RTL freeze d74d8b6 + eco/clock_gates.patch,77385,18.0,0.0,2.1,none,0 (124 of 616 windows),,signoff run --release on the ECO configuration on the build of signoff4 (9be1b4d): SIGNOFF PASS with no release bar failed; mutants 30/30 and 18/20 control by the main bench (survivors 97 and 106); record within 2%; see runs/release2.rst

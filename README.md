@@ -46,9 +46,10 @@ Every run is in `runs/runs.csv`, with a short record of each run that decided so
 | `tb/`, `tests/` | top-level testbench, unit testbenches, cases and their generators |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | layout scripts: floorplan, macros, pins, power grid, scan, placement, clock tree, routing, final views |
+| `eco/` | release 1.1: the RTL patch of the SRAM clock gates and the make include of the ECO stage, its views and checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
-| `signoff/` | the sign-off configuration, the specification's limits and the open items |
-| `views/` | the committed hand-off views (LEF abstract, Liberty at SS and FF, pin table), which sign-off holds to the rebuilt ones |
+| `signoff/` | the sign-off configurations of release 1.0 and of release 1.1's ECO, the specification's limits and the open items |
+| `views/` | the committed hand-off views (LEF abstract, Liberty at SS and FF, pin table) of release 1.0, and of release 1.1 in `views/power`, which sign-off holds to the rebuilt ones |
 | `runs/` | run table, run records and the layout picture |
 
 ## Building and testing
@@ -116,3 +117,16 @@ Release 1.1 gates the clock of each SRAM macro with the macro's chip enable, as 
 | Gate enable setup at SS, worst | | +34.7 ps (at least 25 asked) |
 | IR drop, VDD / VSS | 2.36% / 2.76% | 1.48% / 1.44% |
 | SLVT share | 11.1% | 11.1% |
+
+Release 1.1 is commit 9be1b4d, named by its commit as release 1.0 is. `make signoff` from a clean checkout of that commit gave SIGNOFF PASS for both configurations, with the ECO's goal met, and every one of the project's own checks passed on both layouts (run signoff4). The release run on the ECO's configuration, `signoff run signoff/vyatka_dfu-power.toml --release`, on the same build gave SIGNOFF PASS with no release bar failed (run release2). The commits after it change only documents and run records.
+
+To rebuild release 1.0, check out commit 8315218 and run `make views` or `make signoff` as above. To rebuild release 1.1, check out commit 9be1b4d and run `make eco-views` (release 1.0's flow, then the ECO and its views, about 15 minutes), which writes release 1.1's hand-off set into `build/eco/views`, or `make signoff` (about 2 hours), which signs off both. The flow is deterministic at its default of 6 threads: the clean checkout of run signoff4 rebuilt both final DEFs byte for byte. The manifest of release 1.1's set is in `runs/signoff4.rst`, and `doc/integration.rst` gives what changed for a top.
+
+Known limits of release 1.1, beyond those of release 1.0 above:
+
+- The saving rests on SRAM views that charge clock energy on every edge. A compiled macro whose view conditions its clock energy on the chip enable would show a smaller saving.
+- The worst hold at FF fell from +5.0 to +2.1 ps, at a moment bank's data input behind the later macro clock.
+- The flow's shift scenes hold `scan_en` at 1, which passes no edge through a clock gate, so the flow does not time the macros in shift mode. Sign-off does, and passes.
+- The RTL equivalence rests on two one-way proofs through the patched netlist, since the checker takes only a netlist as its second design. 14 of the 15 differing `clk` pins are named by its diagnosis, not refuted with a trace.
+- The capture bench runs on the RTL only, in the project's simulator. A late capture was caught by the locked top-level testbench too in every copy tried, so no escape that only the capture bench catches has been shown.
+- No flop group is gated. The groups that the workload clocks without a change of value draw 4.3 mW and are listed for the next RTL freeze (specification, section Power).
