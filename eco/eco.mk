@@ -22,20 +22,27 @@ ECO_GATES := eco/gates.txt
 
 # The copy is rewritten only where its content changes, so that the checksums
 # downstream see the same files.
+# Each call patches in a folder of its own, since CI's two lanes may both call it.
 eco-rtl: $(ECO_DIR)/design.json
-	@rm -rf $(ECO_DIR)/rtl.new && mkdir -p $(ECO_DIR)/rtl.new $(ECO_RTL_DIR)
-	@cp $(RTL_FILES) $(ECO_DIR)/rtl.new/
-	@patch --quiet -p1 -d $(ECO_DIR)/rtl.new < $(ECO_PATCH) || { echo "eco-rtl: $(ECO_PATCH) does not apply to rtl/"; exit 1; }
-	@for f in $(ECO_DIR)/rtl.new/*.v; do cmp -s $$f $(ECO_RTL_DIR)/$$(basename $$f) || cp $$f $(ECO_RTL_DIR)/; done
-	@rm -rf $(ECO_DIR)/rtl.new
+	@new=$(ECO_DIR)/rtl.new.$$$$; rm -rf $$new && mkdir -p $$new $(ECO_RTL_DIR) && cp $(RTL_FILES) $$new/ && \
+	{ patch --quiet -p1 -d $$new < $(ECO_PATCH) || { echo "eco-rtl: $(ECO_PATCH) does not apply to rtl/"; rm -rf $$new; exit 1; }; } && \
+	for f in $$new/*.v; do cmp -s $$f $(ECO_RTL_DIR)/$$(basename $$f) || cp $$f $(ECO_RTL_DIR)/; done; \
+	rm -rf $$new
 
 # the design description of the patched RTL, for the ECO's sign-off configuration
 $(ECO_DIR)/design.json: design.json
 	@mkdir -p $(@D)
 	$(PYTHON) -c 'import json,sys; d=json.load(open("design.json")); d["files"]=[f.replace("rtl/","$(ECO_RTL_DIR)/",1) for f in d["files"]]; json.dump(d,open("$@","w"),indent=2)'
 
-eco-synth: eco-rtl
+eco-synth: $(ECO_NETLIST)
+
+# The inner make synthesizes into the ECO's folder, where the Makefile's own rule
+# names the same netlist, so this rule stands in the outer make alone. Synthesis
+# reruns only when the checksum of its inputs changes.
+ifeq ($(SYNTH_DIR),$(BUILD)/synth)
+$(ECO_NETLIST): eco-rtl
 	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+endif
 
 # layout: gates, enable and hold repair, incremental route and fill
 ECO_ROUTE_DIR := $(ECO_DIR)/route
@@ -130,7 +137,6 @@ eco-signoff-full: eco
 eco-check-gates: $(ECO_GDS)
 	@$(MAKE) --no-print-directory check-eco-gates GATE_CHECK_NETLIST=$(ECO_LAYOUT_DIR)/$(TOP).v GATE_CHECK_DIR=$(ECO_DIR)/gates-final
 
-equiv-eco-rtl: eco-synth
 
 # the macros' clock, enable and pin timing before and after the ECO
 eco-report: $(ECO_DIR)/macros_release.tsv $(ECO_DIR)/macros_eco.tsv
