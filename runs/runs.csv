@@ -52,3 +52,5 @@ release1,release,RTL freeze d74d8b6,76919,18.5,0.0,5.0,none,0 (124 of 616 window
 eco1,eco,RTL freeze d74d8b6 + eco/clock_gates.patch,77385,18.0,0.0,2.1,none,0 (124 of 616 windows),,15 SRAM clock gates by ECO on release 1.0 (8315218): 62.97 mW against 108.99; gate enables at least 34.7 ps at SS (spot table SLVT gates); 18 cells added 7 resized 0 moved; 1 hold buffer; whole sign-off passes but rebuilt and record (views not yet committed); see runs/eco1.rst
 signoff4,sign-off,RTL freeze d74d8b6 + eco/clock_gates.patch,77385,18.0,0.0,2.1,none,0 (124 of 616 windows),,make signoff from a clean checkout of 9be1b4d: release 1.0 and the ECO each SIGNOFF PASS; power 108.99 and 62.97 mW; every own check passes on both layouts; DEFs byte for byte those of final10 and eco1; see runs/signoff4.rst
 release2,release,RTL freeze d74d8b6 + eco/clock_gates.patch,77385,18.0,0.0,2.1,none,0 (124 of 616 windows),,signoff run --release on the ECO configuration on the build of signoff4 (9be1b4d): SIGNOFF PASS with no release bar failed; mutants 30/30 and 18/20 control by the main bench (survivors 97 and 106); record within 2%; see runs/release2.rst
+ci5,ci,RTL freeze d74d8b6 + eco/clock_gates.patch,77385,,,,none,0,,.ci/run from a clean clone of 9741211 with an empty HOME: 18 minutes; every step passed but equiv-eco-rtl and equiv-eco-rtl-bad (no patched netlist yet in the front lane); mended in d0baf97
+ci6,ci,RTL freeze d74d8b6 + eco/clock_gates.patch,77385,,,,none,0,,.ci/run from a clean clone of d0baf97 with an empty HOME: every step passed in 17 minutes, the ECO stage and its checks in the layout lane and the capture bench and RTL equivalence with their bad inputs in the front lane
