@@ -130,3 +130,4 @@ Known limits of release 1.1, beyond those of release 1.0 above:
 - The RTL equivalence rests on two one-way proofs through the patched netlist, since the checker takes only a netlist as its second design. 14 of the 15 differing `clk` pins are named by its diagnosis, not refuted with a trace.
 - The capture bench runs on the RTL only, in the project's simulator. A late capture was caught by the locked top-level testbench too in every copy tried, so no escape that only the capture bench catches has been shown.
 - No flop group is gated. The groups that the workload clocks without a change of value draw 4.3 mW and are listed for the next RTL freeze (specification, section Power).
+- DRC ran on windows of the die. Fifteen draws besides sign-off's on release 1.1's layout judged 368 of the 616 windows with no judged marker (run drcdraws3). 248 were never judged: 98 empty notch windows, 128 mostly under SRAMs, 12 rows of fillers and taps, 7 strips along the notch's floor, and 3 windows with logic (1,10, 3,11 and 3,12). The draw favours windows with many wires, so more seeds would not cover the die.
