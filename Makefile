@@ -369,7 +369,8 @@ signoff: $(FINAL_GDS)
 # if any did.
 # The front lane synthesizes the patched RTL first, well before the layout lane's
 # ECO stage asks for it, so that the two lanes never write it at once.
-CI_FRONT := eco-synth test-model test-generated test-units signoff-front check-capture check-capture-bad equiv-eco-rtl equiv-eco-rtl-bad
+CI_FRONT := eco-synth test-model test-generated test-units signoff-front check-capture check-capture-bad equiv-eco-rtl equiv-eco-rtl-bad \
+	spare-needs-check spare-needs-bad
 CI_LAYOUT := final check-flow early check-floorplan check-power-sources hold-classes check-targets check-scan check-reset-gates equiv-final \
 	eco eco-checks
 CI_BAD := check-floorplan-bad check-flow-bad check-power-sources-bad hold-classes-bad check-targets-bad check-scan-bad check-reset-rtl \
@@ -415,3 +416,6 @@ FORCE:
 include eco/eco.mk
 include tests/eco.mk
 include tests/capture.mk
+
+# release 1.3's change, which sizes the spares of release 1.2
+include eco/min_spots.mk
