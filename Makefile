@@ -353,16 +353,36 @@ signoff-full: $(FINAL_GDS)
 
 # Everything to GDS from the committed files, the hand-off views (which sign-off
 # holds the committed ones to), the whole sign-off run and the project's own
-# checks; each step runs even when an earlier one fails.
-SIGNOFF_STEPS := views signoff-full check-flow check-targets check-floorplan check-power-sources hold-classes check-top check-scan check-reset-rtl check-reset-gates equiv-final \
-	eco eco-views eco-signoff-full eco-checks check-capture equiv-eco-rtl
+# checks; each step runs even when an earlier one fails. signoff-1.0, -1.1 and
+# -1.2 sign off one release, each still rebuilding its stages from release 1.0.
+SIGNOFF_STEPS_1.0 := views signoff-full check-flow check-targets check-floorplan check-power-sources hold-classes check-top check-scan check-reset-rtl \
+	check-reset-gates equiv-final
+SIGNOFF_STEPS_1.1 := eco eco-views eco-signoff-full eco-checks check-capture equiv-eco-rtl
+SIGNOFF_STEPS_1.2 := spares spares-views spares-signoff-full spares-checks spare-needs-check
+SIGNOFF_STEPS := $(SIGNOFF_STEPS_1.0) $(SIGNOFF_STEPS_1.1) $(SIGNOFF_STEPS_1.2)
 
-signoff: $(FINAL_GDS)
+define signoff_steps
 	@status=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(1); do \
+		echo "signoff: $$step started $$(date +%H:%M:%S)"; \
 		$(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; \
 	done; \
 	exit $$status
+endef
+
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
+
+signoff: $(FINAL_GDS)
+	$(call signoff_steps,$(SIGNOFF_STEPS))
+
+signoff-1.0: $(FINAL_GDS)
+	$(call signoff_steps,$(SIGNOFF_STEPS_1.0))
+
+signoff-1.1: $(FINAL_GDS)
+	$(call signoff_steps,$(SIGNOFF_STEPS_1.1))
+
+signoff-1.2: $(FINAL_GDS)
+	$(call signoff_steps,$(SIGNOFF_STEPS_1.2))
 
 # CI runs the tests and the front sign-off beside the layout, each lane in its
 # own log. Every step runs even when an earlier one fails, and the target fails
@@ -372,9 +392,9 @@ signoff: $(FINAL_GDS)
 CI_FRONT := eco-synth test-model test-generated test-units signoff-front check-capture check-capture-bad equiv-eco-rtl equiv-eco-rtl-bad \
 	spare-needs-check spare-needs-bad
 CI_LAYOUT := final check-flow early check-floorplan check-power-sources hold-classes check-targets check-scan check-reset-gates equiv-final \
-	eco eco-checks
+	eco eco-checks spares spares-checks
 CI_BAD := check-floorplan-bad check-flow-bad check-power-sources-bad hold-classes-bad check-targets-bad check-scan-bad check-reset-rtl \
-	check-reset-bad equiv-bad check-layout-tool-bad check-eco-gates-bad
+	check-reset-bad equiv-bad check-layout-tool-bad check-eco-gates-bad spares-check-flow-bad check-spares-bad spares-check-top-shift-bad
 
 # a layout step on a machine without the layout tool: the floorplan, in a folder
 # of its own, must stop before it writes anything and name the tool
@@ -417,5 +437,10 @@ include eco/eco.mk
 include tests/eco.mk
 include tests/capture.mk
 
-# release 1.3's change, which sizes the spares of release 1.2
+# release 1.2, and release 1.3's change that sizes its spares
+include eco/spares.mk
+include eco/models.mk
 include eco/min_spots.mk
+include eco/shift_timing.mk
+include eco/port_reference.mk
+include tests/spares.mk

@@ -29,3 +29,18 @@ vyatka_dfu-power,setup_slack_ns,0.017981
 vyatka_dfu-power,synth_cells,77385
 vyatka_dfu-power,timed_endpoints,69280
 vyatka_dfu-power,wire_length_um,895768
+vyatka_dfu-spares,bench_frame_cycles,307230
+vyatka_dfu-spares,bench_node_cycles,48
+vyatka_dfu-spares,cell_area_um2,14211
+vyatka_dfu-spares,core_area_um2,57749.9
+vyatka_dfu-spares,die_area_um2,58799.2
+vyatka_dfu-spares,excepted_endpoints,170
+vyatka_dfu-spares,exceptions,10
+vyatka_dfu-spares,hold_slack_ns,0.002095
+vyatka_dfu-spares,max_delays_ns,0.833
+vyatka_dfu-spares,period_ns,0.833
+vyatka_dfu-spares,power_mw,62.9709
+vyatka_dfu-spares,setup_slack_ns,0.017981
+vyatka_dfu-spares,synth_cells,77385
+vyatka_dfu-spares,timed_endpoints,69280
+vyatka_dfu-spares,wire_length_um,897313
