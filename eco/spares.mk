@@ -109,8 +109,12 @@ spares-check-top-shift: spares-views
 spares-check-top-tt: spares-views
 	@$(SPARES_MAKE) check-top-tt
 
+# The spares stand in no chain, so the shift runs on a copy of the netlist
+# without them, which holds every other cell and net unchanged.
 spares-check-scan: $(SPARES_GDS)
-	@$(MAKE) --no-print-directory check-scan NETLIST=$(SPARES_NETLIST) SCAN_DIR=$(SPARES_DIR)/scan
+	@mkdir -p $(SPARES_DIR)/scan
+	$(PYTHON) scripts/strip_spares.py $(SPARES_NETLIST) --out $(SPARES_DIR)/scan/logic.v
+	@$(MAKE) --no-print-directory check-scan NETLIST=$(SPARES_DIR)/scan/logic.v SCAN_DIR=$(SPARES_DIR)/scan
 
 spares-check-reset-gates: $(SPARES_GDS)
 	@$(MAKE) --no-print-directory check-reset-gates GATE_NETLIST=$(SPARES_NETLIST) RESET_DIR=$(SPARES_DIR)/reset
@@ -153,7 +157,12 @@ spares-check-flow-bad: $(SPARES_GDS)
 		echo "FAIL: the chain check passed a flop in no chain"; exit 1; fi
 	@grep -F 'FAIL final chains: 1 scan flops are in no chain, such as u_stray_flop' $(SPARES_BAD_DIR)/stray.log || \
 		{ cat $(SPARES_BAD_DIR)/stray.log; echo "FAIL: the chain check did not name the stray flop"; exit 1; }
-	@echo "spares-check-flow-bad: the filter and the chain check refused all four bad inputs"
+	@if $(PYTHON) scripts/strip_spares.py $(ECO_LAYOUT_DIR)/$(TOP).v --out $(SPARES_BAD_DIR)/none.v; then \
+		echo "FAIL: the netlist copy passed a netlist without spares"; exit 1; fi
+	@sed '0,/\.SE(scan_en[a-z_0-9]*)/s//.SE(spare_000_tie_lo)/' $(SPARES_NETLIST) > $(SPARES_BAD_DIR)/design_on_tie.v
+	@if $(PYTHON) scripts/strip_spares.py $(SPARES_BAD_DIR)/design_on_tie.v --out $(SPARES_BAD_DIR)/design_on_tie_logic.v; then \
+		echo "FAIL: the netlist copy passed a design flop on a spare's tie net"; exit 1; fi
+	@echo "spares-check-flow-bad: the filter, the chain check and the netlist copy refused all five bad inputs"
 
 spares-check-top-shift-bad: spares-views
 	@$(SPARES_MAKE) check-top-shift-bad
