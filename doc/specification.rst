@@ -764,6 +764,85 @@ A flop is clocked without a change of value when its output changes at fewer tha
 
 A flop is gated when its clock net comes from a clock gate through buffers, and free when it comes from the clock port through buffers alone. For the free flops, Q fed back counts those whose own output reaches their D through at most three cells, buffers aside, which is how an existing load enable shows in the netlist (a hold multiplexer, with an inverter from QN and a reset gate ahead of it). It also counts other feedback, such as a counter's. Enable flop counts those that synthesis mapped from a flop with an enable. Most of the sampler's free flops in this table have neither within that depth, so they load at every edge a value that equals the old one, and gating them needs a new enable. Its largest groups are the weighted mean (424 flops, 0.58 mW), the dot table (341 flops, 0.50 mW) and the dot queue (253 flops, 0.35 mW).
 
+Spare cells
+-----------
+
+Release 1.2 places spare cells so that a later change of function can be made in metal alone. They are added to release 1.1's final layout by an ECO stage (``make spares``) that holds every start cell, puts each spare where fillers stood and routes only the spares' tie nets. A spare is RVT and named ``spare_<group>_<role>`` (``spare_017_nand2_0``), so that a metal-only change can be compared with the layout cell for cell. Every input of a spare, the flops' clock, scan enable, scan input and data included, is tied to its group's own tie-high or tie-low cell, and every output is left open. No spare is in a scan chain or on a clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Grid group
+     - Group at a place
+     - Use
+   * - ``SDFHx1``
+     - 2
+     - 2
+     - a register, of the chains' own type, with its reset by logic
+   * - ``NAND2x1``
+     - 2
+     - 8
+     - control logic, decodes
+   * - ``NOR2x1``
+     - 2
+     - 6
+     - control logic, zero tests
+   * - ``INVx1``
+     - 2
+     - 6
+     - polarity
+   * - ``AOI22x1``
+     - 1
+     - 4
+     - read and hold multiplexers
+   * - ``OAI22x1``
+     - 1
+     - 6
+     - read and hold multiplexers
+   * - ``XNOR2x1``
+     - 1
+     - 1
+     - compares
+   * - ``BUFx4``
+     - 1
+     - 1
+     - 100 um of wire
+   * - ``BUFx2``
+     - 2
+     - 2
+     - hold repair, the flow's own hold buffer
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - 1 each
+     - the group's ties
+
+Groups stand on a triangular grid with 23 um between points over the standard-cell area of the L, so that every placed cell lies within 15 um of a group's centre. A grid point with no cell within 8 um is left out, and a group is added where a cell is still out of reach. The mix of a grid group serves the small fixes of control logic that metal-only changes usually make. The two hold buffers are there because a metal-only change has no other way to repair hold.
+
+The groups at a place size the spares for release 1.3, the programmable spot minimum. That change, ``eco/min_spots.patch``, adds the register ``MIN_SPOTS`` to the core register block and a compare to each solver loader. Its synthesis, in the spare types alone, gives the cells that it adds and changes at each place (``make spare-needs``). The count follows synthesis's own restructuring of the read multiplexer, so it is an upper bound for a change made by hand. Each place needs twice its count, with a ``BUFx4`` per bit for each 100 um that the 4-bit field travels, and the groups at a place hold mostly the NAND2, NOR2 and OAI22 that the count asks for. A place's point is the centre of its module's placed cells in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Changed cells
+     - Needed within 15 um
+     - Groups added
+   * - core register block (231.5, 106.1 um)
+     - 131: 4 SDFHx1, 40 NAND2, 26 NOR2, 22 INV, 15 AOI22, 24 OAI22
+     - twice that, and 8 BUFx4
+     - 10
+   * - solver loader 0 (132.0, 106.9 um)
+     - 25: 6 NAND2, 10 NOR2, 6 INV, 2 AOI22, 1 OAI22
+     - twice that, and 4 BUFx4
+     - 3
+   * - solver loader 1 (192.5, 81.4 um)
+     - 25, as loader 0
+     - twice that
+     - 3
+
+The layout holds 108 groups (90 on the grid, 2 for reach, 16 at the places) and 2,080 cells, 2.3% of the standard cells. ``make check-spares`` measures the reach on the final layout, counts the spares of each type within 15 um of each place against its needs, and checks the names, masters, ties and open outputs. Run spares1 gives the figures.
+
 Verification
 ------------
 

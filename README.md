@@ -60,11 +60,11 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs two lanes side by side. One runs the model's tests, the generator checks, the unit testbenches, `signoff run --only lock,design,bench,mutants,coverage`, the capture bench on both RTLs and the equivalence of release 1.0's and the patched RTL, each with its bad input. The other takes the layout at full size to GDS, runs `signoff run --early` on the placed DEF, the flow check, the floorplan, feed-point, hold-buffer, target, scan-shift and four-state reset checks and the equivalence check of the routed netlist, then the ECO stage of release 1.1 and the same checks on its layout, and each check's bad input, the stop on a missing layout tool among them. From a clean clone of commit d0baf97 with an empty HOME, `.ci/run` passed every step in 17 minutes (run ci6 in `runs/runs.csv`). Each layout stage saves its database under `build/` and reruns only when the content of its inputs changes. A step whose tool is missing from the machine stops and names the tool, and no other tool runs it.
+It runs two lanes side by side. One runs the model's tests, the generator checks, the unit testbenches, `signoff run --only lock,design,bench,mutants,coverage`, the capture bench on both RTLs, the equivalence of release 1.0's and the patched RTL, and the count of release 1.3's spare needs against its committed copy, each with its bad input. The other takes the layout at full size to GDS, runs `signoff run --early` on the placed DEF, the flow check, the floorplan, feed-point, hold-buffer, target, scan-shift and four-state reset checks and the equivalence check of the routed netlist, then the ECO stage of release 1.1 and release 1.2's spare stage, the same checks on each layout, and each check's bad input, the stop on a missing layout tool among them. From a clean clone of commit d0baf97 with an empty HOME, `.ci/run` passed every step in 17 minutes (run ci6 in `runs/runs.csv`). Each layout stage saves its database under `build/` and reruns only when the content of its inputs changes. A step whose tool is missing from the machine stops and names the tool, and no other tool runs it.
 
     make signoff
 
-rebuilds every stage, writes the hand-off views, runs the whole sign-off command with `--record` and then the project's own checks, the top check among them, first for release 1.0 and then for release 1.1's ECO (`signoff/vyatka_dfu-power.toml`). It takes about 2 hours and up to 36 GB. The project's checks are listed in the specification's Verification section.
+rebuilds every stage, writes the hand-off views, runs the whole sign-off command with `--record` and then the project's own checks, the top check among them, for release 1.0, then for release 1.1's ECO (`signoff/vyatka_dfu-power.toml`) and then for release 1.2's spares (`signoff/vyatka_dfu-spares.toml`). Each sign-off run takes 40 to 50 minutes and up to 38 GB, so the three run one after another, and the whole takes about 3 hours. `make signoff-1.0`, `make signoff-1.1` and `make signoff-1.2` sign off one release each, still rebuilding its stages from release 1.0: about 70, 80 and 90 minutes from a clean checkout, estimated from runs signoff4 and spares1, since no clean run of each alone has been timed. The project's checks are listed in the specification's Verification section.
 
     make views
 
@@ -126,8 +126,39 @@ Known limits of release 1.1, beyond those of release 1.0 above:
 
 - The saving rests on SRAM views that charge clock energy on every edge. A compiled macro whose view conditions its clock energy on the chip enable would show a smaller saving.
 - The worst hold at FF fell from +5.0 to +2.1 ps, at a moment bank's data input behind the later macro clock.
-- The flow's shift scenes hold `scan_en` at 1, which passes no edge through a clock gate, so the flow does not time the macros in shift mode. Sign-off does, and passes.
+- This line said at first that the flow's shift scenes do not time the SRAM macros, because a clock gate with `scan_en` at 1 passes no edge. That was wrong: the gate is open, and the flow's timer did time the macros in shift (worst shift hold at FF 2.9 ps, at a moment bank's input). OpenSTA alone drops the gate's rising arc there (`doc/integration.rst`, section Release 1.2), and `make shift-macros` now reports every macro input in shift. The comment in `flow/eco.tcl` repeats the wrong statement and stays, since release 1.1's scripts are not edited.
 - The RTL equivalence rests on two one-way proofs through the patched netlist, since the checker takes only a netlist as its second design. 14 of the 15 differing `clk` pins are named by its diagnosis, not refuted with a trace.
 - The capture bench runs on the RTL only, in the project's simulator. A late capture was caught by the locked top-level testbench too in every copy tried, so no escape that only the capture bench catches has been shown.
 - No flop group is gated. The groups that the workload clocks without a change of value draw 4.3 mW and are listed for the next RTL freeze (specification, section Power).
 - DRC ran on windows of the die. Fifteen draws besides sign-off's on release 1.1's layout judged 368 of the 616 windows with no judged marker (run drcdraws3). 248 were never judged: 98 empty notch windows, 128 mostly under SRAMs, 12 rows of fillers and taps, 7 strips along the notch's floor, and 3 windows with logic (1,10, 3,11 and 3,12). The draw favours windows with many wires, so more seeds would not cover the die.
+
+## Release 1.2
+
+Release 1.2 adds spare cells to release 1.1's layout, so that a later change of function can be made in metal alone, and completes the hand-off models. Release 1.3, a programmable spot minimum as a metal-only change, comes next, and its needs size the spares.
+
+- Spares: `flow/spares.tcl` (`make spares`) puts 108 groups, 2,080 RVT cells named `spare_*`, into release 1.1's filler space as `scripts/spare_plan.py` plans them, holds every start cell and routes only the 216 tie nets. 90 groups stand on a 23 um triangular grid, 2 more close the reach, and 16 richer groups stand beside the core register block and the two solver loaders, where they hold twice what release 1.3's change needs. Every placed cell lies within 14.4 um of a group (run spares1, specification, section Spare cells).
+- Release 1.3's change: `eco/min_spots.patch` adds `MIN_SPOTS` on top of the clock-gate patch. No release applies it. `make spare-needs` synthesizes it and counts its cells by type at each place, and `eco/spare_needs.tsv` is the committed copy that the spare stage reads.
+- Models: Liberty for scan shift at SS and FF and for the functional mode at TT, each written in a session of its own corner and mode, beside the functional SS and FF models. `make check-top-shift` times the scan ports on the shift models against their 4 ns budgets. `doc/integration.rst` says which model serves which use.
+- Sign-off: `signoff/vyatka_dfu-spares.toml` reads release 1.1's patched RTL and netlist, over the same locked limits, with release 1.1's final DEF as its `[frozen]` start and `power_mw` at most 75 as its goal. Its views are committed in `views/spares`.
+- Findings of the last review (rows S1 to S6 in `doc/design_review.rst`): the spare mix of S3 and the port-budget trace of S4 close here. The 22 ps fall of release 1.1's output slacks comes from the register that the budgets take as the mean arrival, which release 1.1's gates moved (`make port-reference`). S1, S2, S5, the rest of S3 and S6, a locked cluster bench that fails on release 1.3's RTL, stay open for release 1.3.
+
+| Figure | Release 1.1 (signoff4) | Release 1.2 (spares1) |
+|---|---|---|
+| Standard cells | 89,008 | 91,088 (2,080 spares) |
+| Reach to a spare group, worst | | 14.40 um |
+| Setup, worst, SS, func / shift | +18.0 / +767.8 ps | +18.0 / +767.8 ps |
+| Hold, worst, FF, func / shift | +2.1 / +2.1 ps | +2.1 / +2.1 ps |
+| Power at TT on the workload | 62.97 mW | 62.97 mW |
+| Leakage at TT | 2.0892 mW | 2.0894 mW |
+| IR drop, VDD / VSS | 1.48% / 1.44% | 1.48% / 1.44% |
+| SLVT share | 11.1% | 10.9% |
+
+To rebuild release 1.2, check out its commit and run `make spares-views` (release 1.0's flow, release 1.1's ECO, the spare stage and the views), which writes release 1.2's hand-off set into `build/spares/views`, or `make signoff-1.2`. The release run and the clean rebuild of every release are recorded in runs/ as they land.
+
+Known limits of release 1.2, beyond those of release 1.1 above:
+
+- The spares at the three places are sized by synthesis's count of release 1.3's change, which rebuilds the read multiplexer of bits 3:0 and so gives an upper bound: 131 cells at the core register block and 25 at each loader, where the plan had about 4 flops and 50 gates in all. The layout therefore holds 2,080 spare cells, against the plan's 1,300 to 1,600.
+- The capture bench is not an extra bench of the configuration: the mutant check builds the benches on its own copies of the RTL, where the bench's hierarchical paths into the SRAM wrappers do not exist, so the bench did not build there (run spares1). It stays an own check on both RTLs.
+- Three of the project's checks read release 1.2's layout with the spares set aside, since the spare flops carry no clock and stand in no chain: the flow check's constraint report, the final chain trace and the scan shift's netlist. Each stops when anything but a spare would be set aside.
+- The router laid 358 existing nets again beside the tie nets, so `[frozen]` counts 574 nets rerouted.
+- No own equivalence run compares release 1.2's netlist with release 1.1's; sign-off's `equiv` and `rtl` checks passed.
