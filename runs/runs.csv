@@ -55,4 +55,4 @@ release2,release,RTL freeze d74d8b6 + eco/clock_gates.patch,77385,18.0,0.0,2.1,n
 ci5,ci,RTL freeze d74d8b6 + eco/clock_gates.patch,77385,,,,none,0,,.ci/run from a clean clone of 9741211 with an empty HOME: 18 minutes; every step passed but equiv-eco-rtl and equiv-eco-rtl-bad (no patched netlist yet in the front lane); mended in d0baf97
 ci6,ci,RTL freeze d74d8b6 + eco/clock_gates.patch,77385,,,,none,0,,.ci/run from a clean clone of d0baf97 with an empty HOME: every step passed in 17 minutes, the ECO stage and its checks in the layout lane and the capture bench and RTL equivalence with their bad inputs in the front lane
 drcdraws3,drc,RTL freeze d74d8b6 + eco/clock_gates.patch,77385,,,,,0 (union 368 of 616 windows),,15 more drc draws on the ECO layout (seeds 1 to 15): no judged marker; union 368 of 616; 150 windows with layout never judged, 3 of them with logic; the weighted draw does not converge; see runs/drcdraws3.rst
-spares1,eco,RTL freeze d74d8b6 + eco/clock_gates.patch,77385,+18.0,0.0,+2.1,none,0,14211,spare stage on release 1.1: 108 groups and 2080 spare cells in filler space; reach 14.40 um; no start cell moved; slacks within 0.5 ps; sign-off passed all but mutants (capture bench as extra bench did not build); see runs/spares1.rst
+spares1,eco,RTL freeze d74d8b6 + eco/clock_gates.patch,77385,18.0,0.0,2.1,none,0 (124 of 616 windows),,spare stage on release 1.1: 108 groups and 2080 spare cells in filler space; reach 14.40 um; no start cell moved; slacks within 0.5 ps; sign-off passed all but mutants (capture bench as extra bench did not build); see runs/spares1.rst
