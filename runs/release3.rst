@@ -3,8 +3,8 @@ Release run of release 1.2: run release3
 
 ``signoff run signoff/vyatka_dfu-spares.toml --release -j 8 --out
 build/signoff/spares-release`` ran on the working build of run spares1, with
-the figures that run spares1 recorded, at the configuration of commit f131c13
-(the capture bench no longer an extra bench). It took 41 minutes and gave
+the figures that run spares1 recorded, and the configuration as committed in
+c4936a2 (the capture bench no longer an extra bench). It took 41 minutes and gave
 SIGNOFF PASS. No release bar failed, and signoff/pending was empty.
 
 .. code-block:: text
