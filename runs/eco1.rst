@@ -134,3 +134,11 @@ Unchecked here: the shift scenes of the flow hold ``scan_en`` at 1, which
 passes no edge through a gate, so the flow does not time the macros in shift
 mode; sign-off does, and its shift hold at FF is +2.1 ps. DRC ran on 124 of the
 die's 616 windows in this run.
+
+Correction. The statement above that a gate with ``scan_en`` at 1 passes no
+edge, so that the flow does not time the macros in shift, is wrong. The gate is
+open in shift, and the flow's timer keeps its rising arc, so the flow's shift
+scenes timed the macros: the worst shift hold at FF of this layout, 2.9 ps, is
+at a moment bank's ``wd_in[57]``. OpenSTA alone drops that arc, and ``make
+shift-macros`` now reports every macro input in shift (integration document,
+section Release 1.2).
