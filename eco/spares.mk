@@ -19,7 +19,9 @@ SPARES_VIEWS_DIR := $(SPARES_DIR)/views
 
 .PHONY: spares spares-plan spares-views spares-update-views spares-checks spares-signoff-full spares-check-flow-bad spares-check-top-shift-bad
 
-spares: $(SPARES_GDS)
+# The patched RTL's synthesis and design description are what release 1.2's
+# configuration reads, as release 1.1's does.
+spares: eco-synth $(ECO_DIR)/design.json $(SPARES_GDS)
 spares-plan: $(SPARES_PLAN)
 
 $(SPARES_PLAN): $(ECO_GDS) $(SPARE_NEEDS) scripts/spare_plan.py
@@ -135,7 +137,7 @@ runs/spares.png: $(SPARES_DEF) scripts/spare_picture.py scripts/picture.py
 	$(PYTHON) scripts/spare_picture.py --def $(SPARES_DEF) --lefs "$(LEFS)" --notch $(NOTCH) --places $(SPARE_NEEDS) --out $@
 
 # sign-off of release 1.2's configuration
-spares-signoff-full: spares
+spares-signoff-full: spares eco-synth $(ECO_DIR)/design.json
 	signoff run signoff/$(TOP)-spares.toml -j 8 --record --out $(BUILD)/signoff/spares
 
 # bad inputs: release 1.1's reports and layout hold no spare flop, a report with
