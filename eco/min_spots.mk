@@ -75,7 +75,7 @@ MIN_SPOTS_COUNT_PLACES = --source registers \
 	--place loader_0 solver_loader "g_cluster[0].u_solver_cluster.u_loader" \
 	--place loader_1 solver_loader "g_cluster[1].u_solver_cluster.u_loader"
 
-spare-needs: min-spots-synth min-spots-modules scripts/spare_needs.py
+spare-needs: eco-synth min-spots-synth min-spots-modules scripts/spare_needs.py
 	@$(MIN_SPOTS_COUNT) $(MIN_SPOTS_COUNT_MODULES) $(MIN_SPOTS_COUNT_PLACES) \
 		--out $(MIN_SPOTS_DIR)/spare_needs.rst --places-out $(MIN_SPOTS_DIR)/places.tsv
 	@cat $(MIN_SPOTS_DIR)/spare_needs.rst $(MIN_SPOTS_DIR)/places.tsv
@@ -84,7 +84,7 @@ spare-needs: min-spots-synth min-spots-modules scripts/spare_needs.py
 # holds another module, must each stop the count with its own message
 MIN_SPOTS_BAD_DIR := $(MIN_SPOTS_DIR)/bad
 
-spare-needs-bad: min-spots-synth min-spots-modules scripts/spare_needs.py
+spare-needs-bad: eco-synth min-spots-synth min-spots-modules scripts/spare_needs.py
 	@rm -rf $(MIN_SPOTS_BAD_DIR) && mkdir -p $(MIN_SPOTS_BAD_DIR)
 	@if $(MIN_SPOTS_COUNT) $(MIN_SPOTS_COUNT_MODULES) $(MIN_SPOTS_COUNT_PLACES) \
 		--place loader_2 solver_loader "g_cluster[2].u_solver_cluster.u_loader" \
