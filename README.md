@@ -153,7 +153,7 @@ Release 1.2 adds spare cells to release 1.1's layout, so that a later change of 
 | IR drop, VDD / VSS | 1.48% / 1.44% | 1.48% / 1.44% |
 | SLVT share | 11.1% | 10.9% |
 
-Release 1.2 is commit f131c13; the commits after it change only documents and run records. The release run on its configuration, `signoff run signoff/vyatka_dfu-spares.toml --release`, gave SIGNOFF PASS with no release bar failed (run release3). To rebuild release 1.2, check out that commit and run `make spares-views` (release 1.0's flow, release 1.1's ECO, the spare stage and the views), which writes release 1.2's hand-off set into `build/spares/views`, or `make signoff-1.2`.
+Release 1.2 is commit 6ad2865; the commits after it change only documents and run records. Its last two code commits add make prerequisites that a clean `make signoff-1.2` found missing (the patched RTL's synthesis and design description, which the configuration and the spare count read); the layout and the configuration are those of the release run. The release run on its configuration, `signoff run signoff/vyatka_dfu-spares.toml --release`, gave SIGNOFF PASS with no release bar failed (run release3). To rebuild release 1.2, check out that commit and run `make spares-views` (release 1.0's flow, release 1.1's ECO, the spare stage and the views), which writes release 1.2's hand-off set into `build/spares/views`, or `make signoff-1.2`.
 
 Release 1.2 is not yet signed off from a clean checkout. `make signoff` of all three releases from a clean checkout of this commit has not run: the session's time did not allow its three hours. A clean `make signoff-1.2` was started, and its record lands in runs/ if it finishes. Release 1.2's configuration passed on the working build, in the release run, and in run spares1 on every check but the mutants run that had the capture bench as an extra bench.
 
