@@ -57,3 +57,4 @@ ci6,ci,RTL freeze d74d8b6 + eco/clock_gates.patch,77385,,,,none,0,,.ci/run from 
 drcdraws3,drc,RTL freeze d74d8b6 + eco/clock_gates.patch,77385,,,,,0 (union 368 of 616 windows),,15 more drc draws on the ECO layout (seeds 1 to 15): no judged marker; union 368 of 616; 150 windows with layout never judged, 3 of them with logic; the weighted draw does not converge; see runs/drcdraws3.rst
 spares1,eco,RTL freeze d74d8b6 + eco/clock_gates.patch,77385,18.0,0.0,2.1,none,0 (124 of 616 windows),,spare stage on release 1.1: 108 groups and 2080 spare cells in filler space; reach 14.40 um; no start cell moved; slacks within 0.5 ps; sign-off passed all but mutants (capture bench as extra bench did not build); see runs/spares1.rst
 release3,sign-off,RTL freeze d74d8b6 + eco/clock_gates.patch,77385,18.0,0.0,2.1,none,0 (124 of 616 windows),,signoff run --release on vyatka_dfu-spares (working build of spares1): SIGNOFF PASS in 41 minutes; no release bar failed; mutants 30/30 and 18/20 on the main bench; see runs/release3.rst
+signoff5,sign-off,RTL freeze d74d8b6 + eco/clock_gates.patch,77385,18.0,0.0,2.1,none,0 (124 of 616 windows),,make signoff-1.2 from a clean clone of 6ad2865: SIGNOFF PASS for vyatka_dfu-spares; every own check passes; the three final DEFs byte for byte those of signoff4 and spares1; releases 1.0 and 1.1 not signed off again; see runs/signoff5.rst

@@ -64,7 +64,7 @@ It runs two lanes side by side. One runs the model's tests, the generator checks
 
     make signoff
 
-rebuilds every stage, writes the hand-off views, runs the whole sign-off command with `--record` and then the project's own checks, the top check among them, for release 1.0, then for release 1.1's ECO (`signoff/vyatka_dfu-power.toml`) and then for release 1.2's spares (`signoff/vyatka_dfu-spares.toml`). Each sign-off run takes 40 to 50 minutes and up to 38 GB, so the three run one after another, and the whole takes about 3 hours. `make signoff-1.0`, `make signoff-1.1` and `make signoff-1.2` sign off one release each, still rebuilding its stages from release 1.0: about 70, 80 and 90 minutes from a clean checkout, estimated from runs signoff4 and spares1, since no clean run of each alone has been timed. The project's checks are listed in the specification's Verification section.
+rebuilds every stage, writes the hand-off views, runs the whole sign-off command with `--record` and then the project's own checks, the top check among them, for release 1.0, then for release 1.1's ECO (`signoff/vyatka_dfu-power.toml`) and then for release 1.2's spares (`signoff/vyatka_dfu-spares.toml`). Each sign-off run takes 40 to 50 minutes and up to 38 GB, so the three run one after another, and the whole takes about 3 hours. `make signoff-1.0`, `make signoff-1.1` and `make signoff-1.2` sign off one release each, still rebuilding its stages from release 1.0: about 65 minutes for release 1.2 from a clean checkout (run signoff5), and about as long for each of the others, estimated from run signoff4. The project's checks are listed in the specification's Verification section.
 
     make views
 
@@ -155,7 +155,7 @@ Release 1.2 adds spare cells to release 1.1's layout, so that a later change of 
 
 Release 1.2 is commit 6ad2865; the commits after it change only documents and run records. Its last two code commits add make prerequisites that a clean `make signoff-1.2` found missing (the patched RTL's synthesis and design description, which the configuration and the spare count read); the layout and the configuration are those of the release run. The release run on its configuration, `signoff run signoff/vyatka_dfu-spares.toml --release`, gave SIGNOFF PASS with no release bar failed (run release3). To rebuild release 1.2, check out that commit and run `make spares-views` (release 1.0's flow, release 1.1's ECO, the spare stage and the views), which writes release 1.2's hand-off set into `build/spares/views`, or `make signoff-1.2`.
 
-Release 1.2 is not yet signed off from a clean checkout. `make signoff` of all three releases from a clean checkout of this commit has not run: the session's time did not allow its three hours. A clean `make signoff-1.2` was started, and its record lands in runs/ if it finishes. Release 1.2's configuration passed on the working build, in the release run, and in run spares1 on every check but the mutants run that had the capture bench as an extra bench.
+`make signoff-1.2` from a clean checkout of commit 6ad2865 gave SIGNOFF PASS for release 1.2's configuration, and every one of the project's own checks passed on its layout (run signoff5). It rebuilt the final DEFs of releases 1.0 and 1.1 byte for byte as run signoff4 signed them off, but `make signoff` of all three releases, which would sign off releases 1.0 and 1.1 again on this commit, has not run: the session's time did not allow its three hours.
 
 Known limits of release 1.2, beyond those of release 1.1 above:
 
