@@ -186,6 +186,11 @@ Addresses are word addresses. Unmapped addresses read 0, ignore writes and are a
      - RW
      - 0x44800000
      - FP32 regularization added to the U and V diagonal entries (1024.0)
+   * - 0x009
+     - MIN_SPOTS
+     - RW
+     - 0x6
+     - release 1.3 only: bits 3:0, a node with fewer spots is kept (specification, section Spot minimum). Other bits read 0 and are ignored on a write. In releases 1.0 to 1.2 the address is unmapped and the minimum is six
    * - 0x010
      - FRAMES
      - RO
@@ -215,7 +220,7 @@ Addresses are word addresses. Unmapped addresses read 0, ignore writes and are a
      - NODES_SPARSE
      - RO
      - 0
-     - nodes kept for fewer than six spots
+     - nodes kept for fewer spots than MIN_SPOTS (six in releases 1.0 to 1.2)
    * - 0x016
      - NODES_SATURATED
      - RO
@@ -225,7 +230,7 @@ Addresses are word addresses. Unmapped addresses read 0, ignore writes and are a
      - NODES_PIVOT
      - RO
      - 0
-     - nodes kept for a pivot below PIVOT_MIN
+     - nodes kept for a pivot below PIVOT_MIN or not a number. While MIN_SPOTS is 0 a node with no spots counts here, because its first pivot (A00) is 0 and the others are not a number
    * - 0x018
      - NODES_ABORTED
      - RO
@@ -301,6 +306,8 @@ Where requests meet
      - held off: ``spot_tready`` stays low until the frame's last pixel.
    * - DOT_COUNT, LAMBDA, SLOPE_LAMBDA or PIVOT_MIN changed mid-frame
      - taken at once: DOT_COUNT by the sampler at its next dot, LAMBDA, SLOPE_LAMBDA and PIVOT_MIN by the next node to start its solve.
+   * - MIN_SPOTS changed mid-frame (release 1.3)
+     - taken by each cluster from the first node that it prefetches after the write. The node already waiting in each cluster's prefetch buffer was judged with the old value, and which node that is does not show at the ports, so one node of each cluster, not the same in both, may use either value. Nodes are handed out in index order, and every node before the switch uses the old value. A write between STATUS.solve_done and the next frame's first pixel applies to every node of that frame.
 
 Resets
 ------

@@ -89,7 +89,7 @@ Each accepted spot updates its support nodes, the up to 16 nodes with nx = floor
 
    W = (w \cdot B8(U) \cdot B8(V) + 8192) \gg 14
 
-which lies in 0 to 227. With z = m - ref, where ref is the node's reference depth, a node is updated only when W is not zero and |z| <= 8191, so a spot more than about 2 m from the node's reference (across a depth edge) does not join that node's fit. A node's reference is the flood mean of the first spot that updates it, so that spot has z = 0. Zero-weight dots therefore never count towards the six-spot rule and never set a reference, and a dot exactly two pitches from a node leaves that node untouched. A node skipped for |z| > 8191 is counted in ``SPOTS_OUT_OF_RANGE``.
+which lies in 0 to 227. With z = m - ref, where ref is the node's reference depth, a node is updated only when W is not zero and |z| <= 8191, so a spot more than about 2 m from the node's reference (across a depth edge) does not join that node's fit. A node's reference is the flood mean of the first spot that updates it, so that spot has z = 0. Zero-weight dots therefore never count towards the spot minimum and never set a reference, and a dot exactly two pitches from a node leaves that node untouched. A node skipped for |z| > 8191 is counted in ``SPOTS_OUT_OF_RANGE``.
 
 The range is set by a floor seen from a camera 1.2 m above it with a 70 degree field (f near 457 pixels). Its depth changes by Z^2 / (h f) per pixel row, which is 130 units (32.5 mm) at 4.2 m. B8 is zero for abs(t) >= 29, so the weighted spots of one node span 57 rows, and because the first spot in raster order sets the reference, z runs one way from it, up to 56 x 130 = 7,280 units. A reference nearer the node's centre would halve that spread, but it is not known when the node's first spot arrives.
 
@@ -333,7 +333,57 @@ Coefficients
 
 Each is converted by rounding to nearest even and saturating. A coefficient saturates when its magnitude rounds to 2^15 or more in its format (8,192 units for a'), so -2^15 itself counts, while a NaN converts to 0 and does not. The correction word of a node is {e, c, b, a'} with a' in bits 15:0.
 
-A node keeps its previous coefficients, and the matching counter moves, when its fit was aborted (``NODES_ABORTED``), it has fewer than six spots (``NODES_SPARSE``), any of its moments saturated (``NODES_SATURATED``), a pivot was below PIVOT_MIN or not a number (``NODES_PIVOT``), or any of a', b, c and e saturated (``NODES_SATURATED``), in that order of priority. It also keeps them when CONTROL.update_enable is 0, and the counters then move as before.
+A node keeps its previous coefficients, and the matching counter moves, when its fit was aborted (``NODES_ABORTED``), it has fewer spots than the minimum (``NODES_SPARSE``, section Spot minimum), any of its moments saturated (``NODES_SATURATED``), a pivot was below PIVOT_MIN or not a number (``NODES_PIVOT``), or any of a', b, c and e saturated (``NODES_SATURATED``), in that order of priority. It also keeps them when CONTROL.update_enable is 0, and the counters then move as before.
+
+Spot minimum
+~~~~~~~~~~~~
+
+Releases 1.0 to 1.2 keep a node that has fewer than six spots, a constant of the solver loader. Release 1.3 takes the minimum from the register ``MIN_SPOTS`` (reset 6), so that at its reset value the block behaves as release 1.1. The loader keeps a node when bits 15:4 of its spot count are 0 and bits 3:0 are below ``MIN_SPOTS``. A kept node still runs through the schedule, and only its retirement differs. At 0 no node is kept for its count, so a node with no spots is solved from a zero word and counted in ``NODES_PIVOT``, because its first pivot (A00) is 0 and the others are not a number.
+
+Each loader compares when it takes a node into its prefetch buffer, and the buffer holds the node's keep flag, not its count. A write therefore takes effect from the first node that each cluster prefetches after it. The node already waiting in each cluster was judged with the old value, and the ports do not show which node that is, so after a write in mid-frame one node of each cluster may have used either value and the two clusters switch at different nodes (interface document, section Where requests meet).
+
+A lower minimum stores more nodes, each fitted from fewer spots. The figures below are from the reference model on the workload's scene, a plane tilted from 1.1 to 2.9 m with a small relief. One frame is fitted and the next corrected, and the correction's error is taken over the pixels whose four nodes were stored, as under Regularization (model tests test_figures and test_recommended_value_is_the_least_within_the_bound). The 512-dot layout has the workload's 32 dot columns on every other of its dot rows, 16 rows 30 pixels apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - ``MIN_SPOTS``
+     - Nodes kept
+     - Pixels of four stored nodes
+     - Correction error, units rms and largest
+   * - workload, 1,024 dots
+     - 6
+     - 135
+     - 88.8%
+     - 1.42, 7.4
+   * - workload, 1,024 dots
+     - 4
+     - 32
+     - 97.0%
+     - 1.42, 7.4
+   * - workload, 1,024 dots
+     - 3
+     - 4
+     - 99.7%
+     - 1.48, 10.5
+   * - 512 dots
+     - 6
+     - 1,103
+     - 0.1%
+     - 0.67, 1.4
+   * - 512 dots
+     - 4
+     - 378
+     - 49.5%
+     - 1.57, 7.3
+   * - 512 dots
+     - 3
+     - 173
+     - 72.4%
+     - 1.70, 9.4
+
+A node's solve does not depend on ``MIN_SPOTS``, so a lower value only adds pixels, each with its own error, and the largest error found at 3 remains at every value below it. With both layouts the largest error passes the tilted plane's bound of 8 units at 3 and both bounds hold at 4, so the recommended value is 4. With 512 dots it keeps 378 of the 1,271 nodes instead of 1,103. The workload keeps no node at 0 or 2 and all 1,271 at 15, because none of its nodes has more than 11 spots.
 
 Correction store and apply lane
 -------------------------------
@@ -945,6 +995,9 @@ The sign-off command measures line and branch coverage of the twelve runs agains
    * - SRAM clock gates
      - ``check-eco-gates``
      - in a netlist, each of the 15 gates takes its enable from the source of its macro's ``ce_in`` and its test enable from ``scan_en``, and its gated clock reaches that macro's ``clk`` alone, through buffers
+   * - Spot minimum (release 1.3)
+     - ``bench-min-spots``, ``min-spots-cases-check``
+     - the top-level testbench's model-case run on release 1.3's RTL, under tests/min_spots/vyatka_dfu_min_spots_tb.sv, which sees the block at its ports alone. The 512-dot layout on the workload's scene, with a dark patch that leaves 42 nodes without spots, runs from a reset with ``MIN_SPOTS`` written to 0, 2 and 15 and left at 6, and the node counters, every node's correction word and the corrected first 17 lines of the next frame are held to the model. A fifth case writes 4 in node row 15 of a frame on the plain scene. The bench reads the node counters before and after the write, takes either value for the nodes from the count before the write to eight nodes past the count after it (the waiting node and three in flight in each cluster) and the old or the new value exactly elsewhere, and the words and counters must fit one switch point (node 651 on the RTL). The cases are regenerated and compared with the committed ones
    * - The ECO's layout
      - ``eco-checks``
      - the flow, target, floorplan, hold-buffer, top, scan-shift, four-state reset and gate checks above, on release 1.1's layout, netlist and views, and the macros' timing before and after the ECO (``eco-report``)

@@ -36,6 +36,7 @@ REG_DOT_COUNT = 0x004
 REG_LAMBDA = 0x005
 REG_PIVOT_MIN = 0x006
 REG_SLOPE_LAMBDA = 0x007
+REG_MIN_SPOTS = 0x009
 REG_FRAMES = 0x010
 REG_FORMAT_ERRORS = 0x011
 REG_SPOTS_ACCEPTED = 0x012
@@ -343,6 +344,8 @@ class Block:
         self.lam = LAMBDA_RESET
         self.pivot_min = PIVOT_MIN_RESET
         self.slope_lam = SLOPE_LAMBDA_RESET
+        self.min_spots = MIN_SPOTS
+        self.tail_in_flight = False
         self.cs_index = 0
         self.held_dot_low = 0
         self.held_cs_low = 0
@@ -352,6 +355,7 @@ class Block:
         self.last_frame = None
         self.ambiguities = []
         self.solves = {}
+        self.outcomes = {}
 
     def count(self, name, amount=1):
         self.counters[name] = (self.counters[name] + amount) & MASK32
@@ -374,6 +378,8 @@ class Block:
             self.pivot_min = value
         elif address == REG_SLOPE_LAMBDA:
             self.slope_lam = value
+        elif address == REG_MIN_SPOTS:
+            self.write_min_spots(value & 0xF)
         elif address == REG_CS_INDEX:
             self.cs_index = value & 0x7FF
         elif address == REG_CS_LO:
@@ -405,6 +411,8 @@ class Block:
             return self.pivot_min
         if address == REG_SLOPE_LAMBDA:
             return self.slope_lam
+        if address == REG_MIN_SPOTS:
+            return self.min_spots
         for name, counter_address in COUNTERS.items():
             if address == counter_address:
                 return self.counters[name]
@@ -420,6 +428,16 @@ class Block:
                 raise AmbiguousCase(f"dot entry {entry} read before it was written")
             return half
         return 0
+
+    def write_min_spots(self, value):
+        # A cluster compares the count when it prefetches a node, so a row in flight may see either value.
+        frame = self.frame
+        if value != self.min_spots:
+            if frame is not None and frame.unsettled:
+                self.ambiguities.append(f"MIN_SPOTS written while node rows {sorted(frame.unsettled)} may be in flight")
+            if self.tail_in_flight:
+                self.ambiguities.append("MIN_SPOTS written while the last node rows of a frame may be in flight")
+        self.min_spots = value
 
     def write_correction(self, node, word):
         if node < NODE_COUNT:
@@ -550,6 +568,7 @@ class Block:
             for row in sorted(frame.unsettled):
                 self.retire_row(frame, row)
             frame.unsettled = set()
+        self.tail_in_flight = False
         if self.ambiguities:
             raise AmbiguousCase("; ".join(self.ambiguities))
 
@@ -615,6 +634,8 @@ class Block:
 
     def retire_ready(self, frame):
         frame.unsettled = set()
+        if frame.received >= READY_GUARD_ROWS * WIDTH:
+            self.tail_in_flight = False
         for row in range(NODE_ROWS):
             if row in frame.retired:
                 continue
@@ -641,6 +662,8 @@ class Block:
         self.status |= 2
         self.last_frame = frame
         self.frame = None
+        # the rows retired here are solved after the frame's last pixel
+        self.tail_in_flight = True
 
     def retire_row(self, frame, row):
         frame.retired.add(row)
@@ -649,24 +672,31 @@ class Block:
             self.retire_node(frame, index, frame.nodes.get(index, Node()))
 
     def retire_node(self, frame, index, node):
+        """Count the node's outcome, which self.outcomes keeps by node (None: stored while updates are off)."""
         if frame.aborted:
-            self.count("NODES_ABORTED")
+            self.retire_as(index, "NODES_ABORTED")
             return
-        if node.count < MIN_SPOTS:
-            self.count("NODES_SPARSE")
+        # at MIN_SPOTS 0 a node with no spots is solved, and A00 = 0 fails its first pivot
+        if node.count < self.min_spots:
+            self.retire_as(index, "NODES_SPARSE")
             return
         if node.saturated:
-            self.count("NODES_SATURATED")
+            self.retire_as(index, "NODES_SATURATED")
             return
         values = solve(solve_inputs(node.fields, node.ref), self.lam, self.pivot_min, self.slope_lam)
         self.solves[index] = (node, values)
         if pivot_failed(values):
-            self.count("NODES_PIVOT")
+            self.retire_as(index, "NODES_PIVOT")
             return
         if coefficients_saturated(values):
-            self.count("NODES_SATURATED")
+            self.retire_as(index, "NODES_SATURATED")
             return
         if not self.control:
+            self.outcomes[index] = None
             return
         self.coefs[index] = coefficients(values)
-        self.count("NODES_STORED")
+        self.retire_as(index, "NODES_STORED")
+
+    def retire_as(self, index, counter):
+        self.outcomes[index] = counter
+        self.count(counter)

@@ -19,6 +19,7 @@ OP_IRQ = 3
 STREAM_DIGITS = 9
 COMMAND_DIGITS = 12
 WORD_DIGITS = 16
+WINDOW_DIGITS = 34
 
 
 def stream_words(words, users, lasts):
@@ -555,10 +556,165 @@ def wrap_held():
     return case
 
 
+# release 1.3: MIN_SPOTS
+# The locked bench takes a model case from CASES/sparse/ in its sparse run, so each case keeps its files there
+# and the bench is pointed at the case's own folder.
+
+def sparse_layout():
+    """512 dots: the workload's dot columns on every other dot row."""
+    return scenes.grid(32, 16, 10, 20, 8, 30)
+
+
+MIN_SPOTS_VALUES = (0, 2, 6, 15)
+# the words written, with bits above 3:0 that the register ignores; 6 stays at its reset value
+MIN_SPOTS_WORDS = {0: 0x00000010, 2: 0xFFFFFFF2, 15: 0x0000000F}
+# addresses that a decode of fewer than 12 bits would take for MIN_SPOTS
+MIN_SPOTS_ALIASES = (0x00B, 0x109)
+# a dark object: the flood has no confidence over x 240 to 399, y 176 to 303, so no dot there is sampled and node
+# rows 12 to 17, columns 17 to 23 get no spot
+DARK_PATCH = (240, 176, 400, 304)
+MIN_SPOTS_NEXT_LINES = 17
+
+
+def dark_patch(words):
+    x0, y0, x1, y1 = DARK_PATCH
+    image = words.reshape(dfu.HEIGHT, dfu.WIDTH).copy()
+    image[y0:y1, x0:x1] &= 0x0FFFFFFF
+    return image.reshape(-1)
+
+
+def frame_and_next_lines(case, first, second):
+    """A whole frame and the first lines of the next, whose output the first frame's node rows 0 to 2 correct."""
+    users, lasts = dfu.frame_flags()
+    next_words, next_users, next_lasts = partial(second, MIN_SPOTS_NEXT_LINES)
+    out = case.flood(first, users, lasts)
+    assert np.array_equal(out, first)
+    out_next = case.flood(next_words, next_users, next_lasts)
+    words = np.concatenate([first, next_words])
+    users = np.concatenate([users, next_users])
+    lasts = np.concatenate([lasts, next_lasts])
+    write_hex(case.folder / "flood.hex", stream_words(words, users, lasts), STREAM_DIGITS,
+              f"flood stream words of a frame and of the next frame's first {MIN_SPOTS_NEXT_LINES} lines "
+              "{tlast, tuser, tdata}")
+    write_hex(case.folder / "expect.hex", stream_words(np.concatenate([out, out_next]), users, lasts),
+              STREAM_DIGITS, "expected depth stream words {tlast, tuser, tdata}")
+
+
+def min_spots_case(value):
+    """The 512-dot layout on the workload's scene with a dark object, MIN_SPOTS written before the frame."""
+    case = Case(f"min_spots_{value}/sparse")
+    scene = workload_scene()
+    dots = sparse_layout()
+    case.check(dfu.REG_MIN_SPOTS)
+    if value in MIN_SPOTS_WORDS:
+        case.write(dfu.REG_MIN_SPOTS, MIN_SPOTS_WORDS[value])
+    for address in MIN_SPOTS_ALIASES:
+        case.write(address, 0xFFFFFFF0 | (value ^ 0xF))
+        case.check(address)
+    case.check(dfu.REG_MIN_SPOTS)
+    case.program_dots([(x, y) for x, y, _ in dots])
+    case.save_commands("setup.hex", f"MIN_SPOTS {value}, then register writes before the spot stream "
+                       "{op, address, data}")
+    case.spots("spots.hex", scene.spot_words(dots))
+
+    frame_and_next_lines(case, dark_patch(scene.flood_frame(0)), scene.flood_frame(1))
+    case.settle_and_check_counters()
+    case.check(dfu.REG_MIN_SPOTS)
+    case.read_back(range(dfu.NODE_COUNT))
+    case.save_commands("check.hex", "register checks after the lines, every node read back {op, address, data}")
+
+    frame = case.block.last_frame
+    empty = [index for index in range(dfu.NODE_COUNT) if index not in frame.nodes]
+    assert len(empty) == 42
+    assert case.block.read_register(dfu.REG_MIN_SPOTS) == value
+    if value == 0:
+        assert case.block.counters["NODES_SPARSE"] == 0
+        assert all(case.block.outcomes[index] == "NODES_PIVOT" for index in empty)
+    else:
+        assert case.block.counters["NODES_SPARSE"] == sum(frame.nodes.get(index, dfu.Node()).count < value
+                                                          for index in range(dfu.NODE_COUNT))
+    case.name = f"min_spots {value}"
+    return case
+
+
+# The bench writes MIN_SPOTS once the node counters pass WRITE_AFTER nodes of the frame, in node row 15, and itself
+# reads back node rows 14 to 16. Nodes are handed out in index order from the reset, so a node's index is its rank,
+# and every node handed out before the write uses the old value. The bench bounds the switch by the node counters
+# that it reads before and after the write, and takes the model's outcome under either value in between.
+MIN_SPOTS_WRITE_VALUE = 4
+MIN_SPOTS_WRITE_ROW = 15
+WRITE_AFTER = MIN_SPOTS_WRITE_ROW * dfu.NODE_COLUMNS + 20
+WINDOW_FIRST = (MIN_SPOTS_WRITE_ROW - 1) * dfu.NODE_COLUMNS
+WINDOW_END = (MIN_SPOTS_WRITE_ROW + 2) * dfu.NODE_COLUMNS
+OUTCOME_CODES = {"NODES_STORED": 0, "NODES_SPARSE": 1, "NODES_SATURATED": 2, "NODES_PIVOT": 3, "NODES_ABORTED": 4}
+
+
+def node_results(value):
+    """Outcome and correction word of every node after the first frame, with MIN_SPOTS at value throughout."""
+    scene = workload_scene()
+    dots = sparse_layout()
+    block = dfu.Block()
+    block.write_register(dfu.REG_MIN_SPOTS, value)
+    block.program_dots([(x, y) for x, y, _ in dots])
+    block.send_spots(scene.spot_words(dots))
+    users, lasts = dfu.frame_flags()
+    block.flood(scene.flood_frame(0), users, lasts)
+    return block, [block.outcomes[index] for index in range(dfu.NODE_COUNT)], \
+        [block.read_correction(index) for index in range(dfu.NODE_COUNT)]
+
+
+def min_spots_write():
+    """MIN_SPOTS from its reset value to the recommended one in mid-frame, on the 512-dot layout."""
+    case = Case("min_spots_write/sparse")
+    scene = workload_scene()
+    dots = sparse_layout()
+    case.check(dfu.REG_MIN_SPOTS)
+    case.program_dots([(x, y) for x, y, _ in dots])
+    case.save_commands("setup.hex", "register writes before the spot stream {op, address, data}")
+    case.spots("spots.hex", scene.spot_words(dots))
+    frame_and_next_lines(case, scene.flood_frame(0), scene.flood_frame(1))
+    assert WINDOW_FIRST > 3 * dfu.NODE_COLUMNS
+
+    old_block, old_outcomes, old_words = node_results(dfu.MIN_SPOTS)
+    new_block, new_outcomes, new_words = node_results(MIN_SPOTS_WRITE_VALUE)
+    assert old_outcomes == [case.block.outcomes[index] for index in range(dfu.NODE_COUNT)]
+    for name in ("SPOTS_ACCEPTED", "SPOTS_DROPPED", "SPOTS_OUT_OF_RANGE"):
+        assert old_block.counters[name] == new_block.counters[name]
+    changed = [index for index in range(dfu.NODE_COUNT) if old_words[index] != new_words[index]]
+    assert any(WRITE_AFTER <= index < WRITE_AFTER + 8 for index in changed)
+
+    control = (WINDOW_END << 96) | (WINDOW_FIRST << 64) | (WRITE_AFTER << 32) | MIN_SPOTS_WRITE_VALUE
+    nodes = [(OUTCOME_CODES[new_outcomes[index]] << 132) | (OUTCOME_CODES[old_outcomes[index]] << 128)
+             | (new_words[index] << 64) | old_words[index] for index in range(dfu.NODE_COUNT)]
+    write_hex(case.folder / "window.hex", [control] + nodes, WINDOW_DIGITS,
+              "{end, first, write after, MIN_SPOTS} of the write, then by node {new outcome, old outcome, "
+              "new word, old word}, outcomes as offsets from NODES_STORED")
+
+    # outside node rows 14 to 16 every node is exact
+    case.block.write_register(dfu.REG_MIN_SPOTS, MIN_SPOTS_WRITE_VALUE)
+    for index in range(WINDOW_END, dfu.NODE_COUNT):
+        case.block.write_correction(index, new_words[index])
+    for name in ("FRAMES", "FORMAT_ERRORS", "SPOTS_ACCEPTED", "SPOTS_DROPPED", "SPOTS_OUT_OF_RANGE"):
+        case.check(dfu.COUNTERS[name])
+    case.check(dfu.REG_MIN_SPOTS)
+    case.read_back([index for index in range(dfu.NODE_COUNT) if not WINDOW_FIRST <= index < WINDOW_END])
+    case.save_commands("check.hex", "register checks after the lines, every node outside node rows 14 to 16 read "
+                       "back {op, address, data}")
+    case.name = "min_spots write"
+    print(f"min_spots write: {len(changed)} nodes change from MIN_SPOTS {dfu.MIN_SPOTS} to "
+          f"{MIN_SPOTS_WRITE_VALUE}, kept {old_block.counters['NODES_SPARSE']} and "
+          f"{new_block.counters['NODES_SPARSE']}")
+    return case
+
+
 def main():
+    global CASES
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", help="runs to write, all by default")
-    selected = set(parser.parse_args().runs)
+    parser.add_argument("--out", type=Path, default=CASES, help="folder of the case folders")
+    arguments = parser.parse_args()
+    selected = set(arguments.runs)
+    CASES = arguments.out
 
     def wanted(name):
         return not selected or name in selected
@@ -577,6 +733,8 @@ def main():
         summary += [wrap(), wrap_held()]
     if wanted("noise"):
         summary += noise()
+    if wanted("min_spots"):
+        summary += [min_spots_case(value) for value in MIN_SPOTS_VALUES] + [min_spots_write()]
     for case in summary:
         counters = ", ".join(f"{name} {value}" for name, value in case.block.counters.items() if value)
         print(f"{case.name}: {counters}")
