@@ -444,3 +444,8 @@ include eco/min_spots.mk
 include eco/shift_timing.mk
 include eco/port_reference.mk
 include tests/spares.mk
+
+# release 1.3
+include eco/minspots.mk
+include tests/release13.mk
+include tests/min_spots.mk
