@@ -155,6 +155,9 @@ $(ROUTED_DEF): $(ROUTE_DIR)/inputs.sha
 # The fakeram macros have no layout, so they stay black boxes in the GDS.
 final: $(FINAL_GDS)
 
+# An ECO's sub-make points FINAL_DIR at the ECO's own layout, whose rules its
+# include gives, so these stand only for release 1.0's folder and DEF.
+ifeq ($(FINAL_DIR) $(FINAL_DEF),$(BUILD)/final $(BUILD)/final/$(TOP).def)
 $(FINAL_DIR)/inputs.sha: $(ROUTED_DEF) FORCE
 	$(call checksum,$(ROUTED_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/final.tcl $(FINAL_HOOK),$(FAST_LIBS))
 
@@ -166,6 +169,7 @@ $(FINAL_DEF): $(FINAL_DIR)/inputs.sha
 $(FINAL_GDS): $(FINAL_DEF) flow/gds.py $(CELL_GDS)
 	$(KLAYOUT_PYTHON) flow/gds.py --def $(FINAL_DEF) --lefs "$(LEFS)" --cells "$(CELL_GDS)" \
 	--layers $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(TOP) --out $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+endif
 
 # hand-off views: LEF abstract, Liberty models at SS and FF, SDC of both modes,
 # with the final netlist, SPEF and GDS and a manifest of them all
