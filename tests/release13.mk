@@ -47,7 +47,7 @@ endef
 	bench-1.3-bad bench-1.3-cluster-bad bench-1.3-holder-bad bench-1.3-top-bad bench-reg-min-spots-bad
 
 # every step runs, and the target fails if any did
-RELEASE13_STEPS := bench-1.3-top bench-1.3-state bench-1.3-reset bench-1.3-units bench-1.3-cluster bench-reg-min-spots
+RELEASE13_STEPS := bench-1.3-top bench-1.3-state bench-1.3-reset bench-1.3-units bench-1.3-cluster bench-reg-min-spots bench-1.3-write-hold
 RELEASE13_UNIT_STEPS := bench-1.3-fp bench-1.3-sampler bench-1.3-accum bench-1.3-accum-wrap bench-1.3-apply bench-1.3-reg
 
 define release13_steps
@@ -223,3 +223,44 @@ bench-reg-min-spots-bad: eco-rtl min-spots-rtl
 	@if ( $(call release13_run,min_spots_reg_decode,$(RELEASE13_DIR)/min_spots_reg_decode/Vmin_spots_reg_tb $(RELEASE13_REG_RUN),$(RELEASE13_BENCH_PASS),$(RELEASE13_BENCH_FAIL)) ); then \
 		echo "$@: FAILED, the register bench passed with a decode on eleven bits"; exit 1; fi
 	@$(call release13_must_fail,min_spots_reg_decode,$(RELEASE13_DECODE_MISS))
+
+# the register port's write word holds for the cycle before each write, which the multicycle paths into
+# MIN_SPOTS rest on: the locked top-level bench's register-heavy runs on release 1.3's RTL, with a bound check
+.PHONY: bench-1.3-write-hold bench-1.3-write-hold-bad
+RELEASE13_HOLD_RUNS := workload rmw malformed reset_both
+RELEASE13_HOLD_CHECK := tests/release13/bridge_write_hold.sv
+
+# $(call release13_hold,NAME,RTL FILES)
+define release13_hold
+	@$(call release13_build,$(1),vyatka_dfu_tb,$(SIM_MODELS) $(2) tb/vyatka_dfu_tb.sv $(RELEASE13_HOLD_CHECK))
+	@status=0; \
+	for run in $(RELEASE13_HOLD_RUNS); do \
+		( $(call release13_run,$(1)_$$run,$(RELEASE13_DIR)/$(1)/Vvyatka_dfu_tb +test=$$run +period_ns=$(RELEASE13_PERIOD),$(RELEASE13_BENCH_PASS),$(RELEASE13_BENCH_FAIL)|WRITE HOLD FAIL) ) || status=1; \
+		grep -Eq '^WRITE HOLD: [1-9][0-9]* writes' $(RELEASE13_DIR)/$(1)_$$run.log || { echo "$@: $$run checked no write"; status=1; }; \
+		grep -E '^WRITE HOLD: ' $(RELEASE13_DIR)/$(1)_$$run.log; \
+	done; \
+	exit $$status
+	@$(call release13_build,$(1)_reg,min_spots_reg_tb,$(SIM_MODELS) $(2) $(RELEASE13_REG_TB) $(RELEASE13_HOLD_CHECK))
+	@$(call release13_run,$(1)_reg,$(RELEASE13_DIR)/$(1)_reg/Vmin_spots_reg_tb $(RELEASE13_REG_RUN),$(RELEASE13_BENCH_PASS),$(RELEASE13_BENCH_FAIL)|WRITE HOLD FAIL)
+	@grep -E '^WRITE HOLD: [1-9][0-9]* writes' $(RELEASE13_DIR)/$(1)_reg.log || { echo "$@: the register bench checked no write"; exit 1; }
+endef
+
+bench-1.3-write-hold: min-spots-rtl
+	$(call release13_hold,write_hold,$(MIN_SPOTS_RTL_FILES))
+
+# a copy of the bridge that writes in the cycle in which it takes the request, so that the word changes under the write
+RELEASE13_HOLD_BAD_DIR := $(RELEASE13_DIR)/write_hold_bad_rtl
+
+bench-1.3-write-hold-bad: min-spots-rtl
+	@rm -rf $(RELEASE13_HOLD_BAD_DIR) && mkdir -p $(RELEASE13_HOLD_BAD_DIR) && cp $(MIN_SPOTS_RTL_FILES) $(RELEASE13_HOLD_BAD_DIR)/
+	@sed -i 's/access_write <= state == DECODE \& is_register \& access_we;/access_write <= state == IDLE \& request \& ~hold \& cross_we;/' $(RELEASE13_HOLD_BAD_DIR)/reg_bridge.v
+	@grep -q 'access_write <= state == IDLE & request & ~hold & cross_we;' $(RELEASE13_HOLD_BAD_DIR)/reg_bridge.v || \
+		{ echo "$@: the bridge no longer has the line that the bad copy changes"; exit 1; }
+	@if $(MAKE) --no-print-directory bench-1.3-write-hold-copy > $(RELEASE13_DIR)/write_hold_bad.log 2>&1; then \
+		cat $(RELEASE13_DIR)/write_hold_bad.log; echo "FAIL: the hold check passed a bridge that changes the word under a write"; exit 1; fi
+	@grep -m1 'WRITE HOLD FAIL' $(RELEASE13_DIR)/*write_hold_bad_*.log || { cat $(RELEASE13_DIR)/write_hold_bad.log; echo "FAIL: no write was named"; exit 1; }
+	@echo "$@: the bridge that changes its word under a write was refused"
+
+.PHONY: bench-1.3-write-hold-copy
+bench-1.3-write-hold-copy:
+	$(call release13_hold,write_hold_bad,$(patsubst $(MIN_SPOTS_RTL_DIR)/%,$(RELEASE13_HOLD_BAD_DIR)/%,$(MIN_SPOTS_RTL_FILES)))
