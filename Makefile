@@ -357,13 +357,15 @@ signoff-full: $(FINAL_GDS)
 
 # Everything to GDS from the committed files, the hand-off views (which sign-off
 # holds the committed ones to), the whole sign-off run and the project's own
-# checks; each step runs even when an earlier one fails. signoff-1.0, -1.1 and
-# -1.2 sign off one release, each still rebuilding its stages from release 1.0.
+# checks; each step runs even when an earlier one fails. signoff-1.0 to -1.3
+# sign off one release, each still rebuilding its stages from release 1.0.
 SIGNOFF_STEPS_1.0 := views signoff-full check-flow check-targets check-floorplan check-power-sources hold-classes check-top check-scan check-reset-rtl \
 	check-reset-gates equiv-final
 SIGNOFF_STEPS_1.1 := eco eco-views eco-signoff-full eco-checks check-capture equiv-eco-rtl
 SIGNOFF_STEPS_1.2 := spares spares-views spares-signoff-full spares-checks spare-needs-check
-SIGNOFF_STEPS := $(SIGNOFF_STEPS_1.0) $(SIGNOFF_STEPS_1.1) $(SIGNOFF_STEPS_1.2)
+SIGNOFF_STEPS_1.3 := min-spots-eco minspots-views min-spots-signoff-full minspots-checks min-spots-masks min-spots-report min-spots-roles-check \
+	bench-1.3 bench-min-spots
+SIGNOFF_STEPS := $(SIGNOFF_STEPS_1.0) $(SIGNOFF_STEPS_1.1) $(SIGNOFF_STEPS_1.2) $(SIGNOFF_STEPS_1.3)
 
 define signoff_steps
 	@status=0; \
@@ -374,7 +376,7 @@ define signoff_steps
 	exit $$status
 endef
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
 
 signoff: $(FINAL_GDS)
 	$(call signoff_steps,$(SIGNOFF_STEPS))
@@ -388,17 +390,22 @@ signoff-1.1: $(FINAL_GDS)
 signoff-1.2: $(FINAL_GDS)
 	$(call signoff_steps,$(SIGNOFF_STEPS_1.2))
 
+signoff-1.3: $(FINAL_GDS)
+	$(call signoff_steps,$(SIGNOFF_STEPS_1.3))
+
 # CI runs the tests and the front sign-off beside the layout, each lane in its
 # own log. Every step runs even when an earlier one fails, and the target fails
 # if any did.
 # The front lane synthesizes the patched RTL first, well before the layout lane's
 # ECO stage asks for it, so that the two lanes never write it at once.
 CI_FRONT := eco-synth test-model test-generated test-units signoff-front check-capture check-capture-bad equiv-eco-rtl equiv-eco-rtl-bad \
-	spare-needs-check spare-needs-bad
+	spare-needs-check spare-needs-bad bench-1.3 bench-1.3-bad bench-min-spots bench-min-spots-bad min-spots-cases-check \
+	min-spots-cases-check-bad
 CI_LAYOUT := final check-flow early check-floorplan check-power-sources hold-classes check-targets check-scan check-reset-gates equiv-final \
-	eco eco-checks spares spares-checks
+	eco eco-checks spares spares-checks min-spots-eco min-spots-roles-check min-spots-masks minspots-checks
 CI_BAD := check-floorplan-bad check-flow-bad check-power-sources-bad hold-classes-bad check-targets-bad check-scan-bad check-reset-rtl \
-	check-reset-bad equiv-bad check-layout-tool-bad check-eco-gates-bad spares-check-flow-bad check-spares-bad spares-check-top-shift-bad
+	check-reset-bad equiv-bad check-layout-tool-bad check-eco-gates-bad spares-check-flow-bad check-spares-bad spares-check-top-shift-bad \
+	min-spots-masks-bad minspots-checks-bad
 
 # a layout step on a machine without the layout tool: the floorplan, in a folder
 # of its own, must stop before it writes anything and name the tool
@@ -451,5 +458,6 @@ include tests/spares.mk
 
 # release 1.3
 include eco/minspots.mk
+include eco/minspots_checks.mk
 include tests/release13.mk
 include tests/min_spots.mk

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Holds the spare-cell groups of a final DEF and netlist to the spare rules:
 reach of every logic cell, spare counts around given places, and the ties,
-open outputs, masters and notch of every spare.
+open outputs, masters and notch of every spare. The spares that a roles file
+names as in use are design cells here, and the rules hold for the spares left.
 
 Exit status 1 and one line starting with "fault:" per fault.
 """
@@ -11,6 +12,8 @@ import re
 import sys
 
 import numpy as np
+
+import spare_roles
 
 SPARE_NAME = re.compile(r"^spare_(\d{3})_([A-Za-z0-9_]+)$")
 TIE_NET = re.compile(r"^spare_(\d{3})_tie_(hi|lo)$")
@@ -229,6 +232,8 @@ def main():
     parser.add_argument("--limit", type=float, default=15.0, help="reach of a spare group, um")
     parser.add_argument("--place-radius", type=float, default=15.0)
     parser.add_argument("--max-group-span", type=float, default=10.0, help="largest side of a group's bounding box, um")
+    parser.add_argument("--used", metavar="ROLES", help="roles file of the spares in use, which count as design cells")
+    parser.add_argument("--report-places", action="store_true", help="report the counts around each place without holding them to its needs")
     args = parser.parse_args()
 
     try:
@@ -263,6 +268,16 @@ def main():
     # spares by group
     spare_names = sorted(set(name for name in components if name.lower().startswith("spare"))
                          | set(name for name in instances if name.lower().startswith("spare")))
+
+    # spares in use
+    used = spare_roles.read_used(args.used, "check_spares") if args.used else {}
+    for name, (master, _) in sorted(used.items()):
+        have = components.get(name, instances.get(name))
+        if have is None:
+            fault(f"used: {name} of {args.used} is in neither the DEF nor the netlist")
+        elif have[0] != master:
+            fault(f"used: {name} is {have[0]}, but {args.used} gives {master}")
+    spare_names = [name for name in spare_names if name not in used]
     groups = collections.defaultdict(list)
     for name in spare_names:
         match = SPARE_NAME.match(name)
@@ -320,7 +335,9 @@ def main():
             continue
         x0, y0 = min(b[0] for b in placed), min(b[1] for b in placed)
         x1, y1 = max(b[2] for b in placed), max(b[3] for b in placed)
-        centres[number] = ((x0 + x1) / 2, (y0 + y1) / 2)
+        # a group whose logic is all in use reaches nothing
+        if not args.used or any(short_name(components.get(name, instances.get(name, ("",)))[0]) not in TIE_LEVEL for name in members):
+            centres[number] = ((x0 + x1) / 2, (y0 + y1) / 2)
         spans[number] = max(x1 - x0, y1 - y0)
         if spans[number] > args.max_group_span:
             fault(f"group: group {number} spans {spans[number]:.1f} um, over {args.max_group_span:.1f} um")
@@ -445,7 +462,9 @@ def main():
             for master in masters:
                 have = sum(1 for cx, cy in by_master.get(master, []) if (cx - x) ** 2 + (cy - y) ** 2 <= args.place_radius ** 2)
                 row.append(f"{have}/{need[master]}")
-                if have < need[master]:
+                if have < need[master] and args.report_places:
+                    print(f"note: {place} has {have} {master} spares within {args.place_radius:.1f} um, against a need of {need[master]}")
+                elif have < need[master]:
                     fault(f"place: {place} at ({x:.1f}, {y:.1f}) has {have} {master} spares within {args.place_radius:.1f} um, "
                           f"{need[master]} needed")
             place_table.append(row)
@@ -455,6 +474,8 @@ def main():
     # summary
     print()
     print(f"spares in {args.def_file}: {len(numbers)} groups, {len(spares)} cells, largest group span {max(spans.values()):.1f} um")
+    if args.used:
+        print(f"spares in use, counted as design cells: {len(used)}; groups with no logic left: {len(groups) - len(numbers)}")
     print(f"{'master':<22} {'cells':>6}")
     counts = collections.Counter(components[name][0] if name in components else instances[name][0] for name in spares)
     for master, count in sorted(counts.items()):

@@ -9,6 +9,8 @@ CELL_MODEL_DIR ?= $(PLATFORM_DIR)/verilog/stdcell
 CHAINS ?= build/cts/chains.txt
 SCAN_DIR ?= build/scan
 SCAN_BREAKS ?= tests/cases/scan/breaks.txt
+# further options of scripts/scan_chains.py, such as a mapping report whose flops it splices in
+SCAN_CHAINS_OPTIONS ?=
 SCAN_SEED ?= 1
 SCAN_TIMEOUT ?= 300
 SCAN_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v
@@ -26,7 +28,7 @@ define scan_setup
 	@mkdir -p $(1)
 	@rm -f $(1)/cells.v $(1)/expect.txt $(1)/shift.log $(1)/shift.status
 	$(PYTHON) scripts/gate_models.py --netlist $(NETLIST) --kit $(CELL_MODEL_DIR) --models $(SCAN_MODELS) --out $(1)/cells.v
-	$(PYTHON) scripts/scan_chains.py --chains $(CHAINS) --netlist $(NETLIST) --out $(1)/expect.txt > $(1)/chains.log
+	$(PYTHON) scripts/scan_chains.py --chains $(CHAINS) --netlist $(NETLIST) --out $(1)/expect.txt $(SCAN_CHAINS_OPTIONS) > $(1)/chains.log
 endef
 
 # $(call scan_shift,DIR,NETLIST): the simulator's exit status goes to DIR/shift.status
