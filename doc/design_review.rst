@@ -101,29 +101,29 @@ The plan was reviewed against the requirements before design work, by working co
      - Address 0x008 is tested as unmapped: the locked register-port unit bench reads 0 there after reset and after writing all ones, so ``MIN_SPOTS`` at 0x008 with reset 6 would fail it.
      - high
      - ``MIN_SPOTS`` stands at 0x009, decoded on all 12 address bits, which no release 1.0 bench, case or model entry uses.
-     - Open for release 1.3. The register-port unit bench and the top-level workload run pass on the patched RTL copy (1,020 checks, no error), but the benches are not yet run there by a make target or by sign-off.
+     - Closed in release 1.3. ``make bench-1.3`` runs the locked register-port unit bench and the top-level bench's twelve runs on the patched RTL, and ``make bench-reg-min-spots`` checks reset, read-back and a write at each of the twelve addresses one bit away from 0x009 (72 writes); it fails on release 1.1's RTL and on a decode of 11 bits (``make bench-reg-min-spots-bad``). Sign-off of release 1.3 runs the top-level bench on the patched RTL and the register bench as an extra bench (run minspots2).
    * - S2
      - The minimum is applied when the loader prefetches a node, and the prefetch buffer keeps no count, so after a mid-frame write the node waiting in each cluster uses the old value and the clusters switch at different nodes.
      - medium
      - The interface states that a write takes effect from the first node each cluster prefetches after it, and the model treats the waiting node as ambiguous. At 0 a node with no spots fails its first pivot and counts in ``NODES_PIVOT``.
-     - Open for release 1.3: a new bench file that writes ``MIN_SPOTS`` in mid-frame, checked against the model with that window.
+     - Closed in release 1.3. ``make bench-min-spots`` writes ``MIN_SPOTS`` from 6 to 4 in node row 15 and bounds the window by the retired-node counts read before and after the write (637 and 647). Nodes 637 to 654 may take either value, and every node word and counter fits one switch point (node 651); the bench fails on a loader that keeps the constant 6 (``make bench-min-spots-bad``).
    * - S3
      - A metal-only stage cannot repair as release 1.1's stage did (fillers out and back, slew, setup and hold repair, cells named by synthesis), and hold is its likely need, while the spare mix had no hold cell.
      - medium
      - Each spare group holds two ``BUFx2``, the flow's hold-repair buffer, and the groups at the core register block and the loaders hold twice release 1.3's synthesized needs (specification, section Spare cells). The release 1.3 stage repairs only with spares and wire, refills nothing, keeps spare names with a recorded mapping, and links each new flop between flops on its clock's leaf net.
-     - The spare mix is closed by run spares1: every cell within 14.4 um of a group, and ``make check-spares`` holds each place's counts to the needs. The rest stays open for release 1.3: its stage's hold reports at FF in both modes, sign-off hold in shift at FF, ``[frozen]`` with ``base_layers``, and the scan shift through every chain.
+     - Closed. The spare mix by run spares1, the rest by release 1.3's stage (run minspots1): no path needed a hold repair (least hold at FF on a new path 21.4 ps in shift, at a chain link, and 49.1 ps on a ``MIN_SPOTS`` input), the four flops joined chains 0 to 4 between flops of their leaf net, so 15 chains hold 1,031 flops and one 1,030, ``[frozen]`` kept ``base_layers`` with no cell added, removed, resized or moved, and the scan shift passes through every chain of the ECO netlist (``make minspots-check-scan``). Sign-off hold in shift at FF passes (run minspots2).
    * - S4
      - Correcting the port-budget reference would change constraints that releases 1.0 and 1.1 read, yet release 1.1's output slacks at SS fell by up to 22 ps.
      - medium
      - The cause is traced and recorded, the budgets keep their definition, and no constraint of releases 1.0 or 1.1 changes. The reference register is picked before the parasitics are read, and release 1.1's clock gates raised the mean arrival by 0.49 ps, which moved the pick to a register clocked 4.9 ps earlier after extraction and sharing less of the tree with the output launches (integration document, section Release 1.2).
-     - Closed: ``make port-reference`` prints each release's reference register, and the fall of each output group equals the reference's change plus the change of common-path credit. Release 1.2 keeps release 1.1's reference. The clean run of releases 1.0 and 1.1 after this release is listed under release 1.2 in the README.
+     - Closed: ``make port-reference`` prints each release's reference register, and the fall of each output group equals the reference's change plus the change of common-path credit. Release 1.2 keeps release 1.1's reference. The clean sign-off of releases 1.0 to 1.3 from one checkout, which shows releases 1.0 and 1.1's recorded figures again, is still to run (README, section Release 1.3).
    * - S5
      - The plan counted 80 sparse edge nodes on the workload by support alone; the expected counters give ``NODES_SPARSE`` = 135 of 1,271, and the 512-dot figure was a count by support too.
      - medium
      - The plan quotes the workload's 135, and the 512-dot figure is to come from the model on a real scene.
-     - Open for release 1.3: the model's case generator with ``MIN_SPOTS`` as a parameter, and counter checks at 0, 2, 6 and 15.
+     - Closed in release 1.3. The case generator takes ``MIN_SPOTS``, and the model gives 135 of 1,271 nodes kept on the workload at 6, and for the 512-dot layout 1,103 at 6 and 378 at the recommended 4 (``model/test_min_spots.py``). ``make bench-min-spots`` checks counters, node words and output pixels at 0, 2, 6 and 15.
    * - S6
      - The locked cluster unit bench instantiates ``solver_cluster`` by named ports and has no ``min_spots``. On release 1.3's patched RTL the new input is left open, reads 0, and every node goes to the solver, so that bench fails (``node N: event 0, expected 2``), against the plan's claim that every locked bench passes unchanged.
      - medium
-     - Open for release 1.3, which must keep the locked bench passing without editing it, for instance by not adding the field as a port of the cluster.
-     - Found by running the locked benches on the patched RTL copy: the register-port unit bench and the top-level workload pass, the cluster unit bench fails, and a copy of it that ties the input to 6 passes.
+     - The cluster keeps the port, since the loader that compares is inside it. The locked bench runs unedited on release 1.3's RTL with the input held at 6 by a module bound into ``solver_cluster`` (``tests/release13/min_spots_after_reset.sv``).
+     - Closed in release 1.3: ``make bench-1.3-cluster`` passes in Verilator and in the simulator, and without the bound module the bench fails as found (``make bench-1.3-cluster-bad``).

@@ -58,3 +58,5 @@ drcdraws3,drc,RTL freeze d74d8b6 + eco/clock_gates.patch,77385,,,,,0 (union 368 
 spares1,eco,RTL freeze d74d8b6 + eco/clock_gates.patch,77385,18.0,0.0,2.1,none,0 (124 of 616 windows),,spare stage on release 1.1: 108 groups and 2080 spare cells in filler space; reach 14.40 um; no start cell moved; slacks within 0.5 ps; sign-off passed all but mutants (capture bench as extra bench did not build); see runs/spares1.rst
 release3,sign-off,RTL freeze d74d8b6 + eco/clock_gates.patch,77385,18.0,0.0,2.1,none,0 (124 of 616 windows),,signoff run --release on vyatka_dfu-spares (working build of spares1): SIGNOFF PASS in 41 minutes; no release bar failed; mutants 30/30 and 18/20 on the main bench; see runs/release3.rst
 signoff5,sign-off,RTL freeze d74d8b6 + eco/clock_gates.patch,77385,18.0,0.0,2.1,none,0 (124 of 616 windows),,make signoff-1.2 from a clean clone of 6ad2865: SIGNOFF PASS for vyatka_dfu-spares; every own check passes; the three final DEFs byte for byte those of signoff4 and spares1; releases 1.0 and 1.1 not signed off again; see runs/signoff5.rst
+minspots1,eco,RTL freeze d74d8b6 + eco/clock_gates.patch + eco/min_spots.patch,77610,-31.8,-68.9,2.5,none,0 (router),,release 1.3 metal-only stage on release 1.2: 139 spares mapped and 398 nets rerouted; no cell added removed moved or resized; single-cycle write into MIN_SPOTS missed setup by 31.8 ps (sign-off -22.6 ps; every other check passed); see runs/minspots1.rst
+minspots2,sign-off,RTL freeze d74d8b6 + eco/clock_gates.patch + eco/min_spots.patch,77610,18.0,0.0,1.6,none,0 (124 of 616 windows),,signoff run --record on vyatka_dfu-minspots with the two-cycle write paths into MIN_SPOTS (constraints/min_spots.sdc): SIGNOFF PASS in 51 minutes; power 62.983 mW; every own check passes; see runs/minspots1.rst

@@ -14,6 +14,22 @@ vyatka_dfu,setup_slack_ns,0.018508
 vyatka_dfu,synth_cells,76919
 vyatka_dfu,timed_endpoints,69250
 vyatka_dfu,wire_length_um,895459
+vyatka_dfu-minspots,bench_frame_cycles,307230
+vyatka_dfu-minspots,bench_node_cycles,48
+vyatka_dfu-minspots,cell_area_um2,14211
+vyatka_dfu-minspots,core_area_um2,57749.9
+vyatka_dfu-minspots,die_area_um2,58799.2
+vyatka_dfu-minspots,excepted_endpoints,178
+vyatka_dfu-minspots,exceptions,12
+vyatka_dfu-minspots,hold_slack_ns,0.001642
+vyatka_dfu-minspots,max_delays_ns,0.833
+vyatka_dfu-minspots,multicycles,3
+vyatka_dfu-minspots,period_ns,0.833
+vyatka_dfu-minspots,power_mw,62.9825
+vyatka_dfu-minspots,setup_slack_ns,0.017978
+vyatka_dfu-minspots,synth_cells,77610
+vyatka_dfu-minspots,timed_endpoints,69296
+vyatka_dfu-minspots,wire_length_um,901748
 vyatka_dfu-power,bench_frame_cycles,307230
 vyatka_dfu-power,bench_node_cycles,48
 vyatka_dfu-power,cell_area_um2,13962.9

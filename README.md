@@ -6,9 +6,11 @@ Vyatka-DFU is the flood-and-spot depth fusion unit of a time-of-flight camera pa
 
 The routed layout of run final10 (release 1.0), drawn by `make picture`: cluster 0 dark blue, cluster 1 light blue, accumulator and band manager orange, sampler green, stream front yellow, apply lane and correction store purple, register port red, repair and clock buffers grey, SRAM macros dark grey, pins as marks on the edges in the colour of their unit, and the notch dark.
 
-**Release 1.1** gates the SRAM clocks by an ECO on release 1.0 and draws 62.97 mW at TT on the workload against release 1.0's 108.99 mW. `make signoff` from a clean checkout of commit 9be1b4d gave SIGNOFF PASS for both configurations and every own check passed (run signoff4); see Release 1.1 below.
+**Latest release: 1.3** (code at commit c925a89), a programmable spot minimum. The register `MIN_SPOTS` (0x009, bits 3:0, reset 6) sets the spot count below which a node keeps its previous coefficients, and the change was made in metal alone on release 1.2's spare cells: 139 of release 1.2's 1,864 spare gates and flops took the logic, and no cell was added, removed, moved or resized. Sign-off of release 1.3's configuration gave SIGNOFF PASS, and every one of the project's own checks passed on its layout (run minspots2); see Release 1.3 below.
 
-**Sign-off:** the RTL is frozen at commit d74d8b6, after the fixes of the second design review, and the outline at 270.864 x 217.080 um. `make signoff` from a clean checkout of commit 8315218 gave SIGNOFF PASS (run signoff3), and every one of the project's own checks passed, the top check among them. That commit is release 1.0 (below). The verdict rests on typical-only SRAM views, on SRAMs that are black boxes with their LEF pins in the GDS, DRC and LVS, and on DRC draws of windows of the die (the sign-off draw of 124 of 616 windows, and four more on the layout before its last change, run drcdraws2), not on a check of every window.
+**Closed and open.** Releases 1.0 to 1.2 are signed off: 1.0 by a clean `make signoff` of commit 8315218 (run signoff3), 1.1 of commit 9be1b4d (run signoff4) and 1.2 of commit 6ad2865 (run signoff5). Every row of the design review is closed but one item of S4: the clean sign-off of all four releases from one checkout of the last code commit (`make signoff-1.0` to `make signoff-1.3`, one after another, about 4 hours in all) has not run yet, so releases 1.0 and 1.1 have not shown their recorded figures again since release 1.2 and 1.3 landed.
+
+**Sign-off basis.** The RTL is frozen at commit d74d8b6, after the fixes of the second design review, and the outline at 270.864 x 217.080 um. Releases 1.1 to 1.3 are changes of release 1.0's layout, each an ECO stage with its own sign-off configuration over the same locked limits. Every verdict rests on typical-only SRAM views, on SRAMs that are black boxes with their LEF pins in the GDS, DRC and LVS, and on DRC draws of windows of the die (the sign-off draw of 124 of 616 windows, and four more on release 1.0's layout before its last change, run drcdraws2), not on a check of every window.
 
 ## Targets
 
@@ -60,11 +62,11 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs two lanes side by side. One runs the model's tests, the generator checks, the unit testbenches, `signoff run --only lock,design,bench,mutants,coverage`, the capture bench on both RTLs, the equivalence of release 1.0's and the patched RTL, and the count of release 1.3's spare needs against its committed copy, each with its bad input. The other takes the layout at full size to GDS, runs `signoff run --early` on the placed DEF, the flow check, the floorplan, feed-point, hold-buffer, target, scan-shift and four-state reset checks and the equivalence check of the routed netlist, then the ECO stage of release 1.1 and release 1.2's spare stage, the same checks on each layout, and each check's bad input, the stop on a missing layout tool among them. From a clean clone of commit d0baf97 with an empty HOME, `.ci/run` passed every step in 17 minutes (run ci6 in `runs/runs.csv`). Each layout stage saves its database under `build/` and reruns only when the content of its inputs changes. A step whose tool is missing from the machine stops and names the tool, and no other tool runs it.
+It runs two lanes side by side. One runs the model's tests, the generator checks, the unit testbenches, `signoff run --only lock,design,bench,mutants,coverage`, the capture bench on both RTLs, the equivalence of release 1.0's and the patched RTL, the count of release 1.3's spare needs against its committed copy, and release 1.3's benches on its patched RTL (every locked bench, the cluster bench with its bound holder, the register-port and write-hold benches and the `MIN_SPOTS` benches against the model), each with its bad input. The other takes the layout at full size to GDS, runs `signoff run --early` on the placed DEF, the flow check, the floorplan, feed-point, hold-buffer, target, scan-shift and four-state reset checks and the equivalence check of the routed netlist, then the ECO stage of release 1.1, release 1.2's spare stage and release 1.3's metal change, the same checks on each layout, and each check's bad input, the stop on a missing layout tool among them. From a clean clone of commit d0baf97 with an empty HOME, `.ci/run` passed every step in 17 minutes (run ci6 in `runs/runs.csv`). Each layout stage saves its database under `build/` and reruns only when the content of its inputs changes. A step whose tool is missing from the machine stops and names the tool, and no other tool runs it.
 
     make signoff
 
-rebuilds every stage, writes the hand-off views, runs the whole sign-off command with `--record` and then the project's own checks, the top check among them, for release 1.0, then for release 1.1's ECO (`signoff/vyatka_dfu-power.toml`) and then for release 1.2's spares (`signoff/vyatka_dfu-spares.toml`). Each sign-off run takes 40 to 50 minutes and up to 38 GB, so the three run one after another, and the whole takes about 3 hours. `make signoff-1.0`, `make signoff-1.1` and `make signoff-1.2` sign off one release each, still rebuilding its stages from release 1.0: about 65 minutes for release 1.2 from a clean checkout (run signoff5), and about as long for each of the others, estimated from run signoff4. The project's checks are listed in the specification's Verification section.
+rebuilds every stage, writes the hand-off views, runs the whole sign-off command with `--record` and then the project's own checks, the top check among them, for release 1.0, then for release 1.1's ECO (`signoff/vyatka_dfu-power.toml`), release 1.2's spares (`signoff/vyatka_dfu-spares.toml`) and release 1.3's metal change (`signoff/vyatka_dfu-minspots.toml`). Each sign-off run takes 40 to 55 minutes and up to 38 GB, so the four run one after another, and the whole takes about 4 hours. `make signoff-1.0` to `make signoff-1.3` sign off one release each, still rebuilding its stages from release 1.0: about 65 minutes for release 1.2 from a clean checkout (run signoff5), and about as long for each of the others, estimated from run signoff4. The project's checks are listed in the specification's Verification section.
 
     make views
 
@@ -164,3 +166,39 @@ Known limits of release 1.2, beyond those of release 1.1 above:
 - Three of the project's checks read release 1.2's layout with the spares set aside, since the spare flops carry no clock and stand in no chain: the flow check's constraint report, the final chain trace and the scan shift's netlist. Each stops when anything but a spare would be set aside.
 - The router laid 358 existing nets again beside the tie nets, so `[frozen]` counts 574 nets rerouted.
 - No own equivalence run compares release 1.2's netlist with release 1.1's; sign-off's `equiv` and `rtl` checks passed.
+
+## Release 1.3
+
+Release 1.3 makes the spot minimum programmable. A node is kept with its previous coefficients when it has fewer spots than the minimum, and with the constant 6 of releases 1.0 to 1.2 the block keeps 135 of the 1,271 nodes in every frame of the workload, all on the grid's edge, and 1,103 of them with 512 dots. The register `MIN_SPOTS` at 0x009 (bits 3:0, read-write, reset 6, decoded on all 12 address bits) replaces the constant, and the specification recommends 4 for sparse layouts (section Spot minimum). A write takes effect from the first node that each cluster prefetches after it, and the node then waiting in each cluster may use either value (interface document, sections Register map and Where requests meet). At the reset value the block behaves as release 1.2, and every locked bench passes on the patched RTL.
+
+- RTL: `eco/min_spots.patch`, on top of the clock-gate patch, as it landed in release 1.2. `make bench-1.3` runs every locked bench on the patched RTL, the locked cluster bench unedited with `min_spots` held at 6 by a bound module; `make bench-reg-min-spots` checks 0x009 and its twelve one-bit neighbours; `make bench-min-spots` checks counters, node words and pixels against the model at 0, 2, 6 and 15 and across a write in mid-frame.
+- Layout: `make min-spots-eco` maps the change onto release 1.2's spares (`scripts/min_spots_eco.py`) and makes the connections on release 1.2's final database, routing only the nets that they touch (`flow/min_spots.tcl`). The four register flops are spares beside the chains of 1,030 flops, clocked from the leaf net of the link that they join, so 15 chains now hold 1,031 flops and one 1,030. `eco/min_spots_roles.tsv` names the role of each of the 139 spares taken. The old constant compare stays in place and drives nothing (run minspots1).
+- Timing: the write from the bridge into the four flops, 90 um away in the west arm, has two core cycles, since the bridge holds its address and word for the cycle before every write. `constraints/min_spots.sdc` states it, and `make bench-1.3-write-hold` checks the hold in 134 writes. No path needed a hold repair.
+- Masks: the change touches M1 to M7 and V1 to V6 (`make min-spots-masks`), so a respin needs 13 masks.
+- Sign-off: `signoff/vyatka_dfu-minspots.toml` reads the patched RTL and its resynthesized netlist, over the same locked limits, with release 1.2's final DEF as its `[frozen]` start (ports, pins, pin order, outline and base layers) and `power_mw` at most 75 as its goal. Its views are committed in `views/minspots`.
+
+| Figure | Release 1.2 (spares1) | Release 1.3 (minspots2) |
+|---|---|---|
+| Spares used / left | 0 / 1,864 gates and flops | 139 / 1,725: 27 NAND2, 26 NOR2, 23 INV, 6 AOI22, 14 OAI22, 34 BUFx4, 5 BUFx2, 4 SDFHx1 used |
+| Reach to a spare left, worst / 99% | 14.40 / 13.01 um | 14.40 / 13.00 um |
+| Setup, worst, SS, func / shift | +18.0 / +767.8 ps | +18.0 / +767.8 ps |
+| Hold, worst, FF, func / shift | +2.1 / +2.1 ps | +1.6 / +1.6 ps |
+| New paths, setup at SS | | MIN_SPOTS to the loaders +119.0 ps, to the read word +288.1 ps |
+| core_clk spread / latest arrival, SS | 34.0 / 339.8 ps | 34.1 / 340.2 ps |
+| core_clk spread / latest arrival, FF | 20.5 / 174.4 ps | 20.5 / 174.5 ps |
+| Power at TT on the workload | 62.97 mW | 62.98 mW |
+| Leakage at TT | 2.0894 mW | 2.0894 mW |
+| IR drop, VDD / VSS | 1.48% / 1.44% | 1.48% / 1.44% |
+| SLVT share | 10.9% | 10.9% |
+| Cluster boxes | | unchanged, no cell moved |
+| Chains | 16 of 1,030 and 1,031 | 15 of 1,031, 1 of 1,030 |
+| `[frozen]` | against release 1.1 | 5 of 5 kept; 0 added, removed, resized or moved; 398 nets rerouted |
+
+Release 1.3's code is commit c925a89; the commits after it change only documents and run records. `signoff run signoff/vyatka_dfu-minspots.toml --record` on the working build of that code gave SIGNOFF PASS with 30 checks passed in 51 minutes (run minspots2), and `make minspots-checks` passed every own check on the same layout. The `rtl` check proved all but 581 of 51,080 compare points and ran those over 20,000 random cycles, as for the earlier releases. The worst hold at FF fell from +2.1 to +1.6 ps, at the moment banks' `wd_in[57]`, where the router relaid a neighbour of the new nets. Not run yet, and so not shown: the release run (`--release`) on release 1.3's configuration, the clean `make signoff-1.0` to `make signoff-1.3` from one checkout of commit c925a89, and a CI run from a clean clone of it.
+
+Known limits of release 1.3, beyond those of release 1.2 above:
+
+- The flops of `MIN_SPOTS` stand in the west arm, because only the chains of 1,030 flops could take them, all of which run there. Their write paths rest on the two-cycle relation above, which a bench checks and no proof shows.
+- Synthesis had merged the two loaders' constant compares into one gate tree beside the count register. The count now reaches each loader's compare as four bits and a zero flag of bits 15:4, built beside the count register, on routes buffered with spare `BUFx4`.
+- The spares at the core register block's place (release 1.2) were not used: that place was the centre of the module's cells, 60 um east of the bridge and select flops where the change lands. The loaders' places fell short of their counted needs in NOR2 and `BUFx4` and took spares from neighbouring groups.
+- The mapping script places by distance alone, without timing, and its first mappings missed setup by up to 482 ps (run minspots1).
