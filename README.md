@@ -45,14 +45,14 @@ Every run is in `runs/runs.csv`, with a short record of each run that decided so
 | `doc/` | specification, interface, design review |
 | `rtl/` | the RTL, one module per file |
 | `model/` | the bit-exact reference model and its accuracy tests |
-| `tb/`, `tests/` | top-level testbench, unit testbenches, cases and their generators |
-| `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | layout scripts: floorplan, macros, pins, power grid, scan, placement, clock tree, routing, final views |
-| `eco/` | release 1.1: the RTL patch of the SRAM clock gates and the make include of the ECO stage, its views and checks |
+| `tb/`, `tests/` | the locked top-level and unit testbenches in `tb/`; the project's own benches, checks, cases and their generators in `tests/` |
+| `constraints/` | SDC for the `func` and `shift` modes, and release 1.3's multicycle paths into `MIN_SPOTS` |
+| `flow/` | layout scripts: floorplan, macros, pins, power grid, scan, placement, clock tree, routing, final views, and the ECO stages of releases 1.1 to 1.3 |
+| `eco/` | the RTL patches of releases 1.1 and 1.3, and the make includes of each release's stage, views and checks, with the committed spare needs and spare roles |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
-| `signoff/` | the sign-off configurations of release 1.0 and of release 1.1's ECO, the specification's limits and the open items |
-| `views/` | the committed hand-off views (LEF abstract, Liberty at SS and FF, pin table) of release 1.0, and of release 1.1 in `views/power`, which sign-off holds to the rebuilt ones |
-| `runs/` | run table, run records and the layout picture |
+| `signoff/` | the sign-off configurations of releases 1.0 to 1.3, the specification's limits and the open items |
+| `views/` | the committed hand-off views (LEF abstract, Liberty models, pin table) of release 1.0, and of releases 1.1 to 1.3 in `views/power`, `views/spares` and `views/minspots`, which sign-off holds to the rebuilt ones |
+| `runs/` | run table, run records, the sign-off figures and the layout pictures |
 
 ## Building and testing
 
