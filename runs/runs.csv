@@ -60,3 +60,4 @@ release3,sign-off,RTL freeze d74d8b6 + eco/clock_gates.patch,77385,18.0,0.0,2.1,
 signoff5,sign-off,RTL freeze d74d8b6 + eco/clock_gates.patch,77385,18.0,0.0,2.1,none,0 (124 of 616 windows),,make signoff-1.2 from a clean clone of 6ad2865: SIGNOFF PASS for vyatka_dfu-spares; every own check passes; the three final DEFs byte for byte those of signoff4 and spares1; releases 1.0 and 1.1 not signed off again; see runs/signoff5.rst
 minspots1,eco,RTL freeze d74d8b6 + eco/clock_gates.patch + eco/min_spots.patch,77610,-31.8,-68.9,2.5,none,0 (router),,release 1.3 metal-only stage on release 1.2: 139 spares mapped and 398 nets rerouted; no cell added removed moved or resized; single-cycle write into MIN_SPOTS missed setup by 31.8 ps (sign-off -22.6 ps; every other check passed); see runs/minspots1.rst
 minspots2,sign-off,RTL freeze d74d8b6 + eco/clock_gates.patch + eco/min_spots.patch,77610,18.0,0.0,1.6,none,0 (124 of 616 windows),,signoff run --record on vyatka_dfu-minspots with the two-cycle write paths into MIN_SPOTS (constraints/min_spots.sdc): SIGNOFF PASS in 51 minutes; power 62.983 mW; every own check passes; see runs/minspots1.rst
+ci7,ci,RTL freeze d74d8b6 + eco/clock_gates.patch + eco/min_spots.patch,,,,,,,,.ci/run from a clean clone of a6c7339 with an empty HOME: every step of both lanes passed in 2087 s; the front lane with release 1.3's benches ended at 22:17 and the layout lane with release 1.3's stage and checks at 22:25 (start 21:48)

@@ -62,7 +62,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs two lanes side by side. One runs the model's tests, the generator checks, the unit testbenches, `signoff run --only lock,design,bench,mutants,coverage`, the capture bench on both RTLs, the equivalence of release 1.0's and the patched RTL, the count of release 1.3's spare needs against its committed copy, and release 1.3's benches on its patched RTL (every locked bench, the cluster bench with its bound holder, the register-port and write-hold benches and the `MIN_SPOTS` benches against the model), each with its bad input. The other takes the layout at full size to GDS, runs `signoff run --early` on the placed DEF, the flow check, the floorplan, feed-point, hold-buffer, target, scan-shift and four-state reset checks and the equivalence check of the routed netlist, then the ECO stage of release 1.1, release 1.2's spare stage and release 1.3's metal change, the same checks on each layout, and each check's bad input, the stop on a missing layout tool among them. From a clean clone of commit d0baf97 with an empty HOME, `.ci/run` passed every step in 17 minutes (run ci6 in `runs/runs.csv`). Each layout stage saves its database under `build/` and reruns only when the content of its inputs changes. A step whose tool is missing from the machine stops and names the tool, and no other tool runs it.
+It runs two lanes side by side. One runs the model's tests, the generator checks, the unit testbenches, `signoff run --only lock,design,bench,mutants,coverage`, the capture bench on both RTLs, the equivalence of release 1.0's and the patched RTL, the count of release 1.3's spare needs against its committed copy, and release 1.3's benches on its patched RTL (every locked bench, the cluster bench with its bound holder, the register-port and write-hold benches and the `MIN_SPOTS` benches against the model), each with its bad input. The other takes the layout at full size to GDS, runs `signoff run --early` on the placed DEF, the flow check, the floorplan, feed-point, hold-buffer, target, scan-shift and four-state reset checks and the equivalence check of the routed netlist, then the ECO stage of release 1.1, release 1.2's spare stage and release 1.3's metal change, the same checks on each layout, and each check's bad input, the stop on a missing layout tool among them. From a clean clone of commit a6c7339 (release 1.3's code with its records) with an empty HOME, `.ci/run` passed every step in 35 minutes (run ci7 in `runs/runs.csv`); release 1.3's stage, checks and benches took it from about 25 minutes to 35. Each layout stage saves its database under `build/` and reruns only when the content of its inputs changes. A step whose tool is missing from the machine stops and names the tool, and no other tool runs it.
 
     make signoff
 
