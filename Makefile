@@ -461,3 +461,7 @@ include eco/minspots.mk
 include eco/minspots_checks.mk
 include tests/release13.mk
 include tests/min_spots.mk
+
+# release 2.0, the 1.3 GHz speed grade
+include grade/1g3.mk
+include grade/study.mk

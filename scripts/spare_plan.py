@@ -1,12 +1,16 @@
 #!/usr/bin/env python3
-"""Plan the spare-cell groups of release 1.2 on release 1.1's final DEF.
+"""Plan the spare-cell groups of release 1.2 on release 1.1's final DEF, and of
+release 2.0 on its DEF after the clock tree.
 
 Groups stand on a grid over the standard-cell area. A grid point with no placed
 cell within reach is dropped, and a group is added wherever a cell is still out
 of reach. Each place that release 1.3 changes then gets groups of its own until
 the spares within reach of it hold the required count of each master, and at
 least two beyond the grid. Every spare goes into the filler space nearest to
-its group's point, so no start cell moves.
+its group's point, so no start cell moves. With --space sites, for a layout
+that has no fillers yet, the free sites of the rows take the filler space's
+place, and --place-at puts a place of the needs at the centre of the cells of
+an instance of the new layout.
 """
 import argparse
 import csv
@@ -80,13 +84,49 @@ def read_def(path):
     return rows, cells
 
 
+def free_sites(path, cells, sizes):
+    """Spans of each row that no placed cell covers, as filler spans."""
+    text = open(path).read()
+    rows = {}
+    for x, y, count, step in ((int(m.group(1)), int(m.group(2)), int(m.group(3)), int(m.group(4)))
+                              for m in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M)):
+        if step != SITE:
+            sys.exit(f"spare_plan: a row of {path} steps {step}, not {SITE}")
+        rows.setdefault(y, []).append([x, x + count * SITE])
+    taken = {}
+    for _, master, x, y, _ in cells:
+        width, height = sizes[master]
+        for row_y in range(y - (y % ROW), y + height, ROW):
+            if row_y + ROW > y and row_y < y + height:
+                taken.setdefault(row_y, []).append((x, x + width))
+    spans = []
+    for y, segments in rows.items():
+        blocks = sorted(taken.get(y, []))
+        for start, end in sorted(segments):
+            cursor = start
+            for left, right in blocks:
+                if right <= cursor or left >= end:
+                    continue
+                if left > cursor:
+                    spans.append((None, None, cursor, y, left - cursor))
+                cursor = max(cursor, right)
+            if cursor < end:
+                spans.append((None, None, cursor, y, end - cursor))
+    return spans
+
+
 class FreeSpace:
     """Filler spans of each row, merged, as the space that spares may take."""
 
     def __init__(self, fillers, sizes):
         spans = {}
-        for _, master, x, y, _ in fillers:
-            spans.setdefault(y, []).append((x, x + sizes[master][0]))
+        for item in fillers:
+            if item[0] is None:
+                _, _, x, y, width = item
+            else:
+                _, master, x, y, _ = item
+                width = sizes[master][0]
+            spans.setdefault(y, []).append((x, x + width))
         self.runs = {}
         for y, items in spans.items():
             items.sort()
@@ -129,7 +169,7 @@ def place_group(space, sizes, rows, number, x, y, kind, mix=GROUP):
     for role, master, tie in mix:
         spot = space.take(sizes[master][0], x, y)
         if spot is None:
-            sys.exit(f"spare_plan: no filler space left for spare_{number:03d}_{role}")
+            sys.exit(f"spare_plan: no free space left for spare_{number:03d}_{role}")
         members.append((f"spare_{number:03d}_{role}", master, spot[0], spot[1], rows[spot[1]], tie, kind, number))
     return members
 
@@ -151,6 +191,10 @@ def main():
     parser.add_argument("--keep", type=float, default=8.0, help="a grid point with no cell this near is dropped, um")
     parser.add_argument("--reach", type=float, default=15.0, help="um")
     parser.add_argument("--extra", type=int, default=2, help="groups beyond the grid at each place")
+    parser.add_argument("--space", choices=("fillers", "sites"), default="fillers",
+                        help="where spares go: filler space, or free sites where there are no fillers yet")
+    parser.add_argument("--place-at", action="append", default=[], metavar="PLACE=INSTANCE",
+                        help="the place of the needs stands at the centre of the cells under this instance")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -159,10 +203,10 @@ def main():
     unknown = sorted({c[1] for c in cells if c[1] not in sizes})
     if unknown:
         sys.exit(f"spare_plan: no LEF size for {', '.join(unknown[:5])}")
-    fillers = [c for c in cells if FILLER.match(c[1])]
+    fillers = [c for c in cells if FILLER.match(c[1])] if args.space == "fillers" else free_sites(args.def_file, cells, sizes)
     logic = [c for c in cells if not SKIP.match(c[1]) and sizes[c[1]][1] == ROW]
     if not fillers or not logic:
-        sys.exit("spare_plan: no filler or no standard cell in the DEF")
+        sys.exit(f"spare_plan: no {'filler' if args.space == 'fillers' else 'free site'} or no standard cell in the DEF")
     centres = np.array([(x + sizes[m][0] / 2, y + ROW / 2) for _, m, x, y, _ in logic])
     reach = args.reach * 1000
     space = FreeSpace(fillers, sizes)
@@ -203,6 +247,14 @@ def main():
         needs = [row for row in csv.DictReader((line for line in file if not line.startswith("#")), delimiter="\t")]
     if not needs:
         sys.exit(f"spare_plan: no place in {args.needs}")
+    for item in args.place_at:
+        place, _, prefix = item.partition("=")
+        members = [c for c in logic if c[0].startswith(prefix + ".")]
+        matching = [need for need in needs if need["place"] == place]
+        if not members or len(matching) != 1:
+            sys.exit(f"spare_plan: --place-at {item}: {len(members)} cells, {len(matching)} places")
+        matching[0]["x_um"] = f"{np.mean([c[2] + sizes[c[1]][0] / 2 for c in members]) / 1000:.3f}"
+        matching[0]["y_um"] = f"{np.mean([c[3] + ROW / 2 for c in members]) / 1000:.3f}"
     offsets = [(0, 0), (6000, 0), (-6000, 0), (0, 6000), (0, -6000), (6000, 6000), (-6000, -6000), (6000, -6000), (-6000, 6000),
                (10000, 0), (-10000, 0), (0, 10000), (0, -10000)]
     summary = []
