@@ -358,7 +358,9 @@ signoff-full: $(FINAL_GDS)
 # Everything to GDS from the committed files, the hand-off views (which sign-off
 # holds the committed ones to), the whole sign-off run and the project's own
 # checks; each step runs even when an earlier one fails. signoff-1.0 to -1.3
-# sign off one release, each still rebuilding its stages from release 1.0.
+# sign off one release, each still rebuilding its stages from release 1.0;
+# signoff-2.0, in grade/1g3_checks.mk, builds release 1.3 for its drop-in
+# start and release 2.0 anew.
 SIGNOFF_STEPS_1.0 := views signoff-full check-flow check-targets check-floorplan check-power-sources hold-classes check-top check-scan check-reset-rtl \
 	check-reset-gates equiv-final
 SIGNOFF_STEPS_1.1 := eco eco-views eco-signoff-full eco-checks check-capture equiv-eco-rtl
@@ -376,7 +378,7 @@ define signoff_steps
 	exit $$status
 endef
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-2.0
 
 signoff: $(FINAL_GDS)
 	$(call signoff_steps,$(SIGNOFF_STEPS))
@@ -464,4 +466,5 @@ include tests/min_spots.mk
 
 # release 2.0, the 1.3 GHz speed grade
 include grade/1g3.mk
+include grade/1g3_checks.mk
 include grade/study.mk

@@ -98,10 +98,13 @@ G13_SPARE_PLACES := --place-at registers=u_reg_core_registers --place-at "loader
 
 g13-spares: $(G13_SPARES_DEF)
 
-$(G13_SPARE_PLAN): $(G13_CTS_DEF) $(SPARE_NEEDS) scripts/spare_plan.py
+G13_SPARE_PLACES_FILE := $(G13_SPARES_DIR)/places.tsv
+
+$(G13_SPARE_PLAN) $(G13_SPARE_PLACES_FILE) &: $(G13_CTS_DEF) $(SPARE_NEEDS) scripts/spare_plan.py
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/spare_plan.py --def $(G13_CTS_DEF) --lefs "$(LEFS)" --needs $(SPARE_NEEDS) --space sites $(G13_SPARE_PLACES) --out $@.new
-	@mv $@.new $@
+	$(PYTHON) scripts/spare_plan.py --def $(G13_CTS_DEF) --lefs "$(LEFS)" --needs $(SPARE_NEEDS) --space sites $(G13_SPARE_PLACES) \
+		--places-out $(G13_SPARE_PLACES_FILE) --out $(G13_SPARE_PLAN).new
+	@mv $(G13_SPARE_PLAN).new $(G13_SPARE_PLAN)
 
 $(G13_SPARES_DIR)/inputs.sha: $(G13_SPARE_PLAN) FORCE
 	$(call checksum,$(G13_CTS_DB) $(G13_SPARE_PLAN) flow/setup.tcl flow/grade_spares.tcl,)
