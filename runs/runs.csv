@@ -61,3 +61,5 @@ signoff5,sign-off,RTL freeze d74d8b6 + eco/clock_gates.patch,77385,18.0,0.0,2.1,
 minspots1,eco,RTL freeze d74d8b6 + eco/clock_gates.patch + eco/min_spots.patch,77610,-31.8,-68.9,2.5,none,0 (router),,release 1.3 metal-only stage on release 1.2: 139 spares mapped and 398 nets rerouted; no cell added removed moved or resized; single-cycle write into MIN_SPOTS missed setup by 31.8 ps (sign-off -22.6 ps; every other check passed); see runs/minspots1.rst
 minspots2,sign-off,RTL freeze d74d8b6 + eco/clock_gates.patch + eco/min_spots.patch,77610,18.0,0.0,1.6,none,0 (124 of 616 windows),,signoff run --record on vyatka_dfu-minspots with the two-cycle write paths into MIN_SPOTS (constraints/min_spots.sdc): SIGNOFF PASS in 51 minutes; power 62.983 mW; every own check passes; see runs/minspots1.rst
 ci7,ci,RTL freeze d74d8b6 + eco/clock_gates.patch + eco/min_spots.patch,,,,,,,,.ci/run from a clean clone of a6c7339 with an empty HOME: every step of both lanes passed in 2087 s; the front lane with release 1.3's benches ended at 22:17 and the layout lane with release 1.3's stage and checks at 22:25 (start 21:48)
+study1,place,RTL freeze d74d8b6 + eco/clock_gates.patch + eco/min_spots.patch,86118,16.8,0.0,6.9,routable (tightest 116%),not routed,28688,release 2.0 timing study at 769 ps: synthesis and placement on release 1.3's pins and macros; no endpoint fails at placement or after the clock tree (+3.9 ps at a moment-bank write); classes within 38 and 25 ps; no RTL change called for; see runs/study1.rst
+grade1,final,RTL freeze d74d8b6 + eco/clock_gates.patch + eco/min_spots.patch,92850,11.6,0.0,6.1,none,0 (router),29447,release 2.0 first layout at 769 ps: SRAM gates kept by the clock step; 2096 spares in free sites after the tree; SLVT 15.6%; own checks of the floorplan flow targets chains spares and gates pass; not yet signed off; see runs/study1.rst

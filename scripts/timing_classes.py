@@ -191,7 +191,7 @@ def command_summary(args):
     descriptions = dict(CLASSES)
     for name in CLASS_NAMES:
         row = rows[name]
-        worst = row["worst_ps"] or "met"
+        worst = row["worst_ps"] or f"none below {args.margin:g}"
         where = f"``{row['worst_start']}`` to ``{row['worst_end']}``" if row["worst_start"] else ""
         lines += [f"   * - {descriptions[name]}", f"     - {row['count']}", f"     - {worst}", f"     - {row['tns_ps']}",
                   f"     - {where}"]
