@@ -116,7 +116,7 @@ The plan was reviewed against the requirements before design work, by working co
      - Correcting the port-budget reference would change constraints that releases 1.0 and 1.1 read, yet release 1.1's output slacks at SS fell by up to 22 ps.
      - medium
      - The cause is traced and recorded, the budgets keep their definition, and no constraint of releases 1.0 or 1.1 changes. The reference register is picked before the parasitics are read, and release 1.1's clock gates raised the mean arrival by 0.49 ps, which moved the pick to a register clocked 4.9 ps earlier after extraction and sharing less of the tree with the output launches (integration document, section Release 1.2).
-     - Closed: ``make port-reference`` prints each release's reference register, and the fall of each output group equals the reference's change plus the change of common-path credit. Release 1.2 keeps release 1.1's reference. The clean sign-off of releases 1.0 to 1.3 from one checkout, which shows releases 1.0 and 1.1's recorded figures again, is still to run (README, section Release 1.3).
+     - Closed: ``make port-reference`` prints each release's reference register, and the fall of each output group equals the reference's change plus the change of common-path credit. Release 1.2 keeps release 1.1's reference. Release 1.3 was signed off from a clean checkout of its code (run signoff6, with its release run release4). The sign-off of releases 1.0 to 1.2 again, which shows releases 1.0 and 1.1's recorded figures, runs from one clean checkout with release 2.0's and is still to run (README, head).
    * - S5
      - The plan counted 80 sparse edge nodes on the workload by support alone; the expected counters give ``NODES_SPARSE`` = 135 of 1,271, and the 512-dot figure was a count by support too.
      - medium

@@ -63,3 +63,5 @@ minspots2,sign-off,RTL freeze d74d8b6 + eco/clock_gates.patch + eco/min_spots.pa
 ci7,ci,RTL freeze d74d8b6 + eco/clock_gates.patch + eco/min_spots.patch,,,,,,,,.ci/run from a clean clone of a6c7339 with an empty HOME: every step of both lanes passed in 2087 s; the front lane with release 1.3's benches ended at 22:17 and the layout lane with release 1.3's stage and checks at 22:25 (start 21:48)
 study1,place,RTL freeze d74d8b6 + eco/clock_gates.patch + eco/min_spots.patch,86118,16.8,0.0,6.9,routable (tightest 116%),not routed,28688,release 2.0 timing study at 769 ps: synthesis and placement on release 1.3's pins and macros; no endpoint fails at placement or after the clock tree (+3.9 ps at a moment-bank write); classes within 38 and 25 ps; no RTL change called for; see runs/study1.rst
 grade1,final,RTL freeze d74d8b6 + eco/clock_gates.patch + eco/min_spots.patch,92850,11.6,0.0,6.1,none,0 (router),29447,release 2.0 first layout at 769 ps: SRAM gates kept by the clock step; 2096 spares in free sites after the tree; SLVT 15.6%; own checks of the floorplan flow targets chains spares and gates pass; not yet signed off; see runs/study1.rst
+signoff6,sign-off,RTL freeze d74d8b6 + eco/clock_gates.patch + eco/min_spots.patch,77610,18.0,0.0,1.6,none,0 (124 of 616 windows),,make signoff-1.3 from a clean clone of 7a7c9f4 (release 1.3's code): SIGNOFF PASS for vyatka_dfu-minspots with every own check and bench; figures equal run minspots2's; four final DEFs byte for byte the working build's; 2026-12-24 23:19 to 2026-12-25 00:41; peak 39.0 GB in use on the machine (36.0 GB in the run's processes from 23:40); see runs/signoff6.rst
+release4,release,RTL freeze d74d8b6 + eco/clock_gates.patch + eco/min_spots.patch,77610,18.0,0.0,1.6,none,0 (124 of 616 windows),,signoff run --release on vyatka_dfu-minspots on the build of signoff6 (7a7c9f4): SIGNOFF PASS with no release bar failed; mutants 30/30 and 18/20 control (survivors 97 and 106); coverage 97.9% lines 96.4% branches; 00:41 to 01:34; peak 37.7 GB in the run's processes; hand-off set manifest in runs/signoff6.rst

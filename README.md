@@ -6,9 +6,9 @@ Vyatka-DFU is the flood-and-spot depth fusion unit of a time-of-flight camera pa
 
 The routed layout of run final10 (release 1.0), drawn by `make picture`: cluster 0 dark blue, cluster 1 light blue, accumulator and band manager orange, sampler green, stream front yellow, apply lane and correction store purple, register port red, repair and clock buffers grey, SRAM macros dark grey, pins as marks on the edges in the colour of their unit, and the notch dark.
 
-**Latest release: 1.3** (code at commit c925a89), a programmable spot minimum. The register `MIN_SPOTS` (0x009, bits 3:0, reset 6) sets the spot count below which a node keeps its previous coefficients, and the change was made in metal alone on release 1.2's spare cells: 139 of release 1.2's 1,864 spare gates and flops took the logic, and no cell was added, removed, moved or resized. Sign-off of release 1.3's configuration gave SIGNOFF PASS, and every one of the project's own checks passed on its layout (run minspots2); see Release 1.3 below.
+**Latest release: 1.3** (code at commit c925a89), a programmable spot minimum. The register `MIN_SPOTS` (0x009, bits 3:0, reset 6) sets the spot count below which a node keeps its previous coefficients, and the change was made in metal alone on release 1.2's spare cells: 139 of release 1.2's 1,864 spare gates and flops took the logic, and no cell was added, removed, moved or resized. Release 1.3 is signed off: `make signoff-1.3` from a clean clone of commit 7a7c9f4 (release 1.3's code; the commits after c925a89 change only documents and records) gave SIGNOFF PASS with every own check and bench passing and every figure equal to run minspots2's (run signoff6), and the release run (`--release`) on the same build gave SIGNOFF PASS with no release bar failed (run release4); see Release 1.3 below.
 
-**Closed and open.** Releases 1.0 to 1.2 are signed off: 1.0 by a clean `make signoff` of commit 8315218 (run signoff3), 1.1 of commit 9be1b4d (run signoff4) and 1.2 of commit 6ad2865 (run signoff5). Every row of the design review is closed but one item of S4: the clean sign-off of all four releases from one checkout of the last code commit (`make signoff-1.0` to `make signoff-1.3`, one after another, about 4 hours in all) has not run yet, so releases 1.0 and 1.1 have not shown their recorded figures again since release 1.2 and 1.3 landed.
+**Closed and open.** Releases 1.0 to 1.3 are signed off: 1.0 by a clean `make signoff` of commit 8315218 (run signoff3), 1.1 of commit 9be1b4d (run signoff4), 1.2 of commit 6ad2865 (run signoff5) and 1.3 of commit 7a7c9f4 (run signoff6, with its release run release4). Releases 1.0 to 1.2 have not been signed off again since release 1.2's commit: their final DEFs were rebuilt byte for byte in run signoff6, but their sign-off figures were not produced again. They are signed off again, all from one clean checkout, with release 2.0 at the end of the speed-grade job, which also closes the last item of review row S4. Release 2.0, a 1.3 GHz speed grade of release 1.3's function, is in progress: its timing study and first layout are in run study1 (section Release 2.0 below), and it is not signed off.
 
 **Sign-off basis.** The RTL is frozen at commit d74d8b6, after the fixes of the second design review, and the outline at 270.864 x 217.080 um. Releases 1.1 to 1.3 are changes of release 1.0's layout, each an ECO stage with its own sign-off configuration over the same locked limits. Every verdict rests on typical-only SRAM views, on SRAMs that are black boxes with their LEF pins in the GDS, DRC and LVS, and on DRC draws of windows of the die (the sign-off draw of 124 of 616 windows, and four more on release 1.0's layout before its last change, run drcdraws2), not on a check of every window.
 
@@ -46,12 +46,13 @@ Every run is in `runs/runs.csv`, with a short record of each run that decided so
 | `rtl/` | the RTL, one module per file |
 | `model/` | the bit-exact reference model and its accuracy tests |
 | `tb/`, `tests/` | the locked top-level and unit testbenches in `tb/`; the project's own benches, checks, cases and their generators in `tests/` |
-| `constraints/` | SDC for the `func` and `shift` modes, and release 1.3's multicycle paths into `MIN_SPOTS` |
-| `flow/` | layout scripts: floorplan, macros, pins, power grid, scan, placement, clock tree, routing, final views, and the ECO stages of releases 1.1 to 1.3 |
+| `constraints/` | SDC for the `func` and `shift` modes, release 1.3's multicycle paths into `MIN_SPOTS`, and release 2.0's constraints at 769 ps in `constraints/1g3` |
+| `flow/` | layout scripts: floorplan, macros, pins, power grid, scan, placement, clock tree, routing, final views, the ECO stages of releases 1.1 to 1.3, and release 2.0's own floorplan, clock and spare steps (`grade_*.tcl`) and study report |
 | `eco/` | the RTL patches of releases 1.1 and 1.3, and the make includes of each release's stage, views and checks, with the committed spare needs and spare roles |
+| `grade/` | the make includes of release 2.0, the 1.3 GHz speed grade: its stages in `build/1g3`, views, checks, sign-off target and timing study |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
-| `signoff/` | the sign-off configurations of releases 1.0 to 1.3, the specification's limits and the open items |
-| `views/` | the committed hand-off views (LEF abstract, Liberty models, pin table) of release 1.0, and of releases 1.1 to 1.3 in `views/power`, `views/spares` and `views/minspots`, which sign-off holds to the rebuilt ones |
+| `signoff/` | the sign-off configurations of releases 1.0 to 1.3 and 2.0 (`vyatka_dfu-1g3.toml`), the specification's limits and the open items |
+| `views/` | the committed hand-off views (LEF abstract, Liberty models, pin table) of release 1.0, and of releases 1.1 to 1.3 and 2.0 in `views/power`, `views/spares`, `views/minspots` and `views/1g3`, which sign-off holds to the rebuilt ones |
 | `runs/` | run table, run records, the sign-off figures and the layout pictures |
 
 ## Building and testing
@@ -194,7 +195,7 @@ Release 1.3 makes the spot minimum programmable. A node is kept with its previou
 | Chains | 16 of 1,030 and 1,031 | 15 of 1,031, 1 of 1,030 |
 | `[frozen]` | against release 1.1 | 5 of 5 kept; 0 added, removed, resized or moved; 398 nets rerouted |
 
-Release 1.3's code is commit c925a89; the commits after it change only documents and run records. `signoff run signoff/vyatka_dfu-minspots.toml --record` on the working build of that code gave SIGNOFF PASS with 30 checks passed in 51 minutes (run minspots2), and `make minspots-checks` passed every own check on the same layout. The `rtl` check proved all but 581 of 51,080 compare points and ran those over 20,000 random cycles, as for the earlier releases. The worst hold at FF fell from +2.1 to +1.6 ps, at the moment banks' `wd_in[57]`, where the router relaid a neighbour of the new nets. Not run yet, and so not shown: the release run (`--release`) on release 1.3's configuration, the clean `make signoff-1.0` to `make signoff-1.3` from one checkout of commit c925a89, and a CI run from a clean clone of it.
+Release 1.3's code is commit c925a89; the commits after it change only documents and run records. `signoff run signoff/vyatka_dfu-minspots.toml --record` on the working build of that code gave SIGNOFF PASS with 30 checks passed in 51 minutes (run minspots2), and `make minspots-checks` passed every own check on the same layout. The `rtl` check proved all but 581 of 51,080 compare points and ran those over 20,000 random cycles, as for the earlier releases. The worst hold at FF fell from +2.1 to +1.6 ps, at the moment banks' `wd_in[57]`, where the router relaid a neighbour of the new nets. From a clean clone of commit 7a7c9f4, whose code is c925a89's, `make signoff-1.3` rebuilt every stage from the RTL with the four final DEFs byte for byte those of the working build, and gave SIGNOFF PASS with every own check and bench passing in 81 minutes, with the figures of run minspots2 (run signoff6, `runs/signoff6.rst`). The release run on the same build, `signoff run signoff/vyatka_dfu-minspots.toml --release`, gave SIGNOFF PASS in 52 minutes with no release bar failed: mutants 30 of 30 and 18 of 20 control (survivors 97 and 106, as in releases 1.1 and 1.2), coverage 97.9% of lines and 96.4% of branches (run release4). Release 1.3's hand-off set was written again from that build, and its manifest is in the run record. A CI run from a clean clone of release 1.3's code passed every step (run ci7, commit a6c7339). Not run on release 1.3's code: `make signoff-1.0` to `make signoff-1.2`, which run again with release 2.0.
 
 Known limits of release 1.3, beyond those of release 1.2 above:
 
@@ -202,3 +203,15 @@ Known limits of release 1.3, beyond those of release 1.2 above:
 - Synthesis had merged the two loaders' constant compares into one gate tree beside the count register. The count now reaches each loader's compare as four bits and a zero flag of bits 15:4, built beside the count register, on routes buffered with spare `BUFx4`.
 - The spares at the core register block's place (release 1.2) were not used: that place was the centre of the module's cells, 60 um east of the bridge and select flops where the change lands. The loaders' places fell short of their counted needs in NOR2 and `BUFx4` and took spares from neighbouring groups.
 - The mapping script places by distance alone, without timing, and its first mappings missed setup by up to 482 ps (run minspots1).
+
+## Release 2.0 (in progress)
+
+Release 2.0 is a 1.3 GHz speed grade of release 1.3's function, as a drop-in for the same subsystem: `core_clk` at 769 ps at SS with release 1.3's uncertainty, derates and port budgets, crossings and reset inputs bounded by 769 ps and no multicycle path (`constraints/1g3`), in the same outline, pins, pin order and macro set. It is laid out anew from synthesis in `build/1g3` (`grade/1g3.mk`), and its configuration is `signoff/vyatka_dfu-1g3.toml`, over the same locked limits, with goals `period_ns` at most 0.769 and `power_mw` at most 75, and release 1.3's final DEF as its `[frozen]` start (ports, pins, pin order, outline). Its design description, `build/1g3/design.json` (`make g13-design`), gives `core_clk` a period and target of 0.769 ns, so sign-off runs every bench and takes power at 1.3 GHz.
+
+- RTL: release 1.3's patched RTL, unchanged. The timing study (run study1) found no endpoint failing after placement or after the clock tree at 769 ps, so no speed patch was made and the read multiplexer was not copied; `make bench-2.0` runs release 1.3's benches on it.
+- Floorplan: release 1.0's stage, then every signal pin from release 1.3's final DEF (`flow/grade_floorplan.tcl`). `make g13-floorplan-check` holds die area, pins in order, macros and the M8/M9 mesh to release 1.3's DEF, and `make g13-lef-pins` the LEF abstract's pins to release 1.3's.
+- Clock step: release 1.0's, except that each SRAM's clock buffer is fed from its own gate and the gate from the nearest ungated leaf, and the spot table's four gates are SLVT (`flow/grade_cts.tcl`). Release 1.0's clock step is unchanged.
+- Spares: release 1.2's mix and reach, planned on free sites after the clock tree and its restitch, with the places of release 1.3's change at the new layout's modules (`flow/grade_spares.tcl`, `scripts/spare_plan.py --space sites`); no stitch sees them.
+- Routing and final stage: release 1.0's.
+
+First layout (run grade1): setup +11.6 ps at SS and hold +6.1 ps at FF by the final stage's extracted timing, SLVT 15.6% of 92,850 cells, utilization 61.7%, SRAM gate enables at least +41.5 ps at SS, and every floorplan, target, chain, spare and gate check passing. `make signoff-2.0` runs the views, the sign-off of `vyatka_dfu-1g3`, the own checks and the benches. Not signed off yet; not run yet: its sign-off, its release run, its CI lanes, and the sign-off of every release from one clean checkout of its last code commit.
