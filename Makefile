@@ -400,14 +400,20 @@ signoff-1.3: $(FINAL_GDS)
 # if any did.
 # The front lane synthesizes the patched RTL first, well before the layout lane's
 # ECO stage asks for it, so that the two lanes never write it at once.
+# The layout lane builds releases 1.0 to 1.3 first. Release 2.0's lane then starts
+# beside the layout lane's checks, with release 1.3's final DEF, its drop-in
+# reference, taken as it stands (make -o), so that no rule of an earlier release
+# runs in two lanes at once.
 CI_FRONT := eco-synth test-model test-generated test-units signoff-front check-capture check-capture-bad equiv-eco-rtl equiv-eco-rtl-bad \
 	spare-needs-check spare-needs-bad bench-1.3 bench-1.3-bad bench-min-spots bench-min-spots-bad min-spots-cases-check \
 	min-spots-cases-check-bad
-CI_LAYOUT := final check-flow early check-floorplan check-power-sources hold-classes check-targets check-scan check-reset-gates equiv-final \
-	eco eco-checks spares spares-checks min-spots-eco min-spots-roles-check min-spots-masks minspots-checks
+CI_LAYOUT_BUILD := final eco spares min-spots-eco
+CI_LAYOUT := check-flow early check-floorplan check-power-sources hold-classes check-targets check-scan check-reset-gates equiv-final \
+	eco-checks spares-checks min-spots-roles-check min-spots-masks minspots-checks
 CI_BAD := check-floorplan-bad check-flow-bad check-power-sources-bad hold-classes-bad check-targets-bad check-scan-bad check-reset-rtl \
 	check-reset-bad equiv-bad check-layout-tool-bad check-eco-gates-bad spares-check-flow-bad check-spares-bad spares-check-top-shift-bad \
 	min-spots-masks-bad minspots-checks-bad
+CI_GRADE := g13-final g13-checks g13-floorplan-check-bad study-1g3-classes-bad
 
 # a layout step on a machine without the layout tool: the floorplan, in a folder
 # of its own, must stop before it writes anything and name the tool
@@ -424,20 +430,26 @@ check-layout-tool-bad: $(NETLIST)
 		echo "FAIL: a layout step ran without the layout tool"; exit 1; fi
 	@echo "check-layout-tool-bad: the floorplan stopped and named the missing tool"
 
+# $(call ci_lane,NAME,STEPS,MAKE OPTIONS)
 define ci_lane
 	for step in $(2); do \
 		echo "ci: $$step started $$(date +%H:%M:%S)"; \
-		$(MAKE) --no-print-directory $$step || echo "ci: $$step failed"; \
+		$(MAKE) --no-print-directory $(3) $$step || echo "ci: $$step failed"; \
 	done > $(BUILD)/ci/$(1).log 2>&1
 endef
+
+CI_LOGS := $(addprefix $(BUILD)/ci/,front.log layout-build.log layout.log grade.log)
 
 ci:
 	@mkdir -p $(BUILD)/ci
 	@{ $(call ci_lane,front,$(CI_FRONT)); } & \
-	{ $(call ci_lane,layout,$(CI_LAYOUT) $(CI_BAD)); }; \
+	{ $(call ci_lane,layout-build,$(CI_LAYOUT_BUILD)); \
+		{ $(call ci_lane,grade,$(CI_GRADE),-o $(MINSPOTS_DEF)); } & \
+		{ $(call ci_lane,layout,$(CI_LAYOUT) $(CI_BAD)); }; \
+		wait; }; \
 	wait; \
-	cat $(BUILD)/ci/front.log $(BUILD)/ci/layout.log; \
-	if grep -h '^ci: .* failed' $(BUILD)/ci/front.log $(BUILD)/ci/layout.log; then exit 1; fi; \
+	cat $(CI_LOGS); \
+	if grep -h '^ci: .* failed' $(CI_LOGS); then exit 1; fi; \
 	echo "ci: every step passed"
 
 versions:
