@@ -1,5 +1,6 @@
-# Timing study of release 2.0: the placed database at SS with placement
-# parasitics, on the grade's functional constraints.
+# Timing study of release 2.0: a stage's database at SS with placement
+# parasitics, or a final database with its SPEF, on the functional constraints
+# that SDC names.
 #   STEP=ends   every setup endpoint with slack below SLACK_MAX ps (0 unless
 #               given), its start point, slack and clocks (ends.tsv), and the
 #               standard cells by threshold voltage (vt.tsv)
@@ -13,7 +14,12 @@ if {[info exists ::env(CLOCKS_BUILT)] && $::env(CLOCKS_BUILT)} { set ::clock_tre
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# a routed stage's extracted parasitics where SPEF names them, else estimates from placement
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 proc object_name {object} {
     if {[catch {get_full_name $object} name]} { return "?" }

@@ -8,6 +8,9 @@ STUDY_DB ?= $(G13_PLACED_DB)
 # endpoints below this slack are listed: 5% of the period at placement, where
 # the clocks are ideal
 STUDY_MARGIN ?= 38
+# a final stage's SPEF, and other constraints, such as another release's
+STUDY_SPEF ?=
+STUDY_SDC ?= $(G13_FUNC_SDC)
 STUDY_DIR := $(G13_DIR)/study/$(STUDY_STAGE)
 STUDY_CLOCKS_BUILT := $(if $(filter place,$(STUDY_STAGE)),0,1)
 
@@ -16,11 +19,11 @@ STUDY_CLOCKS_BUILT := $(if $(filter place,$(STUDY_STAGE)),0,1)
 study-1g3: $(STUDY_DB) scripts/timing_classes.py flow/study_paths.tcl
 	@$(REQUIRE_PNR)
 	@mkdir -p $(STUDY_DIR)
-	@$(G13_ENV) DB=$(STUDY_DB) OUT_DIR=$(STUDY_DIR) STEP=ends SLACK_MAX=$(STUDY_MARGIN) CLOCKS_BUILT=$(STUDY_CLOCKS_BUILT) \
+	@$(G13_ENV) SDC=$(STUDY_SDC) SPEF=$(STUDY_SPEF) DB=$(STUDY_DB) OUT_DIR=$(STUDY_DIR) STEP=ends SLACK_MAX=$(STUDY_MARGIN) CLOCKS_BUILT=$(STUDY_CLOCKS_BUILT) \
 	$(PNR) $(PNR_LOG) $(STUDY_DIR)/ends.log flow/study_paths.tcl > /dev/null 2>&1 || { tail -20 $(STUDY_DIR)/ends.log; exit 1; }
 	$(PYTHON) scripts/timing_classes.py classify --ends $(STUDY_DIR)/ends.tsv --out $(STUDY_DIR)/classes.tsv \
 		--pairs $(STUDY_DIR)/worst_pairs.tsv --margin $(STUDY_MARGIN)
-	@$(G13_ENV) DB=$(STUDY_DB) OUT_DIR=$(STUDY_DIR) STEP=paths CLOCKS_BUILT=$(STUDY_CLOCKS_BUILT) \
+	@$(G13_ENV) SDC=$(STUDY_SDC) SPEF=$(STUDY_SPEF) DB=$(STUDY_DB) OUT_DIR=$(STUDY_DIR) STEP=paths CLOCKS_BUILT=$(STUDY_CLOCKS_BUILT) \
 	$(PNR) $(PNR_LOG) $(STUDY_DIR)/paths.log flow/study_paths.tcl > /dev/null 2>&1 || { tail -20 $(STUDY_DIR)/paths.log; exit 1; }
 	$(PYTHON) scripts/timing_classes.py summary --classes $(STUDY_DIR)/classes.tsv --paths $(STUDY_DIR)/worst_paths.rpt \
 		--out $(STUDY_DIR)/study.rst --margin $(STUDY_MARGIN)
