@@ -402,8 +402,8 @@ signoff-1.3: $(FINAL_GDS)
 # ECO stage asks for it, so that the two lanes never write it at once.
 # The layout lane builds releases 1.0 to 1.3 first. Release 2.0's lane then starts
 # beside the layout lane's checks, with release 1.3's final DEF, its drop-in
-# reference, taken as it stands (make -o), so that no rule of an earlier release
-# runs in two lanes at once.
+# reference, taken as it stands (G13_REFERENCE_AS_IS=1, which sub-makes inherit),
+# so that no rule of an earlier release runs in two lanes at once.
 CI_FRONT := eco-synth test-model test-generated test-units signoff-front check-capture check-capture-bad equiv-eco-rtl equiv-eco-rtl-bad \
 	spare-needs-check spare-needs-bad bench-1.3 bench-1.3-bad bench-min-spots bench-min-spots-bad min-spots-cases-check \
 	min-spots-cases-check-bad
@@ -444,7 +444,7 @@ ci:
 	@mkdir -p $(BUILD)/ci
 	@{ $(call ci_lane,front,$(CI_FRONT)); } & \
 	{ $(call ci_lane,layout-build,$(CI_LAYOUT_BUILD)); \
-		{ $(call ci_lane,grade,$(CI_GRADE),-o $(MINSPOTS_DEF)); } & \
+		{ $(call ci_lane,grade,$(CI_GRADE),G13_REFERENCE_AS_IS=1); } & \
 		{ $(call ci_lane,layout,$(CI_LAYOUT) $(CI_BAD)); }; \
 		wait; }; \
 	wait; \

@@ -17,6 +17,10 @@ G13_PLACED_DB := $(G13_PLACE_DIR)/placed.odb
 G13_PLACED_DEF := $(G13_PLACE_DIR)/placed.def
 # the signal pins, macro columns and M8/M9 mesh of the drop-in (design review, G4)
 G13_REFERENCE_DEF := $(MINSPOTS_DEF)
+# With G13_REFERENCE_AS_IS=1 the reference is read as it stands and its rule is
+# not followed, so that CI's release 2.0 lane runs no rule of an earlier release
+# beside the layout lane. Its content still counts in the floorplan's checksum.
+G13_REFERENCE_DEP := $(if $(filter 1,$(G13_REFERENCE_AS_IS)),,$(G13_REFERENCE_DEF))
 
 .PHONY: g13-synth g13-floorplan g13-place g13-floorplan-check g13-floorplan-check-bad
 
@@ -32,7 +36,7 @@ endif
 # floorplan: release 1.0's stage, then the signal pins from release 1.3's DEF
 g13-floorplan: $(G13_FLOORPLAN_DB)
 
-$(G13_FLOORPLAN_DIR)/inputs.sha: $(G13_NETLIST) $(G13_REFERENCE_DEF) FORCE
+$(G13_FLOORPLAN_DIR)/inputs.sha: $(G13_NETLIST) $(G13_REFERENCE_DEP) FORCE
 	$(call checksum,$(G13_NETLIST) $(G13_FUNC_SDC) $(FLOORPLAN_SCRIPTS) flow/grade_floorplan.tcl $(G13_REFERENCE_DEF),$(LEFS))
 
 $(G13_FLOORPLAN_DB): $(G13_FLOORPLAN_DIR)/inputs.sha

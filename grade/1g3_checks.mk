@@ -89,11 +89,12 @@ g13-check-top-shift: g13-views
 g13-check-top-tt: g13-views
 	@$(G13_MAKE) check-top-tt
 
-# the shift on a copy of the netlist without the spares
+# the shift on a copy of the netlist without the spares, against the chains of
+# release 2.0's clock step
 g13-check-scan: $(G13_FINAL_GDS)
 	@mkdir -p $(G13_DIR)/scan
 	$(PYTHON) scripts/strip_spares.py $(G13_NETLIST_FINAL) --out $(G13_DIR)/scan/logic.v
-	@$(MAKE) --no-print-directory check-scan NETLIST=$(G13_DIR)/scan/logic.v SCAN_DIR=$(G13_DIR)/scan
+	@$(MAKE) --no-print-directory check-scan NETLIST=$(G13_DIR)/scan/logic.v SCAN_DIR=$(G13_DIR)/scan CHAINS=$(G13_CTS_DIR)/chains.txt
 
 g13-check-reset-gates: $(G13_FINAL_GDS)
 	@$(MAKE) --no-print-directory check-reset-gates GATE_NETLIST=$(G13_NETLIST_FINAL) RESET_DIR=$(G13_DIR)/reset
