@@ -65,3 +65,5 @@ study1,place,RTL freeze d74d8b6 + eco/clock_gates.patch + eco/min_spots.patch,86
 grade1,final,RTL freeze d74d8b6 + eco/clock_gates.patch + eco/min_spots.patch,92850,11.6,0.0,6.1,none,0 (router),29447,release 2.0 first layout at 769 ps: SRAM gates kept by the clock step; 2096 spares in free sites after the tree; SLVT 15.6%; own checks of the floorplan flow targets chains spares and gates pass; not yet signed off; see runs/study1.rst
 signoff6,sign-off,RTL freeze d74d8b6 + eco/clock_gates.patch + eco/min_spots.patch,77610,18.0,0.0,1.6,none,0 (124 of 616 windows),,make signoff-1.3 from a clean clone of 7a7c9f4 (release 1.3's code): SIGNOFF PASS for vyatka_dfu-minspots with every own check and bench; figures equal run minspots2's; four final DEFs byte for byte the working build's; 2026-12-24 23:19 to 2026-12-25 00:41; peak 39.0 GB in use on the machine (36.0 GB in the run's processes from 23:40); see runs/signoff6.rst
 release4,release,RTL freeze d74d8b6 + eco/clock_gates.patch + eco/min_spots.patch,77610,18.0,0.0,1.6,none,0 (124 of 616 windows),,signoff run --release on vyatka_dfu-minspots on the build of signoff6 (7a7c9f4): SIGNOFF PASS with no release bar failed; mutants 30/30 and 18/20 control (survivors 97 and 106); coverage 97.9% lines 96.4% branches; 00:41 to 01:34; peak 37.7 GB in the run's processes; hand-off set manifest in runs/signoff6.rst
+grade2,sign-off,RTL freeze d74d8b6 + eco/clock_gates.patch + eco/min_spots.patch,92850,16.3,0.0,5.9,none,0 (124 of 616 windows),,signoff run --record on vyatka_dfu-1g3 (release 2.0 at 769 ps) on the build of grade1: SIGNOFF PASS in 48 minutes; 64.317 mW at 1.3 GHz; IR 1.42% / 1.43%; frozen against release 1.3 with no change; benches at 0.769 ns; 01:35 to 02:23; peak 38.7 GB; see runs/grade2.rst
+ci8,ci,RTL freeze d74d8b6 + eco/clock_gates.patch + eco/min_spots.patch,,,,,,,,.ci/run from a clean clone of a032440 with an empty HOME: 31 minutes (02:27 to 02:59); every step passed but g13-checks: its top check raced the layout lane on release 1.0's checksums (make -o did not reach the sub-makes) and its scan check traced release 1.0's chains; both mended in 2315ad0
