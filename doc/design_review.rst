@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. A test named here that has not landed, or that fails, says so in the last column. Rows P1 to P4 were found when the plan's power ECO on release 1.0 was reviewed against that release's reports, and rows S1 to S6 when the plan for spare cells (release 1.2) and the programmable spot minimum (release 1.3) was reviewed and its change was first synthesized.
+The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. A test named here that has not landed, or that fails, says so in the last column. Rows P1 to P4 were found when the plan's power ECO on release 1.0 was reviewed against that release's reports, rows S1 to S6 when the plan for spare cells (release 1.2) and the programmable spot minimum (release 1.3) was reviewed and its change was first synthesized, and rows G1 to G5 when the plan of the 1.3 GHz speed grade (release 2.0) was reviewed against release 1.0 to 1.3's flow.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,28 @@ The plan was reviewed against the requirements before design work, by working co
      - medium
      - The cluster keeps the port, since the loader that compares is inside it. The locked bench runs unedited on release 1.3's RTL with the input held at 6 by a module bound into ``solver_cluster`` (``tests/release13/min_spots_after_reset.sv``).
      - Closed in release 1.3: ``make bench-1.3-cluster`` passes in Verilator and in the simulator, and without the bound module the bench fails as found (``make bench-1.3-cluster-bad``).
+   * - G1
+     - A layout made anew from synthesis would take its spare groups during placement, with two ``SDFHx1`` a group whose clocks are tied. Both scan stitches take every scan flop: the first stops on a flop without a clock, and the leaf-net restitch puts the spare flops into the chains, which the scan check fails. The spare planner also takes only filler space, and there are no fillers before routing.
+     - high
+     - Release 2.0 plans its spares on the free sites of the rows after the clock tree and its restitch, and places them before routing (``flow/grade_spares.tcl``, ``scripts/spare_plan.py --space sites``), so no stitch sees them; the planner's filler mode is unchanged for release 1.2.
+     - Closed by release 2.0's layout (runs grade1 and grade2): 16 chains of 1,030 to 1,031 flops with no spare in a chain (``make g13-check-floorplan``), 2,096 spare cells in 109 groups with no cell beyond 15 um and the mix at each place (``make g13-check-spares``), no cell moved in legalization. The scan shift passes through every chain of release 2.0's netlist (``make g13-check-scan``, on the working build and in CI, run ci9).
+   * - G2
+     - Release 1.0's clock step takes every SRAM clock pin off the tree and feeds it from a new buffer on an ungated leaf. On the patched RTL the 15 SRAM gates would then drive nothing: power back near release 1.0's ungated 108.99 mW, more at 1.3 GHz (run eco1), an equivalence failure at the macro clocks, and the spot table's gate enables short at 769 ps with clock gates barred from repair.
+     - high
+     - Release 2.0's clock step (``flow/grade_cts.tcl``) keeps each gate: the macro's clock buffer is fed from its gate, and the gate from the nearest ungated leaf, moved up the tree until the macro pin is no later than the flops' mean. The spot table's four gates are SLVT. Release 1.0's clock step is unchanged. The gate enables are a class of the timing study.
+     - Closed by runs study1 and grade2: no gate enable within 25 ps after the tree, every gate wired to its macro in the synthesized and the final netlist (``make g13-check-gates``), each gate's enable setup at SS listed (``make g13-macro-report``, worst +41.5 ps at the spot table's bank 0), sign-off ``equiv`` with 1,509 of 1,509 macro inputs proved, and 64.32 mW at 1.3 GHz against the goal of 75.
+   * - G3
+     - Sign-off runs every bench at the design description's first clock period and takes power from the workload run, so with ``core_clk`` at 0.833 ns no bench would run at the grade's clock and power would be taken at 1.2 GHz's rate, below the grade's.
+     - medium
+     - Release 2.0's design description (``make g13-design``) gives ``core_clk`` a period and target of 0.769 ns.
+     - Closed by run grade2: the benches ran at 0.769 ns, ``period_ns`` 0.769 meets its goal of at most 0.769, and ``power_mw`` 64.317 its goal of at most 75.
+   * - G4
+     - A floorplan redone from synthesis places the pins again: the pin windows follow the macro positions and the pins' order within them follows the netlist, and the LEF abstract's supply pins are the M9 straps, so a moved macro, pin or strap breaks ``[frozen]`` and the drop-in.
+     - medium
+     - Release 2.0 runs release 1.0's floorplan stage and then places every signal pin as release 1.3's final DEF has it (``flow/grade_floorplan.tcl``); the macro columns and the M8/M9 mesh come out as release 1.3's. Fences, placement, the M5 to M7 straps, the tree and repair are the flow's.
+     - Closed by runs study1 and grade2: ``make g13-floorplan-check`` (die area, 225 pins in order, 15 macros and 4,393 M8/M9 wires equal release 1.3's; it fails on a copy with one pin moved, ``make g13-floorplan-check-bad``), ``make g13-lef-pins`` (227 pins equal release 1.3's abstract), and sign-off ``[frozen]`` against release 1.3's DEF with no change to ports, pins, pin order or outline.
+   * - G5
+     - Copies of the register-file read multiplexer, each for one unit's operand flops, would be folded back into one by synthesis where they share entries and select flops.
+     - medium
+     - Copies are made only where the timing study calls for them, each with its own select flops, and the netlist is checked for them before placement.
+     - Closed without copies: the study found the register-file read class at one endpoint within 38 ps at placement (+35.9 ps) and none within 25 ps after the tree (run study1), so release 2.0 takes no speed patch and no copy was made or counted.

@@ -556,6 +556,29 @@ Port delays count from the mean clock arrival at the registers. Every path betwe
 
 The block is one flat level, so there is no timing across a hierarchy to run.
 
+Speed grade at 1.3 GHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 is a speed grade of release 1.3's function, a drop-in for the same subsystem. Its constraints (``constraints/1g3``) are those above with these changes alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 2.0
+   * - ``core_clk`` in ``func``
+     - 833 ps (1.2 GHz)
+     - 769 ps (1.3 GHz)
+   * - Bound on the crossings and the reset inputs, both modes
+     - 833 ps
+     - 769 ps
+   * - Multicycle paths
+     - the writes into ``MIN_SPOTS``, two cycles
+     - none
+
+``reg_clk``, the shift clocks, the uncertainties, derates, port budgets, drivers and loads are unchanged, and timing is closed at SS and FF in both modes as above. The locked limits bound ``core_clk`` at 833 ps, so the grade's 769 ps is carried by its constraints, by its design description (``core_clk`` period and target 0.769 ns, so that every bench and the power figure run at 1.3 GHz) and by a goal of its sign-off configuration (``period_ns`` at most 0.769). Power is held to at most 75 mW at TT on the workload at 1.3 GHz. The function is release 1.3's, cycle for cycle: the multiply-add keeps a latency of 6, the add-compare 4 and the seed 3, and a node retires every 48 cycles.
+
 Power
 -----
 

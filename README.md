@@ -8,7 +8,7 @@ The routed layout of run final10 (release 1.0), drawn by `make picture`: cluster
 
 **Latest release: 1.3** (code at commit c925a89), a programmable spot minimum. The register `MIN_SPOTS` (0x009, bits 3:0, reset 6) sets the spot count below which a node keeps its previous coefficients, and the change was made in metal alone on release 1.2's spare cells: 139 of release 1.2's 1,864 spare gates and flops took the logic, and no cell was added, removed, moved or resized. Release 1.3 is signed off: `make signoff-1.3` from a clean clone of commit 7a7c9f4 (release 1.3's code; the commits after c925a89 change only documents and records) gave SIGNOFF PASS with every own check and bench passing and every figure equal to run minspots2's (run signoff6), and the release run (`--release`) on the same build gave SIGNOFF PASS with no release bar failed (run release4); see Release 1.3 below.
 
-**Closed and open.** Releases 1.0 to 1.3 are signed off: 1.0 by a clean `make signoff` of commit 8315218 (run signoff3), 1.1 of commit 9be1b4d (run signoff4), 1.2 of commit 6ad2865 (run signoff5) and 1.3 of commit 7a7c9f4 (run signoff6, with its release run release4). Releases 1.0 to 1.2 have not been signed off again since release 1.2's commit: their final DEFs were rebuilt byte for byte in run signoff6, but their sign-off figures were not produced again. They are signed off again, all from one clean checkout, with release 2.0 at the end of the speed-grade job, which also closes the last item of review row S4. Release 2.0, a 1.3 GHz speed grade of release 1.3's function, is in progress: its timing study and first layout are in run study1 (section Release 2.0 below), and it is not signed off.
+**Closed and open.** Releases 1.0 to 1.3 are signed off: 1.0 by a clean `make signoff` of commit 8315218 (run signoff3), 1.1 of commit 9be1b4d (run signoff4), 1.2 of commit 6ad2865 (run signoff5) and 1.3 of commit 7a7c9f4 (run signoff6, with its release run release4). Releases 1.0 to 1.2 have not been signed off again since release 1.2's commit: their final DEFs were rebuilt byte for byte in run signoff6, but their sign-off figures were not produced again. They are signed off again, all from one clean checkout, with release 2.0 at the end of the speed-grade job, which also closes the last item of review row S4. Release 2.0, a 1.3 GHz speed grade of release 1.3's function, passed sign-off on its working build (run grade2, section Release 2.0 below); its release run and the clean sign-off of every release from one checkout have not run yet.
 
 **Sign-off basis.** The RTL is frozen at commit d74d8b6, after the fixes of the second design review, and the outline at 270.864 x 217.080 um. Releases 1.1 to 1.3 are changes of release 1.0's layout, each an ECO stage with its own sign-off configuration over the same locked limits. Every verdict rests on typical-only SRAM views, on SRAMs that are black boxes with their LEF pins in the GDS, DRC and LVS, and on DRC draws of windows of the die (the sign-off draw of 124 of 616 windows, and four more on release 1.0's layout before its last change, run drcdraws2), not on a check of every window.
 
@@ -63,11 +63,11 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs two lanes side by side. One runs the model's tests, the generator checks, the unit testbenches, `signoff run --only lock,design,bench,mutants,coverage`, the capture bench on both RTLs, the equivalence of release 1.0's and the patched RTL, the count of release 1.3's spare needs against its committed copy, and release 1.3's benches on its patched RTL (every locked bench, the cluster bench with its bound holder, the register-port and write-hold benches and the `MIN_SPOTS` benches against the model), each with its bad input. The other takes the layout at full size to GDS, runs `signoff run --early` on the placed DEF, the flow check, the floorplan, feed-point, hold-buffer, target, scan-shift and four-state reset checks and the equivalence check of the routed netlist, then the ECO stage of release 1.1, release 1.2's spare stage and release 1.3's metal change, the same checks on each layout, and each check's bad input, the stop on a missing layout tool among them. From a clean clone of commit a6c7339 (release 1.3's code with its records) with an empty HOME, `.ci/run` passed every step in 35 minutes (run ci7 in `runs/runs.csv`); release 1.3's stage, checks and benches took it from about 25 minutes to 35. Each layout stage saves its database under `build/` and reruns only when the content of its inputs changes. A step whose tool is missing from the machine stops and names the tool, and no other tool runs it.
+It runs three lanes. The front lane runs the model's tests, the generator checks, the unit testbenches, `signoff run --only lock,design,bench,mutants,coverage`, the capture bench on both RTLs, the equivalence of release 1.0's and the patched RTL, the count of release 1.3's spare needs against its committed copy, and release 1.3's benches on its patched RTL, which is also release 2.0's (every locked bench, the cluster bench with its bound holder, the register-port and write-hold benches and the `MIN_SPOTS` benches against the model), each with its bad input. Beside it the layout lane takes the layout at full size to GDS, then the ECO stage of release 1.1, release 1.2's spare stage and release 1.3's metal change; it then runs `signoff run --early` on the placed DEF, the flow check, the floorplan, feed-point, hold-buffer, target, scan-shift and four-state reset checks, the equivalence check of the routed netlist, the same checks on each later layout, and each check's bad input, the stop on a missing layout tool among them. Once releases 1.0 to 1.3 are built, release 2.0's lane lays the grade out anew to GDS and runs its views and own checks (drop-in floorplan and LEF pins, flow, targets, chains, hold buffers, top checks in every model, scan shift, reset, SRAM gates, spares, shift macros) with their bad inputs, beside the layout lane's checks. From a clean clone of commit 2315ad0 with an empty HOME, `.ci/run` passed every step in 31 minutes (run ci9 in `runs/runs.csv`): releases 1.0 to 1.3 were built after 14 minutes, and release 2.0's lane then took 10 minutes, its final DEF byte for byte that of the working build. The run before it, ci8 from commit a032440, failed in release 2.0's checks alone (a race with the layout lane and release 1.0's chain list), both mended in 2315ad0. Each layout stage saves its database under `build/` and reruns only when the content of its inputs changes. A step whose tool is missing from the machine stops and names the tool, and no other tool runs it.
 
     make signoff
 
-rebuilds every stage, writes the hand-off views, runs the whole sign-off command with `--record` and then the project's own checks, the top check among them, for release 1.0, then for release 1.1's ECO (`signoff/vyatka_dfu-power.toml`), release 1.2's spares (`signoff/vyatka_dfu-spares.toml`) and release 1.3's metal change (`signoff/vyatka_dfu-minspots.toml`). Each sign-off run takes 40 to 55 minutes and up to 38 GB, so the four run one after another, and the whole takes about 4 hours. `make signoff-1.0` to `make signoff-1.3` sign off one release each, still rebuilding its stages from release 1.0: about 65 minutes for release 1.2 from a clean checkout (run signoff5), and about as long for each of the others, estimated from run signoff4. The project's checks are listed in the specification's Verification section.
+rebuilds every stage, writes the hand-off views, runs the whole sign-off command with `--record` and then the project's own checks, the top check among them, for release 1.0, then for release 1.1's ECO (`signoff/vyatka_dfu-power.toml`), release 1.2's spares (`signoff/vyatka_dfu-spares.toml`) and release 1.3's metal change (`signoff/vyatka_dfu-minspots.toml`). Each sign-off run takes 40 to 55 minutes and up to 38 GB, so the four run one after another, and the whole takes about 4 hours. `make signoff-2.0` builds release 1.3 for its drop-in start, lays release 2.0 out anew, and runs its views, its sign-off (`signoff/vyatka_dfu-1g3.toml`), its own checks and its benches. `make signoff-1.0` to `make signoff-1.3` sign off one release each, still rebuilding its stages from release 1.0: about 65 minutes for release 1.2 from a clean checkout (run signoff5), and about as long for each of the others, estimated from run signoff4. The project's checks are listed in the specification's Verification section.
 
     make views
 
@@ -204,7 +204,7 @@ Known limits of release 1.3, beyond those of release 1.2 above:
 - The spares at the core register block's place (release 1.2) were not used: that place was the centre of the module's cells, 60 um east of the bridge and select flops where the change lands. The loaders' places fell short of their counted needs in NOR2 and `BUFx4` and took spares from neighbouring groups.
 - The mapping script places by distance alone, without timing, and its first mappings missed setup by up to 482 ps (run minspots1).
 
-## Release 2.0 (in progress)
+## Release 2.0
 
 Release 2.0 is a 1.3 GHz speed grade of release 1.3's function, as a drop-in for the same subsystem: `core_clk` at 769 ps at SS with release 1.3's uncertainty, derates and port budgets, crossings and reset inputs bounded by 769 ps and no multicycle path (`constraints/1g3`), in the same outline, pins, pin order and macro set. It is laid out anew from synthesis in `build/1g3` (`grade/1g3.mk`), and its configuration is `signoff/vyatka_dfu-1g3.toml`, over the same locked limits, with goals `period_ns` at most 0.769 and `power_mw` at most 75, and release 1.3's final DEF as its `[frozen]` start (ports, pins, pin order, outline). Its design description, `build/1g3/design.json` (`make g13-design`), gives `core_clk` a period and target of 0.769 ns, so sign-off runs every bench and takes power at 1.3 GHz.
 
@@ -214,4 +214,20 @@ Release 2.0 is a 1.3 GHz speed grade of release 1.3's function, as a drop-in for
 - Spares: release 1.2's mix and reach, planned on free sites after the clock tree and its restitch, with the places of release 1.3's change at the new layout's modules (`flow/grade_spares.tcl`, `scripts/spare_plan.py --space sites`); no stitch sees them.
 - Routing and final stage: release 1.0's.
 
-First layout (run grade1): setup +11.6 ps at SS and hold +6.1 ps at FF by the final stage's extracted timing, SLVT 15.6% of 92,850 cells, utilization 61.7%, SRAM gate enables at least +41.5 ps at SS, and every floorplan, target, chain, spare and gate check passing. `make signoff-2.0` runs the views, the sign-off of `vyatka_dfu-1g3`, the own checks and the benches. Not signed off yet; not run yet: its sign-off, its release run, its CI lanes, and the sign-off of every release from one clean checkout of its last code commit.
+First layout (run grade1): setup +11.6 ps at SS and hold +6.1 ps at FF by the final stage's extracted timing, SLVT 15.6% of 92,850 cells, utilization 61.7%, SRAM gate enables at least +41.5 ps at SS, and every floorplan, target, chain, spare and gate check passing.
+
+Sign-off (run grade2, `runs/grade2.rst`): `signoff run signoff/vyatka_dfu-1g3.toml --record` on that layout gave SIGNOFF PASS with 30 checks in 48 minutes: setup +16.3 ps at SS and hold +5.9 ps at FF in both modes, 64.32 mW at TT on the workload at 1.3 GHz, IR drop 1.42% on VDD and 1.43% on VSS, `period_ns` 0.769 and `power_mw` within their goals, and `[frozen]` against release 1.3's DEF with no change to ports, pins, pin order or outline. Its views are committed in `views/1g3`, and the picture is `runs/1g3.png`. `make signoff-2.0` runs the views, this sign-off, the own checks and the benches.
+
+| Figure | Release 1.3 (minspots2) | Release 2.0 (grade2) |
+|---|---|---|
+| core_clk | 833 ps | 769 ps |
+| Setup, SS, func / shift | +18.0 / +767.8 ps | +16.3 / +705.1 ps |
+| Hold, FF, func / shift | +1.6 / +1.6 ps | +5.9 / +5.9 ps |
+| Power at TT on the workload | 62.98 mW at 1.2 GHz | 64.32 mW at 1.3 GHz |
+| IR drop, VDD / VSS | 1.48% / 1.44% | 1.42% / 1.43% |
+| SLVT share | 10.9% | 15.6% |
+| Placed cells | 91,088 | 92,850 |
+| core_clk spread / latest arrival, SS | 34.1 / 340.2 ps | 42.5 / 354.8 ps |
+| SRAM gate enable setup, SS, worst | +34.4 ps | +41.5 ps |
+
+Not run yet on release 2.0: its release run (`--release`), and the sign-off of every release, 1.0 to 2.0, from one clean checkout of its last code commit.
