@@ -113,3 +113,49 @@ layout lane on release 1.0's checksums, and the scan check traced release
 The layout picture is ``runs/1g3.png`` (``make g13-picture``): spare groups in
 magenta, and circles at the three places of release 1.3's change, which the
 plan put at the new layout's modules.
+
+Run release5
+------------
+
+On the same build, ``signoff run signoff/vyatka_dfu-1g3.toml --release -j 8
+--out build/signoff/1g3-release``, from 2026-12-25 03:41:42 to 04:28:17 (47
+minutes), peak 40.1 GB of resident memory in the run's processes (03:46:02,
+sampled every 5 s), with nothing of size beside it:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+         note: survivor 97 (control): apply_coefficients.v:67: 'fetch_line == LAST_LINE' stuck at 0
+         note: survivor 106 (control): solver_sequencer.v:361: 'add_valid_q & occupied(active, add_slot_q)' stuck at 1
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS vyatka_dfu-1g3: 31 passed; not applicable: antenna, levels, faults
+
+   mutants all: 100 % (at least 85), 30 of 30 caught
+   mutants control: 90 % (at least 70), 18 of 20 caught (1 other proved equivalent)
+   coverage lines: 97.908 % (at least 90), 1732 of 1769
+   coverage branches: 96.381 % (at least 90), 799 of 829
+
+No release bar failed, and the figures equal the record of run grade2. The two
+surviving control mutants are those of releases 1.1 to 1.3, which the state
+bench catches and the sign-off's mutant runs, on the main bench alone, do not.
+
+Release 2.0's hand-off set (``make g13-views``, working build), manifest:
+
+.. code-block:: text
+
+   file	bytes	sha256
+   vyatka_dfu.gds	199780042	0854a41260d151243102dff2972396ec41247c1753f59f99035a8c21db5a701d
+   vyatka_dfu.v	26662805	f1eb4080c61cdb28e4d8386ffc64e66346d7533002259fc3e4a0e9a9e619ce79
+   vyatka_dfu.spef	156285828	b86169869c3c859f12f4ca3111c0de8255e9f02bb94371d41138c9c4d5bb63c9
+   vyatka_dfu.lef	40910	be94717f322b0736eedb06a360c30499475e0031a87f2b5960785cb09fcb6132
+   vyatka_dfu_ss.lib	557499	6ea847efe4d1ce9c3865df3b1820ec2648e4976c0a6a8c0ec5fa041229fbbadc
+   vyatka_dfu_ff.lib	566027	6468cd1417e2b83fdb0f683e896143265d57cd9e4d982c24afa637c878342693
+   vyatka_dfu_func.sdc	110299	66941e095b18b86d868aca325c471e024d1d2ca7e189f22f82e4cc81423c0f05
+   vyatka_dfu_shift.sdc	110042	ede1a1d6f83ca6274e68f6e864e336c959400590e1b560a98141d992834384f8
+   vyatka_dfu_shift_ss.lib	557521	3f0803416e6a774d0434cd34327545173ba6722750eb668f7cbddf03d09de5cb
+   vyatka_dfu_shift_ff.lib	566053	f63ec0238a3d0a3c7597ec95cb46e7e2007d410270154cb91de08e7c1645db59
+   vyatka_dfu_tt.lib	562150	5a4b668957481396426fbd18cfb9ec5ecd71f1043cfe45de169487a1b321d91b
+   vyatka_dfu_pins.rst	8357	4fd57fc5c17c67c36a4ad49c7253a4036b662a27b730f78b43457b89ba1d934c
+
+The LEF abstract is byte for byte release 1.3's (same SHA-256 as in run
+signoff6's manifest).

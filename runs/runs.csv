@@ -67,4 +67,5 @@ signoff6,sign-off,RTL freeze d74d8b6 + eco/clock_gates.patch + eco/min_spots.pat
 release4,release,RTL freeze d74d8b6 + eco/clock_gates.patch + eco/min_spots.patch,77610,18.0,0.0,1.6,none,0 (124 of 616 windows),,signoff run --release on vyatka_dfu-minspots on the build of signoff6 (7a7c9f4): SIGNOFF PASS with no release bar failed; mutants 30/30 and 18/20 control (survivors 97 and 106); coverage 97.9% lines 96.4% branches; 00:41 to 01:34; peak 37.7 GB in the run's processes; hand-off set manifest in runs/signoff6.rst
 grade2,sign-off,RTL freeze d74d8b6 + eco/clock_gates.patch + eco/min_spots.patch,92850,16.3,0.0,5.9,none,0 (124 of 616 windows),,signoff run --record on vyatka_dfu-1g3 (release 2.0 at 769 ps) on the build of grade1: SIGNOFF PASS in 48 minutes; 64.317 mW at 1.3 GHz; IR 1.42% / 1.43%; frozen against release 1.3 with no change; benches at 0.769 ns; 01:35 to 02:23; peak 38.7 GB; see runs/grade2.rst
 ci8,ci,RTL freeze d74d8b6 + eco/clock_gates.patch + eco/min_spots.patch,,,,,,,,.ci/run from a clean clone of a032440 with an empty HOME: 31 minutes (02:27 to 02:59); every step passed but g13-checks: its top check raced the layout lane on release 1.0's checksums (make -o did not reach the sub-makes) and its scan check traced release 1.0's chains; both mended in 2315ad0
-ci9,ci,RTL freeze d74d8b6 + eco/clock_gates.patch + eco/min_spots.patch,,,,,,,,.ci/run from a clean clone of 2315ad0 with an empty HOME: every step of the three lanes passed in 31 minutes (03:10 to 03:41); releases 1.0 to 1.3 built by 03:24 and release 2.0's lane (layout to GDS and its own checks with bad inputs) took 10 minutes; its final DEF byte for byte the working build's
+ci9,ci,RTL freeze d74d8b6 + eco/clock_gates.patch + eco/min_spots.patch,,,,,,,,.ci/run from a clean clone of 2315ad0 with an empty HOME: every step of the three lanes passed in 31 minutes (03:10 to 03:41); releases 1.0 to 1.3 built by 03:24 and release 2.0's lane (layout to GDS and its own checks with bad inputs) took 10 minutes; its final DEF byte for byte the working build's, and those of releases 1.0 to 1.3 byte for byte those of signoff6 with the changed spare planner
+release5,release,RTL freeze d74d8b6 + eco/clock_gates.patch + eco/min_spots.patch,92850,16.3,0.0,5.9,none,0 (124 of 616 windows),,signoff run --release on vyatka_dfu-1g3 (release 2.0) on the build of grade2: SIGNOFF PASS with no release bar failed; mutants 30/30 and 18/20 control (survivors 97 and 106); coverage 97.9% lines 96.4% branches; 03:42 to 04:28; peak 40.1 GB; hand-off manifest in runs/grade2.rst

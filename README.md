@@ -8,7 +8,7 @@ The routed layout of run final10 (release 1.0), drawn by `make picture`: cluster
 
 **Latest release: 1.3** (code at commit c925a89), a programmable spot minimum. The register `MIN_SPOTS` (0x009, bits 3:0, reset 6) sets the spot count below which a node keeps its previous coefficients, and the change was made in metal alone on release 1.2's spare cells: 139 of release 1.2's 1,864 spare gates and flops took the logic, and no cell was added, removed, moved or resized. Release 1.3 is signed off: `make signoff-1.3` from a clean clone of commit 7a7c9f4 (release 1.3's code; the commits after c925a89 change only documents and records) gave SIGNOFF PASS with every own check and bench passing and every figure equal to run minspots2's (run signoff6), and the release run (`--release`) on the same build gave SIGNOFF PASS with no release bar failed (run release4); see Release 1.3 below.
 
-**Closed and open.** Releases 1.0 to 1.3 are signed off: 1.0 by a clean `make signoff` of commit 8315218 (run signoff3), 1.1 of commit 9be1b4d (run signoff4), 1.2 of commit 6ad2865 (run signoff5) and 1.3 of commit 7a7c9f4 (run signoff6, with its release run release4). Releases 1.0 to 1.2 have not been signed off again since release 1.2's commit: their final DEFs were rebuilt byte for byte in run signoff6, but their sign-off figures were not produced again. They are signed off again, all from one clean checkout, with release 2.0 at the end of the speed-grade job, which also closes the last item of review row S4. Release 2.0, a 1.3 GHz speed grade of release 1.3's function, passed sign-off on its working build (run grade2, section Release 2.0 below); its release run and the clean sign-off of every release from one checkout have not run yet.
+**Closed and open.** Releases 1.0 to 1.3 are signed off: 1.0 by a clean `make signoff` of commit 8315218 (run signoff3), 1.1 of commit 9be1b4d (run signoff4), 1.2 of commit 6ad2865 (run signoff5) and 1.3 of commit 7a7c9f4 (run signoff6, with its release run release4). Releases 1.0 to 1.2 have not been signed off again since release 1.2's commit: their final DEFs were rebuilt byte for byte in run signoff6, but their sign-off figures were not produced again. They are signed off again, all from one clean checkout, with release 2.0 at the end of the speed-grade job, which also closes the last item of review row S4. Release 2.0, a 1.3 GHz speed grade of release 1.3's function, passed sign-off and its release run on its working build (runs grade2 and release5, section Release 2.0 below); the clean sign-off of every release from one checkout has not run yet, so it is not yet a release.
 
 **Sign-off basis.** The RTL is frozen at commit d74d8b6, after the fixes of the second design review, and the outline at 270.864 x 217.080 um. Releases 1.1 to 1.3 are changes of release 1.0's layout, each an ECO stage with its own sign-off configuration over the same locked limits. Every verdict rests on typical-only SRAM views, on SRAMs that are black boxes with their LEF pins in the GDS, DRC and LVS, and on DRC draws of windows of the die (the sign-off draw of 124 of 616 windows, and four more on release 1.0's layout before its last change, run drcdraws2), not on a check of every window.
 
@@ -230,4 +230,14 @@ Sign-off (run grade2, `runs/grade2.rst`): `signoff run signoff/vyatka_dfu-1g3.to
 | core_clk spread / latest arrival, SS | 34.1 / 340.2 ps | 42.5 / 354.8 ps |
 | SRAM gate enable setup, SS, worst | +34.4 ps | +41.5 ps |
 
-Not run yet on release 2.0: its release run (`--release`), and the sign-off of every release, 1.0 to 2.0, from one clean checkout of its last code commit.
+The release run on the same build (`--release`) gave SIGNOFF PASS with no release bar failed: mutants 30 of 30 and 18 of 20 control (survivors 97 and 106, as in releases 1.1 to 1.3), coverage 97.9% of lines and 96.4% of branches (run release5). The hand-off set's manifest, with its pin table, is in `runs/grade2.rst`; its LEF abstract is byte for byte release 1.3's. CI with release 2.0's lane passed in 31 minutes (run ci9).
+
+Not run yet, and so release 2.0 is not yet a release: the sign-off of every release, 1.0 to 2.0, from one clean checkout of release 2.0's last code commit (`make signoff-1.0` to `make signoff-2.0`, about 5 to 6 hours one at a time).
+
+Known limits of release 2.0:
+
+- Its setup margin at SS is +16.3 ps against release 1.3's +18.0 ps, and the SRAM write class into the moment banks stands at +22.9 ps by the study's timer (run grade2).
+- The timing study found no failing endpoint, so its classes are lists of near-critical endpoints, and the layout closed with release 1.0's placement and repair unchanged; no ECO stage was needed.
+- The spot table's four SRAM gates are SLVT by a fixed choice of the clock step; the other eleven are RVT with at least 96 ps of enable setup.
+- The `rtl` check leaves 584 of 51,080 compare points to random cycles (581 in release 1.3).
+- The spare groups carry no change yet; their places of release 1.3's change were set at the new layout's modules.
