@@ -123,7 +123,7 @@ Streams
 
 A flood pixel is accepted when ``flood_tvalid`` and ``flood_tready`` are both high. The block takes a pixel only when the apply lane and the spot sampler can both accept it, so ``flood_tready`` falls when the output is stalled or when the spot FIFO fills. The corrected pixel of every accepted pixel leaves in order, with ``tuser`` and ``tlast`` copied from the input. With ``flood_tvalid`` and ``depth_tready`` held high, one frame of 307,200 pixels takes at most 307,264 cycles from its first pixel accepted to its last corrected pixel accepted.
 
-Spot words are written into the dot table in table order. ``spot_tuser`` sets the entry counter to 0, and each word advances it. Words beyond entry 1,023 are discarded and counted as format errors. ``spot_tready`` is low from the first pixel of a flood frame to its last, and during a reset and the start-up sweep.
+Spot words are written into the dot table in table order. ``spot_tuser`` sets the entry counter to 0, each word advances it, and the word after a word with ``spot_tlast`` is written to entry 0. Words beyond entry 1,023 are discarded and counted as format errors. ``spot_tready`` is low from the first pixel of a flood frame to its last, and during a reset and the start-up sweep.
 
 The frame rules for malformed flood frames (a short line, a missing or early start of frame) are given in the specification, section Frame rules.
 
@@ -160,7 +160,7 @@ Addresses are word addresses. Unmapped addresses read 0, ignore writes and are a
      - STATUS
      - RO, W1C
      - 0
-     - bit 0 frame_done (last pixel of a flood frame accepted), bit 1 solve_done (every node of a frame handed out and every cluster idle), bit 2 format_error
+     - bit 0 frame_done (pixel (639, 479) accepted, so a frame cut short by the next ``tuser`` does not set it), bit 1 solve_done (every node of a frame handed out and every cluster idle), bit 2 format_error
    * - 0x003
      - IRQ_ENABLE
      - RW
@@ -170,7 +170,7 @@ Addresses are word addresses. Unmapped addresses read 0, ignore writes and are a
      - DOT_COUNT
      - RW
      - 0
-     - bits 10:0, number of active dot-table entries, 0 to 1,024
+     - bits 10:0, number of active dot-table entries, 0 to 1,024. A value above 1,024 reads back as written and acts as 1,024
    * - 0x005
      - LAMBDA
      - RW
@@ -190,7 +190,7 @@ Addresses are word addresses. Unmapped addresses read 0, ignore writes and are a
      - MIN_SPOTS
      - RW
      - 0x6
-     - release 1.3 only: bits 3:0, a node with fewer spots is kept (specification, section Spot minimum). Other bits read 0 and are ignored on a write. In releases 1.0 to 1.2 the address is unmapped and the minimum is six
+     - release 1.3 only: bits 3:0, a node with fewer spots is kept (specification, section Spot minimum). In releases 1.0 to 1.2 the address is unmapped and the minimum is six
    * - 0x010
      - FRAMES
      - RO
@@ -200,7 +200,7 @@ Addresses are word addresses. Unmapped addresses read 0, ignore writes and are a
      - FORMAT_ERRORS
      - RO
      - 0
-     - frame-rule violations and discarded spot words
+     - frame-rule violations, at most one per pixel, and discarded spot words
    * - 0x012
      - SPOTS_ACCEPTED
      - RO
@@ -230,7 +230,7 @@ Addresses are word addresses. Unmapped addresses read 0, ignore writes and are a
      - NODES_PIVOT
      - RO
      - 0
-     - nodes kept for a pivot below PIVOT_MIN or not a number. While MIN_SPOTS is 0 a node with no spots counts here, because its first pivot (A00) is 0 and the others are not a number
+     - nodes kept for a pivot below PIVOT_MIN or not a number. While MIN_SPOTS is 0 a node with no spots counts here, because its first pivot (A00) is 0 and the others are not a number. With PIVOT_MIN a NaN every pivot fails, so every node that is not aborted, sparse or saturated in a moment counts here
    * - 0x018
      - NODES_ABORTED
      - RO
@@ -240,7 +240,7 @@ Addresses are word addresses. Unmapped addresses read 0, ignore writes and are a
      - SPOTS_OUT_OF_RANGE
      - RO
      - 0
-     - node updates skipped for abs(z) above 8,191
+     - node updates with W not zero skipped for abs(z) above 8,191
    * - 0x020 + 2k
      - BURST_CYCLES k
      - RO
@@ -255,7 +255,7 @@ Addresses are word addresses. Unmapped addresses read 0, ignore writes and are a
      - CS_INDEX
      - RW
      - 0
-     - bits 10:0, node index n = 41 r + c for the correction-store window
+     - bits 10:0, node index n = 41 r + c for the correction-store window. With an index from 1,271 to 2,047, CS_LO and CS_HI read 0 and a write to them changes no word
    * - 0x041
      - CS_LO
      - RW
@@ -269,17 +269,17 @@ Addresses are word addresses. Unmapped addresses read 0, ignore writes and are a
    * - 0x800 + 2i
      - DOT_LO i
      - RW
-     - undefined
+     - undefined after power-up
      - dot entry i, position: x [9:0], y [24:16]
    * - 0x801 + 2i
      - DOT_HI i
      - RW
-     - undefined
-     - dot entry i, spot depth [15:0], spot confidence [19:16]
+     - undefined after power-up
+     - dot entry i, spot depth [15:0], spot confidence [19:16]. A spot word writes bits 31:20 as 0
 
-Counters are 32 bits and wrap. BURST registers of clusters that do not exist read 0. The testbench computes node_cycles as the sum of BURST_CYCLES over the sum of BURST_RETIRES, rounded up.
+Bits that a register does not list read 0 and ignore writes, while DOT_LO and DOT_HI store all 32 bits as written. Counters are 32 bits and wrap. BURST registers of clusters that do not exist read 0. The testbench computes node_cycles as the sum of BURST_CYCLES over the sum of BURST_RETIRES, rounded up.
 
-A write to CS_LO or DOT_LO is held in the register port. The write to CS_HI or DOT_HI then writes the whole 64-bit word, the held low half with the new high half, in one memory write. A read of either half reads the word from the memory.
+A write to CS_LO or DOT_LO is held on the core side of the register crossing, which only a core reset clears. The write to CS_HI or DOT_HI then writes the whole 64-bit word, the held low half with the new high half, in one memory write. A read of either half reads the word from the memory.
 
 Where requests meet
 -------------------
@@ -323,10 +323,10 @@ Each reset input is synchronized by two flops in its own domain and then acts as
      - Effect
    * - ``core_rst_n`` alone
      - 2 ``core_clk`` cycles
-     - clears every control flop of the core, the core side of the register crossing, the core registers and counters, the LO holding registers and CS_INDEX. Data in flight is lost. The start-up sweep then zeroes the correction store and the moment banks in 256 cycles. ``flood_tready`` and ``spot_tready`` are low and ``depth_tvalid`` is low from the first cycle of the reset until one cycle after the sweep. ``depth_tuser`` and ``depth_tlast`` are 0 from the reset until the first corrected pixel, while ``depth_tdata`` holds no defined value until then. A register-port access to a core register or memory waits, with ``reg_ack`` withheld, and is performed on the reset state after the sweep. ID answers throughout.
+     - clears every control flop of the core, the core side of the register crossing, the core registers and counters, the LO holding registers and CS_INDEX. Data in flight is lost. The start-up sweep then zeroes the correction store and the moment banks in 256 cycles, while the dot table is not swept and keeps its contents. ``flood_tready`` and ``spot_tready`` are low and ``depth_tvalid`` is low from the first cycle of the reset until one cycle after the sweep. ``depth_tuser`` and ``depth_tlast`` are 0 from the reset until the first corrected pixel, while ``depth_tdata`` holds no defined value until then. A register-port access to a core register or memory waits, with ``reg_ack`` withheld, and is performed on the reset state after the sweep. ID answers throughout.
    * - ``reg_rst_n`` alone
      - 5 ``reg_clk`` cycles
-     - clears the register port. The master must drop ``reg_req``. An access that had already crossed is completed by the core without an acknowledge. A new access may start in the first cycle after the reset ends.
+     - clears only the ``reg_clk`` side of the register port (the request to the core, ``reg_ack``, ``reg_rdata`` and ``reg_irq``). The registers, CS_INDEX and the LO holding registers keep their values. The master must drop ``reg_req``. An access that had already crossed is completed by the core without an acknowledge. A new access may start in the first cycle after the reset ends.
    * - both
      - each its own
      - as each alone. The access is abandoned and the core is reset.

@@ -63,7 +63,7 @@ The block counts pixel positions itself. The column x runs from 0 to 639 and the
    * - ``tlast`` at x other than 639, or no ``tlast`` at x = 639
      - a format error is counted, the fit of the current frame is aborted, and positions keep following the counter
 
-An aborted fit stores no further node of that frame, so every node not yet solved keeps its previous coefficients. Pixels are still corrected and passed on, with ``tuser`` and ``tlast`` copied from the input.
+An aborted fit stores no further node of that frame, so every node not yet solved keeps its previous coefficients. The sampler and the accumulator still take the frame's dots, and ``SPOTS_ACCEPTED``, ``SPOTS_DROPPED`` and ``SPOTS_OUT_OF_RANGE`` still count them. Pixels are still corrected and passed on, with ``tuser`` and ``tlast`` copied from the input.
 
 Spot sampler
 ------------
@@ -78,18 +78,18 @@ For each active dot the sampler forms the confidence-weighted mean of the 3 x 3 
 
 where c is the 4-bit pixel confidence, d the pixel depth, and RNE rounds to the nearest integer with ties to even. The residual is r = s - m, with s the spot depth, and the spot weight is w = (k * sum(c_i) + 8) >> 4, with k the spot confidence, so w lies in 0 to 127.
 
-A dot is dropped, counted in ``SPOTS_DROPPED`` and never reaches the accumulator when any of these holds: sum(c_i) = 0, k = 0, w = 0, |r| > 1023 (about 256 mm, an outlier rather than a multipath error), the entry is not after the previous one in raster order, or the position is outside x 1 to 638 and y 1 to 478.
+A dot is dropped, counted in ``SPOTS_DROPPED`` and never reaches the accumulator when any of these holds: sum(c_i) = 0, k = 0, w = 0, abs(r) > 1023 (about 256 mm, an outlier rather than a multipath error), the position is outside x 1 to 638 and y 1 to 478, the entry is not after, in raster order, the last earlier entry that lay inside those bounds and was itself in order (even if that entry was then dropped for its confidence, weight or residual), or the frame is cut short before the dot's window completes, which is counted after the next frame starts.
 
 Spot accumulator
 ----------------
 
-Each accepted spot updates its support nodes, the up to 16 nodes with nx = floor(x/16) - 1 to floor(x/16) + 2 and ny alike, that lie on the grid. The node offsets U = x - 16 nx and V = y - 16 ny lie in -32 to 31 pixels. The cubic B-spline weight is tabulated as B8(t) = round(256 B(|t|/16)), with B(s) = (4 - 6 s^2 + 3 s^3)/6 for s < 1 and (2 - s)^3/6 for 1 <= s < 2, so B8(0) = 171 and B8(32) = 0. The combined weight of a spot at a node is
+Each accepted spot updates its support nodes, the up to 16 nodes with nx = floor(x/16) - 1 to floor(x/16) + 2 and ny alike, that lie on the grid. The node offsets U = x - 16 nx and V = y - 16 ny lie in -32 to 31 pixels. The cubic B-spline weight is tabulated as B8(t) = round(256 B(abs(t)/16)), with B(s) = (4 - 6 s^2 + 3 s^3)/6 for s < 1 and (2 - s)^3/6 for 1 <= s < 2, so B8(0) = 171 and B8(32) = 0. The combined weight of a spot at a node is
 
 .. math::
 
    W = (w \cdot B8(U) \cdot B8(V) + 8192) \gg 14
 
-which lies in 0 to 227. With z = m - ref, where ref is the node's reference depth, a node is updated only when W is not zero and |z| <= 8191, so a spot more than about 2 m from the node's reference (across a depth edge) does not join that node's fit. A node's reference is the flood mean of the first spot that updates it, so that spot has z = 0. Zero-weight dots therefore never count towards the spot minimum and never set a reference, and a dot exactly two pitches from a node leaves that node untouched. A node skipped for |z| > 8191 is counted in ``SPOTS_OUT_OF_RANGE``.
+which lies in 0 to 227. With z = m - ref, where ref is the node's reference depth, a node is updated only when W is not zero and abs(z) <= 8191, so a spot more than about 2 m from the node's reference (across a depth edge) does not join that node's fit. A node's reference is the flood mean of the first spot that updates it, so that spot has z = 0. Zero-weight dots therefore never count towards the spot minimum and never set a reference, and a dot exactly two pitches from a node leaves that node untouched. A node with W not zero that is skipped for abs(z) > 8191 is counted in ``SPOTS_OUT_OF_RANGE``.
 
 The range is set by a floor seen from a camera 1.2 m above it with a 70 degree field (f near 457 pixels). Its depth changes by Z^2 / (h f) per pixel row, which is 130 units (32.5 mm) at 4.2 m. B8 is zero for abs(t) >= 29, so the weighted spots of one node span 57 rows, and because the first spot in raster order sets the reference, z runs one way from it, up to 56 x 130 = 7,280 units. A reference nearer the node's centre would halve that spread, but it is not known when the node's first spot arrives.
 
@@ -159,7 +159,7 @@ The node word is 512 bits across the four moment banks, sixteen 32-bit fields:
      -
      -
 
-Each product keeps z and r at full resolution and is scaled before accumulation by its own shift, rounding to nearest with ties towards plus infinity ((p + 2^(s-1)) >> s, arithmetic). The per-spot bounds take W = 227, abs(U) and abs(V) = 32, abs(z) = 8191 and abs(r) = 1023. The bound for one node is the largest value that a field reaches in one frame under the supported dot layout (below) with w = 127 and the largest abs(z) and abs(r) at every spot. A node's weighted spots lie in the 57 rows and 57 columns around it (U and V from -28 to 28), so they come from at most 19 dotted rows with at most 4 dots each, and because B8 sums to about 256 along a row of dots 16 pixels apart, sum W stays at or below 2,728. The script model/moment_bounds.py finds each bound by maximizing over every placement of dotted rows and dots relative to the node. For sum W z z it places 61 spots on the rows V = -28, -25, ..., 26. The largest bound, 1,429,908,500 for sum W z z, is below 2^31 = 2,147,483,648, so no field saturates under the supported layout. A denser layout can saturate a field. The add then holds the field at its limit and sets the saturated flag, which stays set for the rest of the frame, and the node keeps its previous coefficients and is counted in ``NODES_SATURATED``. The shift of 7 on the z z and z r terms is the least that keeps the bound. A coarser one (11, for |z| up to 4095) rounds the z z term of a spot 30 units from its reference with weight 30 to 13, an error of several percent, and the reference model showed the gain term then drifting by a median of 0.028 on a surface with 30 mm of relief. With the shift kept at 7, doubling the z range would take sum W z z past 2^31.
+Each product keeps z and r at full resolution and is scaled before accumulation by its own shift, rounding to nearest with ties towards plus infinity ((p + 2^(s-1)) >> s, arithmetic). The per-spot bounds take W = 227, abs(U) and abs(V) = 32, abs(z) = 8191 and abs(r) = 1023. The bound for one node is the largest value that a field reaches in one frame under the supported dot layout (below) with w = 127 and the largest abs(z) and abs(r) at every spot. A node's weighted spots lie in the 57 rows and 57 columns around it (U and V from -28 to 28), so they come from at most 19 dotted rows with at most 4 dots each, and because B8 sums to about 256 along a row of dots 16 pixels apart, sum W stays at or below 2,728. The script model/moment_bounds.py finds each bound by maximizing over every placement of dotted rows and dots relative to the node. For sum W z z it places 61 spots on the rows V = -28, -25, ..., 26. The largest bound, 1,429,908,500 for sum W z z, is below 2^31 = 2,147,483,648, so no field saturates under the supported layout. A denser layout can saturate a field. The add then holds the field at its limit and sets the saturated flag, which stays set for the rest of the frame, and the node keeps its previous coefficients and is counted in ``NODES_SATURATED``. The shift of 7 on the z z and z r terms is the least that keeps the bound. A coarser one (11, for abs(z) up to 4095) rounds the z z term of a spot 30 units from its reference with weight 30 to 13, an error of several percent, and the reference model showed the gain term then drifting by a median of 0.028 on a surface with 30 mm of relief. With the shift kept at 7, doubling the z range would take sum W z z past 2^31.
 
 The fields are in these units: U and V in pixels, z and r in 0.25 mm. The solver undoes the shifts exactly when it converts a field to FP32.
 
@@ -229,7 +229,7 @@ FP32 operations round to nearest even. Subnormal inputs read as zero of the same
 
    T[i] = \min\left(255, \left\lfloor \frac{256 (511 - 2i)}{513 + 2i} + \frac{1}{2} \right\rfloor\right)
 
-as y0 = 2^(126 - e) (1 + T[i]/256) for unbiased exponent e, and then one Newton step on the multiply-add, e0 = 1 - d y0 and y1 = y0 + y0 e0. The seed's relative error is at most 2^-8.4 and, after the step, 2^-16.8, from an evaluation of every table entry at the ends and middle of its interval.
+as y0 = 2^(-1 - e) (1 + T[i]/256) with the sign of d, for unbiased exponent e, and then one Newton step on the multiply-add, e0 = 1 - d y0 and y1 = y0 + y0 e0. Outside the table's range the seed is infinity for a zero or subnormal d and zero for an infinite d or abs(d) of 2^126 or more, each with the sign of d, and 0x7FC00000 for a NaN. The seed's relative error is at most 2^-8.4 and, after the step, 2^-16.8, from an evaluation of every table entry at the ends and middle of its interval.
 
 Solve
 ~~~~~
@@ -333,7 +333,7 @@ Coefficients
 
 Each is converted by rounding to nearest even and saturating. A coefficient saturates when its magnitude rounds to 2^15 or more in its format (8,192 units for a'), so -2^15 itself counts, while a NaN converts to 0 and does not. The correction word of a node is {e, c, b, a'} with a' in bits 15:0.
 
-A node keeps its previous coefficients, and the matching counter moves, when its fit was aborted (``NODES_ABORTED``), it has fewer spots than the minimum (``NODES_SPARSE``, section Spot minimum), any of its moments saturated (``NODES_SATURATED``), a pivot was below PIVOT_MIN or not a number (``NODES_PIVOT``), or any of a', b, c and e saturated (``NODES_SATURATED``), in that order of priority. It also keeps them when CONTROL.update_enable is 0, and the counters then move as before.
+A node keeps its previous coefficients, and the matching counter moves, when its fit was aborted (``NODES_ABORTED``), it has fewer spots than the minimum (``NODES_SPARSE``, section Spot minimum), any of its moments saturated (``NODES_SATURATED``), a pivot was below PIVOT_MIN or not a number (``NODES_PIVOT``), or any of a', b, c and e saturated (``NODES_SATURATED``), in that order of priority. It also keeps them when CONTROL.update_enable is 0. ``NODES_STORED`` then does not move and a node that would have been stored counts in no counter, while the other counters move for their reasons as before.
 
 Spot minimum
 ~~~~~~~~~~~~
