@@ -57,8 +57,8 @@ if {[llength $sram_gates] != 15} { error "sram clocks: [llength $sram_gates] gat
 # clock trees
 # LVT buffers keep the insertion delay short at SS. The skew limit of 60 ps, 7% of
 # the core period, holds the tree's own skew and the builder's reserve for routing
-# together. A sink slew of 50 ps at SS leaves the typical corner well under the
-# 60 ps that clock pins are allowed.
+# together. The tree's own nets are held to a slew of 50 ps and its sinks to
+# 60 ps, the specification's bound on a clock pin's slew.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
     -max_skew 60 -max_slew 50 -max_sink_slew 60

@@ -1,13 +1,17 @@
-# Release 2.0, the 1.3 GHz speed grade of release 1.3's function (core_clk at
-# 769 ps), laid out anew from synthesis in the same outline, pins and macros.
-# Its stages run in build/1g3 on the grade's constraints; release 1.0's stage
-# scripts are used as they stand wherever the grade needs no other step.
+# The 1.3 GHz speed grade (core_clk at 769 ps), laid out anew from synthesis in
+# release 1.3's outline, pins and macros. Its RTL is release 1.3's patched RTL
+# with eco/frame_fixes.patch on top (release 2.1). Its stages run in build/1g3 on
+# the grade's constraints; release 1.0's stage scripts are used as they stand
+# wherever the grade needs no other step.
 
 G13_DIR := $(BUILD)/1g3
 G13_FUNC_SDC := constraints/1g3/func.sdc
 G13_SHIFT_SDC := constraints/1g3/shift.sdc
 G13_ENV = $(FLOW_ENV) SDC=$(G13_FUNC_SDC) SHIFT_SDC=$(G13_SHIFT_SDC)
 
+G13_RTL_DIR := $(G13_DIR)/rtl
+G13_PATCHES := $(MIN_SPOTS_PATCHES) eco/frame_fixes.patch
+G13_RTL_FILES = $(patsubst rtl/%,$(G13_RTL_DIR)/%,$(RTL_FILES))
 G13_SYNTH_DIR := $(G13_DIR)/synth
 G13_NETLIST := $(G13_SYNTH_DIR)/$(TOP).v
 G13_FLOORPLAN_DIR := $(G13_DIR)/floorplan
@@ -18,19 +22,23 @@ G13_PLACED_DEF := $(G13_PLACE_DIR)/placed.def
 # the signal pins, macro columns and M8/M9 mesh of the drop-in (design review, G4)
 G13_REFERENCE_DEF := $(MINSPOTS_DEF)
 # With G13_REFERENCE_AS_IS=1 the reference is read as it stands and its rule is
-# not followed, so that CI's release 2.0 lane runs no rule of an earlier release
+# not followed, so that CI's grade lane runs no rule of an earlier release
 # beside the layout lane. Its content still counts in the floorplan's checksum.
 G13_REFERENCE_DEP := $(if $(filter 1,$(G13_REFERENCE_AS_IS)),,$(G13_REFERENCE_DEF))
 
-.PHONY: g13-synth g13-floorplan g13-place g13-floorplan-check g13-floorplan-check-bad
+.PHONY: g13-rtl g13-synth g13-floorplan g13-place g13-floorplan-check g13-floorplan-check-bad
 
-# synthesis of release 1.3's patched RTL at 769 ps
+# the grade's RTL, patched as release 1.3's is in a folder of its own
+g13-rtl:
+	@$(MAKE) --no-print-directory min-spots-rtl MIN_SPOTS_RTL_DIR=$(G13_RTL_DIR) MIN_SPOTS_PATCHES="$(G13_PATCHES)"
+
+# synthesis at 769 ps
 # The inner make synthesizes into a folder of its own, where the Makefile's rule
 # names the same netlist, so this rule stands in the outer make alone.
 g13-synth: $(G13_NETLIST)
 ifeq ($(SYNTH_DIR),$(BUILD)/synth)
-$(G13_NETLIST): min-spots-rtl FORCE
-	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(G13_SYNTH_DIR) RTL_FILES="$(MIN_SPOTS_RTL_FILES)" FUNC_SDC=$(G13_FUNC_SDC)
+$(G13_NETLIST): g13-rtl FORCE
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(G13_SYNTH_DIR) RTL_FILES="$(G13_RTL_FILES)" FUNC_SDC=$(G13_FUNC_SDC)
 endif
 
 # floorplan: release 1.0's stage, then the signal pins from release 1.3's DEF
@@ -157,25 +165,25 @@ $(G13_FINAL_GDS): $(G13_FINAL_DEF) flow/gds.py $(CELL_GDS)
 	$(KLAYOUT_PYTHON) flow/gds.py --def $(G13_FINAL_DEF) --lefs "$(LEFS)" --cells "$(CELL_GDS)" \
 	--layers $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(TOP) --out $@ > $(G13_FINAL_DIR)/gds.log 2>&1 || { tail -20 $(G13_FINAL_DIR)/gds.log; exit 1; }
 
-# design description of release 2.0 (design review, G3): release 1.3's patched
-# RTL, core_clk's period and target at 0.769 ns, so that every bench and the
-# power figure of sign-off run at 1.3 GHz, and the grade's constraints
+# design description of the grade (design review, G3): its patched RTL,
+# core_clk's period and target at 0.769 ns, so that every bench and the power
+# figure of sign-off run at 1.3 GHz, and the grade's constraints
 G13_DESIGN := $(G13_DIR)/design.json
 
 .PHONY: g13-design
 
-g13-design: min-spots-rtl $(G13_DESIGN)
+g13-design: g13-rtl $(G13_DESIGN)
 
 $(G13_DESIGN): design.json grade/1g3.mk
 	@mkdir -p $(@D)
 	$(PYTHON) -c 'import json; d = json.load(open("design.json")); \
-	d["files"] = [f.replace("rtl/", "$(MIN_SPOTS_RTL_DIR)/", 1) for f in d["files"]]; \
+	d["files"] = [f.replace("rtl/", "$(G13_RTL_DIR)/", 1) for f in d["files"]]; \
 	clocks = [c for c in d["clocks"] if c["port"] == "core_clk"]; assert len(clocks) == 1; \
 	clocks[0]["period_ns"] = 0.769; clocks[0]["target_ns"] = 0.769; \
 	d["flow"]["sdc"] = ["$(G13_FUNC_SDC)", "$(G13_SHIFT_SDC)"]; \
 	json.dump(d, open("$@.new", "w"), indent=2)' && mv $@.new $@
 
-# release 1.1's gate checks on release 2.0's netlists (design review, G2): each
+# release 1.1's gate checks on the grade's netlists (design review, G2): each
 # of the 15 SRAM clock gates wired to its macro, before and after layout, and
 # each macro's clock, gate enable and pin timing on the final layout
 G13_REPORT_DIR := $(G13_DIR)/report

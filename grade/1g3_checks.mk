@@ -1,6 +1,6 @@
-# Release 2.0: views, own checks and picture
+# The speed grade: views, own checks and picture
 #
-# The Makefile's view, top and check targets run again on release 2.0's layout,
+# The Makefile's view, top and check targets run again on the grade's layout,
 # with its folders and the grade's constraints in place of release 1.0's, as
 # eco/spares.mk runs them on release 1.2's. The final stage is taken as it stands
 # there, so that no rule of an earlier release rebuilds it.
@@ -36,7 +36,7 @@ $(G13_VIEWS_DIR)/$(TOP)_shift.sdc: $(G13_SHIFT_SDC) $(G13_FINAL_GDS) flow/mode_s
 	@$(VIEW_ENV) MODE_SDC=$< OUT_SDC=$@ \
 	$(PNR) $(PNR_LOG) $(G13_VIEWS_DIR)/sdc_shift.log flow/mode_sdc.tcl > /dev/null 2>&1 || { tail -20 $(G13_VIEWS_DIR)/sdc_shift.log; exit 1; }
 
-# committed in a folder of their own, which release 2.0's configuration compares
+# committed in a folder of their own, which the grade's configuration compares
 g13-update-views: g13-views
 	@mkdir -p views/1g3
 	cp $(addprefix $(G13_VIEWS_DIR)/,$(G13_COMMITTED_VIEWS)) views/1g3/
@@ -90,7 +90,7 @@ g13-check-top-tt: g13-views
 	@$(G13_MAKE) check-top-tt
 
 # the shift on a copy of the netlist without the spares, against the chains of
-# release 2.0's clock step
+# the grade's clock step
 g13-check-scan: $(G13_FINAL_GDS)
 	@mkdir -p $(G13_DIR)/scan
 	$(PYTHON) scripts/strip_spares.py $(G13_NETLIST_FINAL) --out $(G13_DIR)/scan/logic.v
@@ -112,21 +112,25 @@ g13-picture: runs/1g3.png
 runs/1g3.png: $(G13_FINAL_DEF) scripts/spare_picture.py scripts/picture.py
 	$(PYTHON) scripts/spare_picture.py --def $(G13_FINAL_DEF) --lefs "$(LEFS)" --notch $(NOTCH) --places $(G13_SPARE_PLACES_FILE) --out $@
 
-# sign-off of release 2.0's configuration
+# sign-off of the grade's configuration
 # Its design description gives core_clk 0.769 ns, and its [frozen] start is
 # release 1.3's final DEF, which is built first.
-.PHONY: g13-signoff-full bench-2.0
+.PHONY: g13-signoff-full bench-2.1 bench-2.1-release13
 
 g13-signoff-full: $(G13_FINAL_GDS) g13-synth g13-design g13-views $(MINSPOTS_DEF)
 	signoff run signoff/$(TOP)-1g3.toml -j 8 --record --out $(BUILD)/signoff/1g3
 
-# Release 2.0's RTL is release 1.3's patched RTL, with no speed patch, so its
-# benches are release 1.3's.
-bench-2.0: bench-1.3 bench-min-spots
+# Release 2.1's benches: release 1.3's, each in a folder of its own on the
+# grade's RTL, and the frame benches
+bench-2.1: bench-2.1-release13 bench-frames
 
-# make signoff-2.0: release 2.0 laid out anew, its views, sign-off and own checks,
+bench-2.1-release13:
+	@$(MAKE) --no-print-directory bench-1.3 bench-min-spots MIN_SPOTS_RTL_DIR=$(G13_RTL_DIR) MIN_SPOTS_PATCHES="$(G13_PATCHES)" \
+		RELEASE13_DIR=$(G13_DIR)/release13 MIN_SPOTS_BENCH_DIR=$(G13_DIR)/min_spots_bench
+
+# make signoff-2.1: release 2.1 laid out anew, its views, sign-off and own checks,
 # and its benches; each step runs even when an earlier one fails
-SIGNOFF_STEPS_2.0 := g13-views g13-signoff-full g13-checks bench-2.0
+SIGNOFF_STEPS_2.1 := g13-views g13-signoff-full g13-checks bench-2.1
 
-signoff-2.0: $(MINSPOTS_GDS) $(G13_FINAL_GDS)
-	$(call signoff_steps,$(SIGNOFF_STEPS_2.0))
+signoff-2.1: $(MINSPOTS_GDS) $(G13_FINAL_GDS)
+	$(call signoff_steps,$(SIGNOFF_STEPS_2.1))
