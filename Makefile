@@ -359,8 +359,8 @@ signoff-full: $(FINAL_GDS)
 # holds the committed ones to), the whole sign-off run and the project's own
 # checks; each step runs even when an earlier one fails. signoff-1.0 to -1.3
 # sign off one release, each still rebuilding its stages from release 1.0;
-# signoff-2.0, in grade/1g3_checks.mk, builds release 1.3 for its drop-in
-# start and release 2.0 anew.
+# signoff-2.1, in grade/1g3_checks.mk, builds release 1.3 for its drop-in
+# start and release 2.1 anew.
 SIGNOFF_STEPS_1.0 := views signoff-full check-flow check-targets check-floorplan check-power-sources hold-classes check-top check-scan check-reset-rtl \
 	check-reset-gates equiv-final
 SIGNOFF_STEPS_1.1 := eco eco-views eco-signoff-full eco-checks check-capture equiv-eco-rtl
@@ -378,7 +378,7 @@ define signoff_steps
 	exit $$status
 endef
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-2.0
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-2.1
 
 signoff: $(FINAL_GDS)
 	$(call signoff_steps,$(SIGNOFF_STEPS))
@@ -399,14 +399,16 @@ signoff-1.3: $(FINAL_GDS)
 # own log. Every step runs even when an earlier one fails, and the target fails
 # if any did.
 # The front lane synthesizes the patched RTL first, well before the layout lane's
-# ECO stage asks for it, so that the two lanes never write it at once.
-# The layout lane builds releases 1.0 to 1.3 first. Release 2.0's lane then starts
-# beside the layout lane's checks, with release 1.3's final DEF, its drop-in
-# reference, taken as it stands (G13_REFERENCE_AS_IS=1, which sub-makes inherit),
-# so that no rule of an earlier release runs in two lanes at once.
-CI_FRONT := eco-synth test-model test-generated test-units signoff-front check-capture check-capture-bad equiv-eco-rtl equiv-eco-rtl-bad \
-	spare-needs-check spare-needs-bad bench-1.3 bench-1.3-bad bench-min-spots bench-min-spots-bad min-spots-cases-check \
-	min-spots-cases-check-bad
+# ECO stage asks for it, so that the two lanes never write it at once, and then
+# patches release 2.1's RTL for its benches, well before the grade lane's
+# synthesis reads it.
+# The layout lane builds releases 1.0 to 1.3 first. The grade lane (release 2.1)
+# then starts beside the layout lane's checks, with release 1.3's final DEF, its
+# drop-in reference, taken as it stands (G13_REFERENCE_AS_IS=1, which sub-makes
+# inherit), so that no rule of an earlier release runs in two lanes at once.
+CI_FRONT := eco-synth bench-2.1 bench-frames-bad test-model test-generated test-units signoff-front check-capture check-capture-bad \
+	equiv-eco-rtl equiv-eco-rtl-bad spare-needs-check spare-needs-bad bench-1.3 bench-1.3-bad bench-min-spots bench-min-spots-bad \
+	min-spots-cases-check min-spots-cases-check-bad
 CI_LAYOUT_BUILD := final eco spares min-spots-eco
 CI_LAYOUT := check-flow early check-floorplan check-power-sources hold-classes check-targets check-scan check-reset-gates equiv-final \
 	eco-checks spares-checks min-spots-roles-check min-spots-masks minspots-checks
@@ -476,7 +478,8 @@ include eco/minspots_checks.mk
 include tests/release13.mk
 include tests/min_spots.mk
 
-# release 2.0, the 1.3 GHz speed grade
+# the 1.3 GHz speed grade: release 2.0, and release 2.1 with the frame fixes
 include grade/1g3.mk
 include grade/1g3_checks.mk
 include grade/study.mk
+include tests/frames.mk

@@ -121,9 +121,9 @@ Every stream port is registered. Each input stream enters a two-entry skid buffe
 Streams
 -------
 
-A flood pixel is accepted when ``flood_tvalid`` and ``flood_tready`` are both high. The block takes a pixel only when the apply lane and the spot sampler can both accept it, so ``flood_tready`` falls when the output is stalled or when the spot FIFO fills. The corrected pixel of every accepted pixel leaves in order, with ``tuser`` and ``tlast`` copied from the input. With ``flood_tvalid`` and ``depth_tready`` held high, one frame of 307,200 pixels takes at most 307,264 cycles from its first pixel accepted to its last corrected pixel accepted.
+A flood pixel is accepted when ``flood_tvalid`` and ``flood_tready`` are both high. The block takes a pixel only when the apply lane and the spot sampler can both accept it, so ``flood_tready`` falls when the output is stalled or when the spot FIFO fills. The corrected pixel of every accepted pixel leaves in order, with ``tuser`` and ``tlast`` copied from the input. With ``flood_tvalid`` and ``depth_tready`` held high, one frame of 307,200 pixels takes at most 307,264 cycles from its first pixel accepted to its last corrected pixel accepted. A frame cut short by the next ``tuser`` still hands its 1,271 nodes to the clusters as aborted nodes, each in at most one node interval (48 cycles) of a cluster, and at most two frames are in the band at once. A frame's first pixel therefore waits in the flood input while the frame before the current one still has nodes to hand out, and the frame after a cut frame waits for that frame's nodes before its own spots are accumulated. A frame that follows one or more cut frames takes at most 307,264 + 2 x 1,271 x 48 / CLUSTERS cycles, 368,272 with two clusters and 429,280 with one.
 
-Spot words are written into the dot table in table order. ``spot_tuser`` sets the entry counter to 0, each word advances it, and the word after a word with ``spot_tlast`` is written to entry 0. Words beyond entry 1,023 are discarded and counted as format errors. ``spot_tready`` is low from the first pixel of a flood frame to its last, and during a reset and the start-up sweep.
+Spot words are written into the dot table in table order. ``spot_tuser`` sets the entry counter to 0, each word advances it, and the word after a word with ``spot_tlast`` is written to entry 0. Words beyond entry 1,023 are discarded and counted as format errors. ``spot_tready`` falls on the edge that accepts the first pixel of a flood frame and stays low to its last pixel, and it is low during a reset and the start-up sweep. A spot word accepted on the same edge as a frame's first pixel is written into the table before that frame samples it, so that frame is the first to use it.
 
 The frame rules for malformed flood frames (a short line, a missing or early start of frame) are given in the specification, section Frame rules.
 

@@ -206,6 +206,8 @@ Band manager
 
 The moment banks hold a rolling band of six node rows, node (r, c) at address (r mod 6) x 41 + c, 246 of the 256 words. A spot at row y reaches node rows up to floor(y/16) + 2, so node row r is complete once every dot with y <= 16 r + 31 has been accumulated. The sampler reports the rows whose dots it has finished, and the band manager then waits for its FIFO and pipeline to hold no older spot. At the end of a frame every remaining row is complete. Complete nodes are handed to the clusters in row-major order. Each load reads the node's word and then writes zero to it, so the slot is clear for reuse, and loads take priority over the accumulator. Rows open in order as their slots free, except row 0, which shares its slot with the previous frame's row 30. Row 0 opens when the loads of that row begin, and until the last of them a node of row 0 takes spots only if the node of row 30 in its column has already been loaded. The band manager counts these loads, and the accumulator compares the count with the column of each node of row 0 that a spot reaches. A spot that meets a load of the same word still in the pipeline waits until its zero has been written. After a core reset a start-up sweep clears all 256 words of every bank.
 
+Spots and slots carry their frame's parity, so at most two frames may be in the band: the frame being accumulated and the one before it, whose rows may still be loading. The band manager counts the frames started and not yet loaded, and while there are two the pixel front holds the next frame's first pixel. A frame cut short still has all of its rows handed out, its unsolved nodes as aborted nodes, and its close follows the close of the frame before it.
+
 Solver cluster
 --------------
 
@@ -401,7 +403,7 @@ in units of 2^-15 x 0.25 mm. With fx = x & 15 and fy = y & 15 the bilinear weigh
 Frame order
 -----------
 
-A dot frame's spot depths arrive on the spot stream and are written into the dot table. ``spot_tready`` is low from a flood frame's first pixel to its last, so the table is stable while a frame samples it. The following flood frame streams through the apply lane and the sampler in lockstep. Node row r is rewritten by the solvers only after the pixel stream has passed row 16 r + 32, and the apply lane last reads row r at pixel row 16 r + 15, so a frame is always corrected with the coefficients of the previous one.
+A dot frame's spot depths arrive on the spot stream and are written into the dot table. ``spot_tready`` is low from a flood frame's first pixel to its last, so the table is stable while a frame samples it. The spot port closes on the edge on which the flood port takes the first pixel, and the pixel front takes that pixel only once every spot word taken up to that edge has left the spot skid for the table. The following flood frame streams through the apply lane and the sampler in lockstep. Node row r is rewritten by the solvers only after the pixel stream has passed row 16 r + 32, and the apply lane last reads row r at pixel row 16 r + 15, so a frame is always corrected with the coefficients of the previous one.
 
 Test and clock gating
 ---------------------
@@ -1021,6 +1023,9 @@ The sign-off command measures line and branch coverage of the twelve runs agains
    * - Spot minimum (release 1.3)
      - ``bench-min-spots``, ``min-spots-cases-check``
      - the top-level testbench's model-case run on release 1.3's RTL, under tests/min_spots/vyatka_dfu_min_spots_tb.sv, which sees the block at its ports alone. The 512-dot layout on the workload's scene, with a dark patch that leaves 42 nodes without spots, runs from a reset with ``MIN_SPOTS`` written to 0, 2 and 15 and left at 6, and the node counters, every node's correction word and the corrected first 17 lines of the next frame are held to the model. A fifth case writes 4 in node row 15 of a frame on the plain scene. The bench reads the node counters before and after the write, takes either value for the nodes from the count before the write to eight nodes past the count after it (the waiting node and three in flight in each cluster) and the old or the new value exactly elsewhere, and the words and counters must fit one switch point (node 651 on the RTL). The cases are regenerated and compared with the committed ones
+   * - Frame fixes (release 2.1)
+     - ``bench-frames``
+     - two benches on release 2.1's RTL that see the block at its ports alone, on two clusters and on one. tests/frames/frame_cuts_tb.sv runs a complete frame of 1,024 dots on a tilted plane, two or three frames of 10 pixels cut short back to back, and a complete frame D, and requires 1,271 aborted nodes for each cut frame, D's stored, sparse, saturated and pivot counts equal to the first frame's, every node word after D equal to that of a run from a core reset with no cut frame, and D within the interface's bound. tests/frames/spot_edge_tb.sv offers the last of four spot words two edges before, one edge before and on the edge of a frame's first pixel, and requires that the frame sample all of them (``SPOTS_ACCEPTED`` +10, ``SPOTS_DROPPED`` +4 on 14 dots) and that no spot word be taken from that edge to the frame's last pixel. Its bad input, ``bench-frames-bad``, is the RTL of releases 1.3 and 2.0, on which every run must fail
    * - The ECO's layout
      - ``eco-checks``
      - the flow, target, floorplan, hold-buffer, top, scan-shift, four-state reset and gate checks above, on release 1.1's layout, netlist and views, and the macros' timing before and after the ECO (``eco-report``)
