@@ -16,19 +16,19 @@ vyatka_dfu,timed_endpoints,69250
 vyatka_dfu,wire_length_um,895459
 vyatka_dfu-1g3,bench_frame_cycles,307230
 vyatka_dfu-1g3,bench_node_cycles,48
-vyatka_dfu-1g3,cell_area_um2,14478.9
+vyatka_dfu-1g3,cell_area_um2,14419.7
 vyatka_dfu-1g3,core_area_um2,57749.9
 vyatka_dfu-1g3,die_area_um2,58799.2
 vyatka_dfu-1g3,excepted_endpoints,170
 vyatka_dfu-1g3,exceptions,10
-vyatka_dfu-1g3,hold_slack_ns,0.005949
+vyatka_dfu-1g3,hold_slack_ns,0.005132
 vyatka_dfu-1g3,max_delays_ns,0.769
 vyatka_dfu-1g3,period_ns,0.769
-vyatka_dfu-1g3,power_mw,64.3169
-vyatka_dfu-1g3,setup_slack_ns,0.016271
-vyatka_dfu-1g3,synth_cells,77991
-vyatka_dfu-1g3,timed_endpoints,69296
-vyatka_dfu-1g3,wire_length_um,880957
+vyatka_dfu-1g3,power_mw,64.3875
+vyatka_dfu-1g3,setup_slack_ns,0.017067
+vyatka_dfu-1g3,synth_cells,77102
+vyatka_dfu-1g3,timed_endpoints,69304
+vyatka_dfu-1g3,wire_length_um,936825
 vyatka_dfu-minspots,bench_frame_cycles,307230
 vyatka_dfu-minspots,bench_node_cycles,48
 vyatka_dfu-minspots,cell_area_um2,14211

@@ -1,0 +1,93 @@
+Release 2.1 layout and sign-off: run grade3
+===========================================
+
+Release 2.1 is the 1.3 GHz speed grade with the frame fixes of
+``eco/frame_fixes.patch`` (run frames1). Its layout was made anew from
+synthesis by the grade's stages as they stood for release 2.0 (``make
+g13-final`` at commit 4d5ca05, 13:50 to 13:59 on the working build, after
+releases 1.0 to 1.3 had been rebuilt for the drop-in reference with final DEFs
+byte for byte those of run signoff6). No stage script changed, and no ECO stage
+was needed: the final stage ended at +11.5 ps of setup at SS and +5.2 ps of
+hold at FF.
+
+=================  ==========  ==========
+Stage              Setup, SS   Hold
+=================  ==========  ==========
+Placement          +19.7 ps    +2.7 ps
+Clock tree         +1.8 ps     +2.3 ps
+Global route       -10.1 ps    -1.8 ps
+Detailed route     +9.6 ps     +5.1 ps
+Final              +11.5 ps    +5.2 ps (FF)
+=================  ==========  ==========
+
+Sign-off
+--------
+
+``make g13-signoff-full`` ran ``signoff run signoff/vyatka_dfu-1g3.toml -j 8
+--record --out build/signoff/1g3`` from 14:00:47 to 15:03:34 (63 minutes). The
+machine's memory in use peaked at 37.6 GB (sampled every 5 s), with the grade's
+own checks and benches running beside it one at a time.
+
+.. code-block:: text
+
+   PASS  rebuilt      7 of 7 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  frozen       4 of 4 items passed        ports, pins, pin_order, outline: 0 changes
+   PASS  equiv        6 of 6 items passed        16512 of 16512 registers' next states
+   PASS  ir           2 of 2 items passed        drop/VDD 1.7787 % at clkbuf_leaf_5_core_clk, drop/VSS 1.4396 %
+   PASS  mutants      2 of 2 items passed        all 30 of 30, control 20 of 20
+   PASS  rtl          7 of 7 items passed        574 of 51086 compare points on 20000 random cycles
+   PASS  goals        5 of 5 items passed        period_ns 0.769, power_mw 64.387 (at most 75)
+   figures: bench_frame_cycles=3.0723e+05 bench_node_cycles=48 synth_cells=77102 power_mw=64.387
+            period_ns=0.769 setup_slack_ns=0.017067 hold_slack_ns=0.005132
+   SIGNOFF PASS vyatka_dfu-1g3: 30 passed; not applicable: antenna, levels, faults, record
+
+``--record`` rewrote the grade's figures in ``runs/signoff.csv`` with release
+2.1's. The committed views in ``views/1g3`` were refreshed from this layout
+(``make g13-update-views``) before the run: the five Liberty models changed,
+and the LEF abstract and pin table are byte for byte release 2.0's.
+
+Own checks and benches
+----------------------
+
+``make g13-checks`` passed every step on the same build: the drop-in floorplan
+(225 pins in order, 15 macros, 4,393 M8/M9 wires equal release 1.3's), the LEF
+pins (227), the flow check, the targets (utilization 61.6%, SLVT 15.9% of
+92,416 cells, cluster boxes 7,543 and 7,587 um2 against 9,478 and 9,497 on the
+placed layout, clock trees), chains (16 of 1,031 to 1,032, no spare in a chain),
+hold buffers (2,755), the top checks at SS, FF, TT and in shift, the scan shift,
+the four-state reset, the SRAM gates, the spares (110 groups, 2,112 cells) and
+the shift macros. ``make bench-2.1`` passed: release 1.3's benches on release
+2.1's RTL and the frame benches.
+
+Release 2.0 against release 2.1
+-------------------------------
+
+================================  =====================  =====================
+Figure                            Release 2.0 (grade2)   Release 2.1 (grade3)
+================================  =====================  =====================
+Setup, SS, func / shift           +16.3 / +705.1 ps      +17.1 / +706.4 ps
+Hold, SS, func / shift            +18.7 / +18.7 ps       +15.4 / +15.4 ps
+Hold, FF, func / shift            +5.9 / +5.9 ps         +5.1 / +5.1 ps
+Power at TT on the workload       64.32 mW               64.39 mW
+Leakage at TT                     2.148 mW               2.156 mW
+IR drop, VDD / VSS                1.42% / 1.43%          1.78% / 1.44%
+Synthesized cells (sign-off)      77,991                 77,102
+Placed cells                      92,850                 92,416
+SLVT share                        15.6%                  15.9%
+core_clk spread / latest, SS      42.5 / 354.8 ps        46.4 / 366.8 ps
+core_clk spread / latest, FF      29.3 / 186.0 ps        30.4 / 188.2 ps
+SRAM gate enable setup, SS        +41.5 ps               +47.7 ps
+Spare groups and cells            109                    110, 2,112
+Final DEF, SHA-256                4417dac6               7f0f0a56
+================================  =====================  =====================
+
+The VDD drop rose from 1.42% to 1.78%, with its worst point at a leaf clock
+buffer of the new placement; it stays within the specification's 3%.
+
+Not run
+-------
+
+The release run (``--release``) was not run on release 2.1. The sign-off above
+ran the mutants and coverage on release 2.1's RTL and passed both.
