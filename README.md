@@ -8,7 +8,7 @@ The routed layout of run final10 (release 1.0), drawn by `make picture`: cluster
 
 **Latest release: 1.3** (code at commit c925a89), a programmable spot minimum. The register `MIN_SPOTS` (0x009, bits 3:0, reset 6) sets the spot count below which a node keeps its previous coefficients, and the change was made in metal alone on release 1.2's spare cells: 139 of release 1.2's 1,864 spare gates and flops took the logic, and no cell was added, removed, moved or resized. Release 1.3 is signed off: `make signoff-1.3` from a clean clone of commit 7a7c9f4 (release 1.3's code; the commits after c925a89 change only documents and records) gave SIGNOFF PASS with every own check and bench passing and every figure equal to run minspots2's (run signoff6), and the release run (`--release`) on the same build gave SIGNOFF PASS with no release bar failed (run release4); see Release 1.3 below.
 
-**Closed and open.** Releases 1.0 to 1.3 are signed off: 1.0 by a clean `make signoff` of commit 8315218 (run signoff3), 1.1 of commit 9be1b4d (run signoff4), 1.2 of commit 6ad2865 (run signoff5) and 1.3 of commit 7a7c9f4 (run signoff6, with its release run release4). Releases 1.0 to 1.2 have not been signed off again since release 1.2's commit: their final DEFs were rebuilt byte for byte in run signoff6, but their sign-off figures were not produced again. They are signed off again, all from one clean checkout, with release 2.0 at the end of the speed-grade job, which also closes the last item of review row S4. Release 2.0, a 1.3 GHz speed grade of release 1.3's function, passed sign-off and its release run on its working build (runs grade2 and release5, section Release 2.0 below); the clean sign-off of every release from one checkout has not run yet, so it is not yet a release.
+**Closed and open.** Releases 1.0 to 1.3 are signed off: 1.0 by a clean `make signoff` of commit 8315218 (run signoff3), 1.1 of commit 9be1b4d (run signoff4), 1.2 of commit 6ad2865 (run signoff5) and 1.3 of commit 7a7c9f4 (run signoff6, with its release run release4). Releases 1.0 to 1.2 have not been signed off again since release 1.2's commit: their final DEFs were rebuilt byte for byte in runs signoff6 and grade3, but their sign-off figures were not produced again. Releases 1.0 to 1.3 and release 2.0 (commit b8f0a0e, the 1.3 GHz speed grade without the frame fixes, never released) carry two faults of the RTL: a second frame cut short while an earlier cut frame's nodes are handed out corrupts the next frame's fit, and spot words taken in the two edges around a frame's first pixel miss that frame's table (run frames1). Release 2.1 mends both on the speed grade and passed sign-off on its working build (run grade3, section Release 2.1 below). The mend was not carried into a layout at 1.2 GHz, and release 2.1 is signed off at 769 ps alone; no sign-off of its layout at 833 ps has been run. Releases 1.0 to 1.3 keep their stages in the build and in CI, because release 1.3's final DEF is release 2.1's drop-in reference for its pins and its `[frozen]` start.
 
 **Sign-off basis.** The RTL is frozen at commit d74d8b6, after the fixes of the second design review, and the outline at 270.864 x 217.080 um. Releases 1.1 to 1.3 are changes of release 1.0's layout, each an ECO stage with its own sign-off configuration over the same locked limits. Every verdict rests on typical-only SRAM views, on SRAMs that are black boxes with their LEF pins in the GDS, DRC and LVS, and on DRC draws of windows of the die (the sign-off draw of 124 of 616 windows, and four more on release 1.0's layout before its last change, run drcdraws2), not on a check of every window.
 
@@ -46,13 +46,13 @@ Every run is in `runs/runs.csv`, with a short record of each run that decided so
 | `rtl/` | the RTL, one module per file |
 | `model/` | the bit-exact reference model and its accuracy tests |
 | `tb/`, `tests/` | the locked top-level and unit testbenches in `tb/`; the project's own benches, checks, cases and their generators in `tests/` |
-| `constraints/` | SDC for the `func` and `shift` modes, release 1.3's multicycle paths into `MIN_SPOTS`, and release 2.0's constraints at 769 ps in `constraints/1g3` |
-| `flow/` | layout scripts: floorplan, macros, pins, power grid, scan, placement, clock tree, routing, final views, the ECO stages of releases 1.1 to 1.3, and release 2.0's own floorplan, clock and spare steps (`grade_*.tcl`) and study report |
-| `eco/` | the RTL patches of releases 1.1 and 1.3, and the make includes of each release's stage, views and checks, with the committed spare needs and spare roles |
-| `grade/` | the make includes of release 2.0, the 1.3 GHz speed grade: its stages in `build/1g3`, views, checks, sign-off target and timing study |
+| `constraints/` | SDC for the `func` and `shift` modes, release 1.3's multicycle paths into `MIN_SPOTS`, and the speed grade's constraints at 769 ps in `constraints/1g3` |
+| `flow/` | layout scripts: floorplan, macros, pins, power grid, scan, placement, clock tree, routing, final views, the ECO stages of releases 1.1 to 1.3, and the speed grade's own floorplan, clock and spare steps (`grade_*.tcl`) and study report |
+| `eco/` | the RTL patches of releases 1.1, 1.3 and 2.1, and the make includes of each ECO release's stage, views and checks, with the committed spare needs and spare roles |
+| `grade/` | the make includes of the 1.3 GHz speed grade (release 2.1): its RTL, stages in `build/1g3`, views, checks, sign-off target and timing study |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
-| `signoff/` | the sign-off configurations of releases 1.0 to 1.3 and 2.0 (`vyatka_dfu-1g3.toml`), the specification's limits and the open items |
-| `views/` | the committed hand-off views (LEF abstract, Liberty models, pin table) of release 1.0, and of releases 1.1 to 1.3 and 2.0 in `views/power`, `views/spares`, `views/minspots` and `views/1g3`, which sign-off holds to the rebuilt ones |
+| `signoff/` | the sign-off configurations of releases 1.0 to 1.3 and 2.1 (`vyatka_dfu-1g3.toml`), the specification's limits and the open items |
+| `views/` | the committed hand-off views (LEF abstract, Liberty models, pin table) of release 1.0, and of releases 1.1 to 1.3 and 2.1 in `views/power`, `views/spares`, `views/minspots` and `views/1g3`, which sign-off holds to the rebuilt ones |
 | `runs/` | run table, run records, the sign-off figures and the layout pictures |
 
 ## Building and testing
@@ -63,11 +63,11 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs three lanes. The front lane runs the model's tests, the generator checks, the unit testbenches, `signoff run --only lock,design,bench,mutants,coverage`, the capture bench on both RTLs, the equivalence of release 1.0's and the patched RTL, the count of release 1.3's spare needs against its committed copy, and release 1.3's benches on its patched RTL, which is also release 2.0's (every locked bench, the cluster bench with its bound holder, the register-port and write-hold benches and the `MIN_SPOTS` benches against the model), each with its bad input. Beside it the layout lane takes the layout at full size to GDS, then the ECO stage of release 1.1, release 1.2's spare stage and release 1.3's metal change; it then runs `signoff run --early` on the placed DEF, the flow check, the floorplan, feed-point, hold-buffer, target, scan-shift and four-state reset checks, the equivalence check of the routed netlist, the same checks on each later layout, and each check's bad input, the stop on a missing layout tool among them. Once releases 1.0 to 1.3 are built, release 2.0's lane lays the grade out anew to GDS and runs its views and own checks (drop-in floorplan and LEF pins, flow, targets, chains, hold buffers, top checks in every model, scan shift, reset, SRAM gates, spares, shift macros) with their bad inputs, beside the layout lane's checks. From a clean clone of commit 2315ad0 with an empty HOME, `.ci/run` passed every step in 31 minutes (run ci9 in `runs/runs.csv`): releases 1.0 to 1.3 were built after 14 minutes, and release 2.0's lane then took 10 minutes, its final DEF byte for byte that of the working build. The run before it, ci8 from commit a032440, failed in release 2.0's checks alone (a race with the layout lane and release 1.0's chain list), both mended in 2315ad0. Each layout stage saves its database under `build/` and reruns only when the content of its inputs changes. A step whose tool is missing from the machine stops and names the tool, and no other tool runs it.
+It runs three lanes. The front lane runs the model's tests, the generator checks, the unit testbenches, `signoff run --only lock,design,bench,mutants,coverage`, the capture bench on both RTLs, the equivalence of release 1.0's and the patched RTL, the count of release 1.3's spare needs against its committed copy, release 1.3's benches on its patched RTL (every locked bench, the cluster bench with its bound holder, the register-port and write-hold benches and the `MIN_SPOTS` benches against the model), and release 2.1's benches (`make bench-2.1`: release 1.3's benches again on release 2.1's RTL, and the frame benches of the specification's Verification section on one and on two clusters), each with its bad input. Beside it the layout lane takes the layout at full size to GDS, then the ECO stage of release 1.1, release 1.2's spare stage and release 1.3's metal change; it then runs `signoff run --early` on the placed DEF, the flow check, the floorplan, feed-point, hold-buffer, target, scan-shift and four-state reset checks, the equivalence check of the routed netlist, the same checks on each later layout, and each check's bad input, the stop on a missing layout tool among them. Once releases 1.0 to 1.3 are built, the grade lane lays release 2.1 out anew to GDS and runs its views and own checks (drop-in floorplan and LEF pins, flow, targets, chains, hold buffers, top checks in every model, scan shift, reset, SRAM gates, spares, shift macros) with their bad inputs, beside the layout lane's checks. From a clean clone of commit ec50129 with an empty HOME, `.ci/run` passed every step in 50 minutes (run ci10 in `runs/runs.csv`): the layout lane had releases 1.0 to 1.3 built after 19 minutes, the grade lane then took 14 minutes with release 2.1's final DEF byte for byte that of the working build, and the front lane, which now also runs `bench-2.1` (11 minutes) and `bench-frames-bad`, ended last. Its last 11 minutes shared the machine with a clean build of release 2.1 for sign-off; the run before the frame benches, ci9 from commit 2315ad0, took 31 minutes. Each layout stage saves its database under `build/` and reruns only when the content of its inputs changes. A step whose tool is missing from the machine stops and names the tool, and no other tool runs it.
 
     make signoff
 
-rebuilds every stage, writes the hand-off views, runs the whole sign-off command with `--record` and then the project's own checks, the top check among them, for release 1.0, then for release 1.1's ECO (`signoff/vyatka_dfu-power.toml`), release 1.2's spares (`signoff/vyatka_dfu-spares.toml`) and release 1.3's metal change (`signoff/vyatka_dfu-minspots.toml`). Each sign-off run takes 40 to 55 minutes and up to 38 GB, so the four run one after another, and the whole takes about 4 hours. `make signoff-2.0` builds release 1.3 for its drop-in start, lays release 2.0 out anew, and runs its views, its sign-off (`signoff/vyatka_dfu-1g3.toml`), its own checks and its benches. `make signoff-1.0` to `make signoff-1.3` sign off one release each, still rebuilding its stages from release 1.0: about 65 minutes for release 1.2 from a clean checkout (run signoff5), and about as long for each of the others, estimated from run signoff4. The project's checks are listed in the specification's Verification section.
+rebuilds every stage, writes the hand-off views, runs the whole sign-off command with `--record` and then the project's own checks, the top check among them, for release 1.0, then for release 1.1's ECO (`signoff/vyatka_dfu-power.toml`), release 1.2's spares (`signoff/vyatka_dfu-spares.toml`) and release 1.3's metal change (`signoff/vyatka_dfu-minspots.toml`). Each sign-off run takes 40 to 55 minutes and up to 38 GB, so the four run one after another, and the whole takes about 4 hours. `make signoff-2.1` builds release 1.3 for its drop-in start, lays release 2.1 out anew, and runs its views, its sign-off (`signoff/vyatka_dfu-1g3.toml`), its own checks and its benches. `make signoff-1.0` to `make signoff-1.3` sign off one release each, still rebuilding its stages from release 1.0: about 65 minutes for release 1.2 from a clean checkout (run signoff5), and about as long for each of the others, estimated from run signoff4. The project's checks are listed in the specification's Verification section.
 
     make views
 
@@ -204,40 +204,36 @@ Known limits of release 1.3, beyond those of release 1.2 above:
 - The spares at the core register block's place (release 1.2) were not used: that place was the centre of the module's cells, 60 um east of the bridge and select flops where the change lands. The loaders' places fell short of their counted needs in NOR2 and `BUFx4` and took spares from neighbouring groups.
 - The mapping script places by distance alone, without timing, and its first mappings missed setup by up to 482 ps (run minspots1).
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is a 1.3 GHz speed grade of release 1.3's function, as a drop-in for the same subsystem: `core_clk` at 769 ps at SS with release 1.3's uncertainty, derates and port budgets, crossings and reset inputs bounded by 769 ps and no multicycle path (`constraints/1g3`), in the same outline, pins, pin order and macro set. It is laid out anew from synthesis in `build/1g3` (`grade/1g3.mk`), and its configuration is `signoff/vyatka_dfu-1g3.toml`, over the same locked limits, with goals `period_ns` at most 0.769 and `power_mw` at most 75, and release 1.3's final DEF as its `[frozen]` start (ports, pins, pin order, outline). Its design description, `build/1g3/design.json` (`make g13-design`), gives `core_clk` a period and target of 0.769 ns, so sign-off runs every bench and takes power at 1.3 GHz.
+Release 2.1 is a 1.3 GHz speed grade of release 1.3's function with two faults of the RTL mended, as a drop-in for the same subsystem: `core_clk` at 769 ps at SS with release 1.3's uncertainty, derates and port budgets, crossings and reset inputs bounded by 769 ps and no multicycle path (`constraints/1g3`), in the same outline, pins, pin order and macro set. It is laid out anew from synthesis in `build/1g3` (`grade/1g3.mk`), and its configuration is `signoff/vyatka_dfu-1g3.toml`, over the same locked limits, with goals `period_ns` at most 0.769 and `power_mw` at most 75, and release 1.3's final DEF as its `[frozen]` start (ports, pins, pin order, outline). Its design description, `build/1g3/design.json` (`make g13-design`), gives `core_clk` a period and target of 0.769 ns, so sign-off runs every bench and takes power at 1.3 GHz.
 
-- RTL: release 1.3's patched RTL, unchanged. The timing study (run study1) found no endpoint failing after placement or after the clock tree at 769 ps, so no speed patch was made and the read multiplexer was not copied; `make bench-2.0` runs release 1.3's benches on it.
+- RTL: release 1.3's patched RTL with `eco/frame_fixes.patch` on top (`make g13-rtl`, in `build/1g3/rtl`). The band manager counts the frames in flight and the pixel front holds a frame's first pixel while the frame before the current one still has rows to load, so that a frame cut short while an earlier cut frame's nodes are handed out keeps its own close and the next frame its own spots. The spot port closes on the edge that takes a frame's first pixel at the flood port, and the first pixel waits until the spot words taken before it are in the dot table. `make bench-2.1` runs release 1.3's benches and the frame benches (`make bench-frames`, run frames1) on this RTL; the frame benches fail on release 2.0's RTL (`make bench-frames-bad`).
 - Floorplan: release 1.0's stage, then every signal pin from release 1.3's final DEF (`flow/grade_floorplan.tcl`). `make g13-floorplan-check` holds die area, pins in order, macros and the M8/M9 mesh to release 1.3's DEF, and `make g13-lef-pins` the LEF abstract's pins to release 1.3's.
-- Clock step: release 1.0's, except that each SRAM's clock buffer is fed from its own gate and the gate from the nearest ungated leaf, and the spot table's four gates are SLVT (`flow/grade_cts.tcl`). Release 1.0's clock step is unchanged.
-- Spares: release 1.2's mix and reach, planned on free sites after the clock tree and its restitch, with the places of release 1.3's change at the new layout's modules (`flow/grade_spares.tcl`, `scripts/spare_plan.py --space sites`); no stitch sees them.
-- Routing and final stage: release 1.0's.
+- Clock step: release 1.0's, except that each SRAM's clock buffer is fed from its own gate and the gate from the nearest ungated leaf, and the spot table's four gates are SLVT (`flow/grade_cts.tcl`).
+- Spares: release 1.2's mix and reach, planned on free sites after the clock tree and its restitch (`flow/grade_spares.tcl`, `scripts/spare_plan.py --space sites`); no stitch sees them.
+- Routing and final stage: release 1.0's. No ECO stage was needed.
 
-First layout (run grade1): setup +11.6 ps at SS and hold +6.1 ps at FF by the final stage's extracted timing, SLVT 15.6% of 92,850 cells, utilization 61.7%, SRAM gate enables at least +41.5 ps at SS, and every floorplan, target, chain, spare and gate check passing.
+Sign-off (run grade3, `runs/grade3.rst`): `signoff run signoff/vyatka_dfu-1g3.toml --record` on the working build gave SIGNOFF PASS with 30 checks in 63 minutes: setup +17.1 ps at SS and hold +5.1 ps at FF in both modes, 64.39 mW at TT on the workload at 1.3 GHz, IR drop 1.78% on VDD and 1.44% on VSS, mutants 30 of 30 and 20 of 20 control, coverage 98.3% of lines and 96.9% of branches, and `[frozen]` against release 1.3's DEF with no change. Every own check of the grade (`make g13-checks`) and `make bench-2.1` passed on the same build. Its views are committed in `views/1g3`, where the LEF abstract and pin table are byte for byte release 2.0's, and the picture is `runs/1g3.png`. `make signoff-2.1` runs the views, this sign-off, the own checks and the benches. The release run (`--release`) has not been run on release 2.1.
 
-Sign-off (run grade2, `runs/grade2.rst`): `signoff run signoff/vyatka_dfu-1g3.toml --record` on that layout gave SIGNOFF PASS with 30 checks in 48 minutes: setup +16.3 ps at SS and hold +5.9 ps at FF in both modes, 64.32 mW at TT on the workload at 1.3 GHz, IR drop 1.42% on VDD and 1.43% on VSS, `period_ns` 0.769 and `power_mw` within their goals, and `[frozen]` against release 1.3's DEF with no change to ports, pins, pin order or outline. Its views are committed in `views/1g3`, and the picture is `runs/1g3.png`. `make signoff-2.0` runs the views, this sign-off, the own checks and the benches.
+| Figure | Release 1.3 (minspots2) | Release 2.0 (grade2) | Release 2.1 (grade3) |
+|---|---|---|---|
+| core_clk | 833 ps | 769 ps | 769 ps |
+| Setup, SS, func / shift | +18.0 / +767.8 ps | +16.3 / +705.1 ps | +17.1 / +706.4 ps |
+| Hold, FF, func / shift | +1.6 / +1.6 ps | +5.9 / +5.9 ps | +5.1 / +5.1 ps |
+| Power at TT on the workload | 62.98 mW at 1.2 GHz | 64.32 mW at 1.3 GHz | 64.39 mW at 1.3 GHz |
+| IR drop, VDD / VSS | 1.48% / 1.44% | 1.42% / 1.43% | 1.78% / 1.44% |
+| SLVT share | 10.9% | 15.6% | 15.9% |
+| Placed cells | 91,088 | 92,850 | 92,416 |
+| core_clk spread / latest arrival, SS | 34.1 / 340.2 ps | 42.5 / 354.8 ps | 46.4 / 366.8 ps |
+| SRAM gate enable setup, SS, worst | +34.4 ps | +41.5 ps | +47.7 ps |
 
-| Figure | Release 1.3 (minspots2) | Release 2.0 (grade2) |
-|---|---|---|
-| core_clk | 833 ps | 769 ps |
-| Setup, SS, func / shift | +18.0 / +767.8 ps | +16.3 / +705.1 ps |
-| Hold, FF, func / shift | +1.6 / +1.6 ps | +5.9 / +5.9 ps |
-| Power at TT on the workload | 62.98 mW at 1.2 GHz | 64.32 mW at 1.3 GHz |
-| IR drop, VDD / VSS | 1.48% / 1.44% | 1.42% / 1.43% |
-| SLVT share | 10.9% | 15.6% |
-| Placed cells | 91,088 | 92,850 |
-| core_clk spread / latest arrival, SS | 34.1 / 340.2 ps | 42.5 / 354.8 ps |
-| SRAM gate enable setup, SS, worst | +34.4 ps | +41.5 ps |
+Release 2.0 was the same grade without the frame fixes, at commit b8f0a0e, where `make signoff-2.0` builds it (runs grade2 and release5, `runs/grade2.rst`); it was not released. Releases 1.0 to 1.3 and 2.0 carry both faults.
 
-The release run on the same build (`--release`) gave SIGNOFF PASS with no release bar failed: mutants 30 of 30 and 18 of 20 control (survivors 97 and 106, as in releases 1.1 to 1.3), coverage 97.9% of lines and 96.4% of branches (run release5). The hand-off set's manifest, with its pin table, is in `runs/grade2.rst`; its LEF abstract is byte for byte release 1.3's. CI with release 2.0's lane passed in 31 minutes (run ci9).
+Known limits of release 2.1:
 
-Not run yet, and so release 2.0 is not yet a release: the sign-off of every release, 1.0 to 2.0, from one clean checkout of release 2.0's last code commit (`make signoff-1.0` to `make signoff-2.0`, about 5 to 6 hours one at a time).
-
-Known limits of release 2.0:
-
-- Its setup margin at SS is +16.3 ps against release 1.3's +18.0 ps, and the SRAM write class into the moment banks stands at +22.9 ps by the study's timer (run grade2).
-- The timing study found no failing endpoint, so its classes are lists of near-critical endpoints, and the layout closed with release 1.0's placement and repair unchanged; no ECO stage was needed.
-- The spot table's four SRAM gates are SLVT by a fixed choice of the clock step; the other eleven are RVT with at least 96 ps of enable setup.
-- The `rtl` check leaves 584 of 51,080 compare points to random cycles (581 in release 1.3).
-- The spare groups carry no change yet; their places of release 1.3's change were set at the new layout's modules.
+- After a frame cut short, the next frame can take up to 307,264 + 2 x 1,271 x 48 / CLUSTERS cycles (368,272 on two clusters; 359,835 measured after two cut frames, run frames1) instead of 307,264, because each cut frame's nodes are handed to the clusters as aborted nodes and at most two frames are in the band. The interface states this bound.
+- Its setup margin at SS is +17.1 ps against release 1.3's +18.0 ps.
+- The spot table's four SRAM gates are SLVT by a fixed choice of the clock step; the other eleven are RVT with at least 104 ps of enable setup.
+- The `rtl` check leaves 574 of 51,086 compare points to random cycles (584 in release 2.0).
+- The spare groups carry no change yet.
