@@ -86,8 +86,26 @@ Final DEF, SHA-256                4417dac6               7f0f0a56
 The VDD drop rose from 1.42% to 1.78%, with its worst point at a leaf clock
 buffer of the new placement; it stays within the specification's 3%.
 
-Not run
--------
 
-The release run (``--release``) was not run on release 2.1. The sign-off above
-ran the mutants and coverage on release 2.1's RTL and passed both.
+Run signoff7: release 2.1 from a clean clone
+--------------------------------------------
+
+``make signoff-2.1`` in a clean clone of commit ec50129 (release 2.1's code at
+600d360; the commits after it change only documents and records), with its
+own empty build folder, from 15:46:40 to 17:35:08. It rebuilt releases 1.0 to
+1.3 with final DEFs byte for byte those of run signoff6 (SHA-256 0bae5353,
+603b0a48, 3d7e3ded, 7fbb25fd), laid release 2.1 out anew with a final DEF byte
+for byte the working build's (7f0f0a56), wrote its views, ran the sign-off from
+16:15:29 to 17:18:35 (63 minutes), then ``g13-checks`` and ``bench-2.1``. The
+machine's memory in use peaked at 38.7 GB; CI's run ci10 shared the machine for
+the first 11 minutes of the build.
+
+.. code-block:: text
+
+   figures: bench_frame_cycles=3.0723e+05 bench_node_cycles=48 synth_cells=77102 ... power_mw=64.387
+            period_ns=0.769 setup_slack_ns=0.017067 hold_slack_ns=0.005132 ...
+   SIGNOFF PASS vyatka_dfu-1g3: 30 passed; not applicable: antenna, levels, faults, record
+
+Every figure equals run grade3's: ``--record`` left the clone's
+``runs/signoff.csv`` unchanged, and ``git status`` was clean after the run.
+Every own check and bench passed, and the target ended with status 0.
