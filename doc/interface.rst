@@ -190,7 +190,7 @@ Addresses are word addresses. Unmapped addresses read 0, ignore writes and are a
      - MIN_SPOTS
      - RW
      - 0x6
-     - release 1.3 only: bits 3:0, a node with fewer spots is kept (specification, section Spot minimum). In releases 1.0 to 1.2 the address is unmapped and the minimum is six
+     - releases 1.3 and later: bits 3:0, a node with fewer spots is kept (specification, section Spot minimum). In releases 1.0 to 1.2 the address is unmapped and the minimum is six
    * - 0x010
      - FRAMES
      - RO
