@@ -109,3 +109,53 @@ the first 11 minutes of the build.
 Every figure equals run grade3's: ``--record`` left the clone's
 ``runs/signoff.csv`` unchanged, and ``git status`` was clean after the run.
 Every own check and bench passed, and the target ended with status 0.
+
+Run release6
+------------
+
+On the working build of run grade3, ``signoff run signoff/vyatka_dfu-1g3.toml
+--release -j 8 --out build/signoff/1g3-release``, from 17:20:46 to 18:21:43 (61
+minutes). The machine's memory in use peaked at 35.1 GB; run signoff7's own
+checks and benches ran beside it in its first 15 minutes.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+         note: survivor 97 (control): apply_coefficients.v:67: 'fetch_line == LAST_LINE' stuck at 0
+         note: survivor 107 (control): solver_sequencer.v:361: 'add_valid_q & occupied(active, add_slot_q)' stuck at 1
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS vyatka_dfu-1g3: 31 passed; not applicable: antenna, levels, faults
+
+   mutants all: 100 % (at least 85), 30 of 30 caught
+   mutants control: 90 % (at least 70), 18 of 20 caught (1 other proved equivalent)
+   coverage lines: 97.914 % (at least 90), 1737 of 1774
+   coverage branches: 96.39 % (at least 90), 801 of 831
+
+No release bar failed, and the figures equal the record. The two surviving
+control mutants are the mutations of releases 1.1 to 2.0 (the sequencer's is
+numbered 107 here, 106 there), which the state bench catches and the sign-off's
+mutant runs, on the main bench alone, do not.
+
+Hand-off set
+------------
+
+The manifest that ``make g13-views`` wrote in run signoff7's clean build. Every
+file equals the working build's but the GDS, which differs in its date stamps.
+
+.. code-block:: text
+
+   commit ec501294049c3c7885b4c90fd0aec729a8ac0099 clean
+   
+   file	bytes	sha256
+   vyatka_dfu.gds	205582218	1654e0c2b3aed8098095a15d08e551ddf650b785d25f1968151a997177eb4977
+   vyatka_dfu.v	26512751	d0349f9656b3f9b760b5072df7a74dcd15911ef0bb0cb7ac4cf68c35255b6d5b
+   vyatka_dfu.spef	164995318	e3155b9ff6d5ee537323458d12ac470d59b02069f7156eeb9f9451663e12db50
+   vyatka_dfu.lef	40910	be94717f322b0736eedb06a360c30499475e0031a87f2b5960785cb09fcb6132
+   vyatka_dfu_ss.lib	579324	7731ec1e561c9f7af85d7456ca7883019ae7d4e9d263a447af15f98fedfea9f7
+   vyatka_dfu_ff.lib	576010	b3239ac5b396ad7146c317fe18b693f0ba38744e664c68aad89774c9474028ee
+   vyatka_dfu_func.sdc	105133	95c6ee81740a85ce637529f3a246c75cc885f27120d27ef7efce5d0b11c3eca6
+   vyatka_dfu_shift.sdc	104876	99857b5fc17a47d695bfccab8e10063f95aaf3116b09307796bd1ce85f54e660
+   vyatka_dfu_shift_ss.lib	579340	2476b006f25ee58dc4b6bac53d5a5c263d8dd8de342ac5afbc9676f37e2116c4
+   vyatka_dfu_shift_ff.lib	576035	87ed2bb7a77fcb99e95cb86eac1c629a11932833614031ff24857c4eccd757a8
+   vyatka_dfu_tt.lib	582631	15be41787b532a493a667f7e392a65d4f96fcccb2812f4a6e7b786053629ae21
+   vyatka_dfu_pins.rst	8357	4fd57fc5c17c67c36a4ad49c7253a4036b662a27b730f78b43457b89ba1d934c

@@ -73,3 +73,4 @@ frames1,bench,RTL freeze d74d8b6 + eco/clock_gates.patch + eco/min_spots.patch (
 grade3,sign-off,RTL freeze d74d8b6 + eco/clock_gates.patch + eco/min_spots.patch + eco/frame_fixes.patch,92416,17.1,0.0,5.1,none,0 (124 of 616 windows),,release 2.1 at 769 ps laid out anew by the grade's stages at 4d5ca05 (final +11.5 ps; 13:50 to 13:59) and signoff run --record on vyatka_dfu-1g3: SIGNOFF PASS in 63 minutes (14:00 to 15:03); 64.387 mW at 1.3 GHz; IR 1.78% / 1.44%; frozen against release 1.3 with no change; mutants 30/30 and 20/20; coverage 98.3% / 96.9%; peak 37.6 GB on the machine; own checks and bench-2.1 pass; see runs/grade3.rst
 ci10,ci,RTL freeze d74d8b6 + eco/clock_gates.patch + eco/min_spots.patch + eco/frame_fixes.patch,,,,,,,,.ci/run from a clean clone of ec50129 with an empty HOME: every step of the three lanes passed in 50 minutes (15:07:48 to 15:57:58); releases 1.0 to 1.3 built by 15:25 and the grade lane (release 2.1 to GDS and its checks with bad inputs) ended at 15:39 with release 2.1's final DEF byte for byte the working build's (7f0f0a56); the front lane ended last with bench-2.1 (11 minutes) and bench-frames-bad; the last 11 minutes shared the machine with the clean build of run signoff7; peak 17.0 GB on the machine
 signoff7,sign-off,RTL freeze d74d8b6 + eco/clock_gates.patch + eco/min_spots.patch + eco/frame_fixes.patch,92416,17.1,0.0,5.1,none,0 (124 of 616 windows),,make signoff-2.1 from a clean clone of ec50129 (release 2.1's code at 600d360): SIGNOFF PASS with every figure equal to grade3 (--record changed nothing) and every own check and bench-2.1 passing; releases 1.0 to 1.3 and 2.1 final DEFs byte for byte (0bae5353 603b0a48 3d7e3ded 7fbb25fd 7f0f0a56); 15:46 to 17:35 with the sign-off from 16:15 to 17:18; peak 38.7 GB on the machine; see runs/grade3.rst
+release6,release,RTL freeze d74d8b6 + eco/clock_gates.patch + eco/min_spots.patch + eco/frame_fixes.patch,92416,17.1,0.0,5.1,none,0 (124 of 616 windows),,signoff run --release on vyatka_dfu-1g3 (release 2.1) on the build of grade3: SIGNOFF PASS with no release bar failed; mutants 30/30 and 18/20 control (survivors 97 and 107); coverage 97.9% lines 96.4% branches; 17:20 to 18:21; peak 35.1 GB on the machine; hand-off manifest in runs/grade3.rst

@@ -6,9 +6,9 @@ Vyatka-DFU is the flood-and-spot depth fusion unit of a time-of-flight camera pa
 
 The routed layout of run final10 (release 1.0), drawn by `make picture`: cluster 0 dark blue, cluster 1 light blue, accumulator and band manager orange, sampler green, stream front yellow, apply lane and correction store purple, register port red, repair and clock buffers grey, SRAM macros dark grey, pins as marks on the edges in the colour of their unit, and the notch dark.
 
-**Latest release: 2.1** (code at commit 600d360), the 1.3 GHz speed grade of release 1.3's function with two faults of the RTL mended: a frame cut short while an earlier cut frame's nodes are handed out no longer corrupts the next frame's fit, and every spot word taken up to a frame's first pixel is in that frame's dot table. It is a new layout at 769 ps in release 1.3's outline, pins and macros. Release 2.1 is signed off: `make signoff-2.1` from a clean clone of commit ec50129 (the commits after 600d360 change only documents and records) gave SIGNOFF PASS with every own check and bench passing and every figure equal to run grade3's (run signoff7); see Release 2.1 below. The release run (`--release`) of release 2.1 is not recorded yet. At 1.2 GHz the latest release is 1.3 (code at commit c925a89, the register `MIN_SPOTS` made in metal on release 1.2's spare cells), signed off by `make signoff-1.3` from a clean clone of commit 7a7c9f4 (run signoff6) with its release run release4.
+**Latest release: 2.1** (code at commit 600d360), the 1.3 GHz speed grade of release 1.3's function with two faults of the RTL mended: a frame cut short while an earlier cut frame's nodes are handed out no longer corrupts the next frame's fit, and every spot word taken up to a frame's first pixel is in that frame's dot table. It is a new layout at 769 ps in release 1.3's outline, pins and macros. Release 2.1 is signed off: `make signoff-2.1` from a clean clone of commit ec50129 (the commits after 600d360 change only documents and records) gave SIGNOFF PASS with every own check and bench passing and every figure equal to run grade3's (run signoff7); and the release run (`--release`) on the working build gave SIGNOFF PASS with no release bar failed (run release6); see Release 2.1 below. At 1.2 GHz the latest release is 1.3 (code at commit c925a89, the register `MIN_SPOTS` made in metal on release 1.2's spare cells), signed off by `make signoff-1.3` from a clean clone of commit 7a7c9f4 (run signoff6) with its release run release4.
 
-**Closed and open.** Releases 1.0 to 1.3 are signed off: 1.0 by a clean `make signoff` of commit 8315218 (run signoff3), 1.1 of commit 9be1b4d (run signoff4), 1.2 of commit 6ad2865 (run signoff5) and 1.3 of commit 7a7c9f4 (run signoff6, with its release run release4). Releases 1.0 to 1.2 have not been signed off again since release 1.2's commit: their final DEFs were rebuilt byte for byte in runs signoff6 and grade3, but their sign-off figures were not produced again. Releases 1.0 to 1.3 and release 2.0 (commit b8f0a0e, the 1.3 GHz speed grade without the frame fixes, never released) carry two faults of the RTL: a second frame cut short while an earlier cut frame's nodes are handed out corrupts the next frame's fit, and spot words taken in the two edges around a frame's first pixel miss that frame's table (run frames1). Release 2.1 mends both on the speed grade (runs frames1, grade3 and signoff7). The mend was not carried into a layout at 1.2 GHz, and release 2.1 is signed off at 769 ps alone; no sign-off of its layout at 833 ps has been run. Releases 1.0 to 1.3 keep their stages in the build and in CI, because release 1.3's final DEF is release 2.1's drop-in reference for its pins and its `[frozen]` start.
+**Closed and open.** Releases 1.0 to 1.3 are signed off: 1.0 by a clean `make signoff` of commit 8315218 (run signoff3), 1.1 of commit 9be1b4d (run signoff4), 1.2 of commit 6ad2865 (run signoff5) and 1.3 of commit 7a7c9f4 (run signoff6, with its release run release4). Releases 1.0 to 1.2 have not been signed off again since release 1.2's commit: their final DEFs were rebuilt byte for byte in runs signoff6, grade3, ci10 and signoff7, but their sign-off figures were not produced again. Releases 1.0 to 1.3 and release 2.0 (commit b8f0a0e, the 1.3 GHz speed grade without the frame fixes, never released) carry two faults of the RTL: a second frame cut short while an earlier cut frame's nodes are handed out corrupts the next frame's fit, and a spot word taken in the edges just before a frame's first pixel can miss that frame's table, while the spot port still takes words after that pixel (run frames1). Release 2.1 mends both on the speed grade (runs frames1, grade3 and signoff7). The mend was not carried into a layout at 1.2 GHz, and release 2.1 is signed off at 769 ps alone; no sign-off of its layout at 833 ps has been run. Releases 1.0 to 1.3 keep their stages in the build and in CI, because release 1.3's final DEF is release 2.1's drop-in reference for its pins and its `[frozen]` start.
 
 **Sign-off basis.** The RTL is frozen at commit d74d8b6, after the fixes of the second design review, and the outline at 270.864 x 217.080 um. Releases 1.1 to 1.3 are changes of release 1.0's layout, each an ECO stage with its own sign-off configuration over the same locked limits. Every verdict rests on typical-only SRAM views, on SRAMs that are black boxes with their LEF pins in the GDS, DRC and LVS, and on DRC draws of windows of the die (the sign-off draw of 124 of 616 windows, and four more on release 1.0's layout before its last change, run drcdraws2), not on a check of every window.
 
@@ -214,7 +214,7 @@ Release 2.1 is a 1.3 GHz speed grade of release 1.3's function with two faults o
 - Spares: release 1.2's mix and reach, planned on free sites after the clock tree and its restitch (`flow/grade_spares.tcl`, `scripts/spare_plan.py --space sites`); no stitch sees them.
 - Routing and final stage: release 1.0's. No ECO stage was needed.
 
-Sign-off (run grade3, `runs/grade3.rst`): `signoff run signoff/vyatka_dfu-1g3.toml --record` on the working build gave SIGNOFF PASS with 30 checks in 63 minutes: setup +17.1 ps at SS and hold +5.1 ps at FF in both modes, 64.39 mW at TT on the workload at 1.3 GHz, IR drop 1.78% on VDD and 1.44% on VSS, mutants 30 of 30 and 20 of 20 control, coverage 98.3% of lines and 96.9% of branches, and `[frozen]` against release 1.3's DEF with no change. Every own check of the grade (`make g13-checks`) and `make bench-2.1` passed on the same build. Its views are committed in `views/1g3`, where the LEF abstract and pin table are byte for byte release 2.0's, and the picture is `runs/1g3.png`. `make signoff-2.1` runs the views, this sign-off, the own checks and the benches; from a clean clone of commit ec50129 it passed every step, rebuilt every final DEF byte for byte and gave figures equal to these (run signoff7). The release run (`--release`) of release 2.1 is not recorded yet.
+Sign-off (run grade3, `runs/grade3.rst`): `signoff run signoff/vyatka_dfu-1g3.toml --record` on the working build gave SIGNOFF PASS with 30 checks in 63 minutes: setup +17.1 ps at SS and hold +5.1 ps at FF in both modes, 64.39 mW at TT on the workload at 1.3 GHz, IR drop 1.78% on VDD and 1.44% on VSS, mutants 30 of 30 and 20 of 20 control, coverage 98.3% of lines and 96.9% of branches, and `[frozen]` against release 1.3's DEF with no change. Every own check of the grade (`make g13-checks`) and `make bench-2.1` passed on the same build. Its views are committed in `views/1g3`, where the LEF abstract and pin table are byte for byte release 2.0's, and the picture is `runs/1g3.png`. `make signoff-2.1` runs the views, this sign-off, the own checks and the benches; from a clean clone of commit ec50129 it passed every step, rebuilt every final DEF byte for byte and gave figures equal to these (run signoff7). The release run on the working build gave SIGNOFF PASS with no release bar failed: mutants 30 of 30 and 18 of 20 control (survivors 97 and 107, the mutations of releases 1.1 to 2.0), coverage 97.9% of lines and 96.4% of branches (run release6). The hand-off set's manifest is in `runs/grade3.rst`.
 
 | Figure | Release 1.3 (minspots2) | Release 2.0 (grade2) | Release 2.1 (grade3) |
 |---|---|---|---|
