@@ -121,7 +121,7 @@ Every stream port is registered. Each input stream enters a two-entry skid buffe
 Streams
 -------
 
-A flood pixel is accepted when ``flood_tvalid`` and ``flood_tready`` are both high. The block takes a pixel only when the apply lane and the spot sampler can both accept it, so ``flood_tready`` falls when the output is stalled or when the spot FIFO fills. The corrected pixel of every accepted pixel leaves in order, with ``tuser`` and ``tlast`` copied from the input. With ``flood_tvalid`` and ``depth_tready`` held high, one frame of 307,200 pixels takes at most 307,264 cycles from its first pixel accepted to its last corrected pixel accepted. A frame cut short by the next ``tuser`` still hands its 1,271 nodes to the clusters as aborted nodes, each in at most one node interval (48 cycles) of a cluster, and at most two frames are in the band at once. A frame's first pixel therefore waits in the flood input while the frame before the current one still has nodes to hand out, and the frame after a cut frame waits for that frame's nodes before its own spots are accumulated. A frame that follows one or more cut frames takes at most 307,264 + 2 x 1,271 x 48 / CLUSTERS cycles, 368,272 with two clusters and 429,280 with one.
+A flood pixel is accepted when ``flood_tvalid`` and ``flood_tready`` are both high. The block takes a pixel only when the apply lane and the spot sampler can both accept it, so ``flood_tready`` falls when the output is stalled or when the spot FIFO fills. The corrected pixel of every accepted pixel leaves in order, with ``tuser`` and ``tlast`` copied from the input. With ``flood_tvalid`` and ``depth_tready`` held high, one frame of 307,200 pixels takes at most 307,264 cycles from its first pixel accepted to its last corrected pixel accepted. A frame cut short by the next ``tuser`` still hands its 1,271 nodes to the clusters as aborted nodes, each in at most one node interval (48 cycles) of a cluster, and at most two frames are in the band at once. A frame's first pixel therefore waits in the flood input while the frame before the current one still has nodes to hand out, and the frame after a cut frame waits for that frame's nodes before its own spots are accumulated. Since the flood input's skid holds two pixels, a frame's first pixel can be accepted while the single pixel of a cut frame still waits ahead of it. That frame then waits for up to three hand-outs of 1,271 nodes: the older frame's, before the cut pixel ahead of it can start; the next one's, before its own first pixel can start; and the last cut frame's, before its spots are accumulated. A frame that follows one or more cut frames takes at most 307,264 + 3 x 1,271 x 48 / CLUSTERS cycles, 398,776 with two clusters, 490,288 with one and 368,272 with three.
 
 Spot words are written into the dot table in table order. ``spot_tuser`` sets the entry counter to 0, each word advances it, and the word after a word with ``spot_tlast`` is written to entry 0. Words beyond entry 1,023 are discarded and counted as format errors. ``spot_tready`` falls on the edge that accepts the first pixel of a flood frame and stays low to its last pixel, and it is low during a reset and the start-up sweep. A spot word accepted on the same edge as a frame's first pixel is written into the table before that frame samples it, so that frame is the first to use it.
 
@@ -305,7 +305,7 @@ Where requests meet
    * - Spot stream during a flood frame
      - held off: ``spot_tready`` stays low until the frame's last pixel.
    * - DOT_COUNT, LAMBDA, SLOPE_LAMBDA or PIVOT_MIN changed mid-frame
-     - taken at once: DOT_COUNT by the sampler at its next dot, LAMBDA, SLOPE_LAMBDA and PIVOT_MIN by the next node to start its solve.
+     - DOT_COUNT is read by the sampler at a frame's first pixel, so a change in mid-frame acts from the next frame; LAMBDA, SLOPE_LAMBDA and PIVOT_MIN are taken at once, by the next node to start its solve.
    * - MIN_SPOTS changed mid-frame (release 1.3)
      - taken by each cluster from the first node that it prefetches after the write. The node already waiting in each cluster's prefetch buffer was judged with the old value, and which node that is does not show at the ports, so one node of each cluster, not the same in both, may use either value. Nodes are handed out in index order, and every node before the switch uses the old value. A write between STATUS.solve_done and the next frame's first pixel applies to every node of that frame.
 

@@ -9,9 +9,9 @@ FRAMES_PERIOD := 0.769
 FRAMES_CUTS_FILES := tests/frames/frame_cuts_tb.sv
 FRAMES_EDGE_FILES := tests/frames/spot_edge_tb.sv
 
-# the interface's bound on a frame after cut frames, 307,264 + 2 x 1,271 x 48 / CLUSTERS
-FRAME_BOUND_2 := 368272
-FRAME_BOUND_1 := 429280
+# the interface's bound on a frame after cut frames, 307,264 + 3 x 1,271 x 48 / CLUSTERS
+FRAME_BOUND_2 := 398776
+FRAME_BOUND_1 := 490288
 
 .PHONY: bench-frames bench-frames-bad
 

@@ -232,7 +232,8 @@ Release 2.0 was the same grade without the frame fixes, at commit b8f0a0e, where
 
 Known limits of release 2.1:
 
-- After a frame cut short, the next frame can take up to 307,264 + 2 x 1,271 x 48 / CLUSTERS cycles (368,272 on two clusters; 359,835 measured after two cut frames, run frames1) instead of 307,264, because each cut frame's nodes are handed to the clusters as aborted nodes and at most two frames are in the band. The interface states this bound.
+- After a frame cut short, the next frame can take up to 307,264 + 3 x 1,271 x 48 / CLUSTERS cycles (398,776 on two clusters; 359,835 measured after two cut frames of ten pixels, run frames1) instead of 307,264, because each cut frame's nodes are handed to the clusters as aborted nodes, at most two frames are in the band, and a frame's first pixel can be accepted while a one-pixel cut frame's pixel still waits ahead of it in the flood input. The interface states this bound. The frame bench cuts frames of ten pixels only; no bench runs one-pixel cut frames, the case that needs the third hand-out.
+- A write to `DOT_COUNT` in mid-frame acts from the next frame, since the sampler reads it at a frame's first pixel (interface, section Where requests meet).
 - Its setup margin at SS is +17.1 ps against release 1.3's +18.0 ps.
 - The spot table's four SRAM gates are SLVT by a fixed choice of the clock step; the other eleven are RVT with at least 104 ps of enable setup.
 - The `rtl` check leaves 574 of 51,086 compare points to random cycles (584 in release 2.0).
